@@ -7,3 +7,36 @@ SYNTH_TOOL  ?= gatesyn
 PNR_TOOL    ?= laypnr
 SIM_TOOL    ?= poppy
 EQUIV_TOOL  ?= eqcheck
+
+# Synthesis
+#
+# gatesyn reads the slow libraries of every threshold; the zipped ones are
+# unpacked into build/lib/asap7 first.
+
+SYNTH_THREADS ?= 4
+export SYNTH_THREADS
+
+ASAP7_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIB_DIR   := $(BUILD)/lib/asap7
+SS_LIBS      := $(patsubst $(ASAP7_NLDM)/%.gz,$(SS_LIB_DIR)/%,\
+                  $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz)))
+SYNTH_INPUTS := tools/synth.tcl $(wildcard rtl/*.f rtl/*.sv rtl/*.v) $(SS_LIBS)
+
+$(SS_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+.PHONY: synth synth-hrf_quad synth-hailstone_rf synth-libs
+synth: synth-hrf_quad synth-hailstone_rf
+synth-libs: $(SS_LIBS)
+synth-hrf_quad: $(BUILD)/hrf_quad/synth/hrf_quad.v
+synth-hailstone_rf: $(BUILD)/hailstone_rf/synth/hailstone_rf.v
+
+$(BUILD)/hrf_quad/synth/hrf_quad.v: $(SYNTH_INPUTS) $(wildcard constraints/hrf_quad/*.sdc)
+	@mkdir -p $(@D)
+	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hrf_quad 2>&1 | tee $(@D)/synth.log
+
+$(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc) \
+                                          $(wildcard $(BUILD)/hrf_quad/views/hrf_quad_slow.lib)
+	@mkdir -p $(@D)
+	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log

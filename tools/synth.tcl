@@ -1,0 +1,120 @@
+# gatesyn script for one level: gatesyn tools/synth.tcl LEVEL
+
+set level [lindex $argv 0]
+if {$level ni {hrf_quad hailstone_rf}} {
+    error "level must be hrf_quad or hailstone_rf, not '$level'"
+}
+set out build/$level/synth
+file mkdir $out/reports
+
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
+
+# Standard cells at SS, every threshold. The first file sets ps and fF.
+set kit $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set unzipped build/lib/asap7
+set thresholds [expr {[info exists env(SYNTH_VT)] ? $env(SYNTH_VT) : {LVT RVT SLVT}}]
+foreach vt $thresholds {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $unzipped/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
+    }
+    read_liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Cells kept out of the netlist
+# DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after the floorplan.
+# The fractional-drive cells are the ones the platform bars from layout.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Macros last, since their Liberty is in ns and pF
+if {$level eq "hrf_quad"} {
+    read_liberty $kit/fakeram_256x128.lib
+} else {
+    read_liberty $kit/fakeregfile_128x64.lib
+}
+
+# Register policy
+# Registers keep their names and are neither merged nor dropped, so the
+# netlist can be matched to the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# RTL
+set sources {}
+set includes {}
+set list [open rtl/$level.f]
+foreach line [split [read $list] \n] {
+    set line [string trim [regsub {//.*$|#.*$} $line {}]]
+    if {$line eq ""} continue
+    if {[regexp {^\+incdir\+(.*)$} $line -> dir]} {
+        lappend includes {*}[split [string trimright $dir +] +]
+    } else {
+        lappend sources $line
+    }
+}
+close $list
+set options [list -top $level]
+foreach dir $includes { lappend options -include $dir }
+
+# The top takes the quadrant as a black box, timed by its slow view once the
+# quadrant's layout has written one.
+set views build/hrf_quad/views
+if {$level eq "hailstone_rf"} {
+    if {[file exists $views/hrf_quad_slow.lib]} {
+        read_liberty $views/hrf_quad_slow.lib
+    } else {
+        lappend options -blackbox hrf_quad
+    }
+}
+read_rtl {*}$options $sources
+
+# Constraints of the functional mode, which time every path that the other
+# modes time at 833 ps, collar inputs included
+read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+
+# Port budgets count from the registers' clock, not from the clock port, so
+# the clock arrives at every register as at the ports.
+set_clock_latency 0 [all_clocks]
+
+# Clock gates
+# hrf_clock_gate instantiates the kit's ICG; one whose enable synthesis can
+# prove constant would otherwise go.
+set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "clock gates kept: [llength $gates]"
+
+synthesize -stages $out/stages
+write_netlist $out/$level.v
+
+# Reports
+report_results > $out/reports/results.txt
+report_cell_usage > $out/reports/cells.txt
+report_checks -path_count 50 > $out/reports/paths.txt
+report_estimate -path_count 4 > $out/reports/estimate.txt
+report_check_types > $out/reports/design_rules.txt
+
+# Threshold mix, standard cells only
+set counts [dict create LVT 0 RVT 0 SLVT 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag]} {
+        dict incr counts ${tag}VT
+    }
+}
+set total 0
+dict for {vt count} $counts { incr total $count }
+set report [open $out/reports/thresholds.txt w]
+dict for {vt count} $counts {
+    puts $report [format "%-5s %7d  %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+}
+close $report
+set share [expr {double([dict get $counts SLVT]) / max($total, 1)}]
+puts [format "standard cells %d, SLVT %.1f%%" $total [expr {100 * $share}]]
+
+# SLVT is capped at 32% of a level's cells.
+if {$share > 0.32} {
+    puts stderr [format "SLVT share %.1f%% is over the 32%% cap" [expr {100 * $share}]]
+    exit 1
+}
