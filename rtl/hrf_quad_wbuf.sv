@@ -1,0 +1,304 @@
+// Write buffer of eight entries, 0 to 3 for the ALU port and 4 to 7 for loads
+//
+// An entry fills from its port register and drains into its bank through the
+// bank arbiter. It may write once no older instruction still has to read its
+// register (older_readers) and no older entry holds the same register
+// (blocked). A partial entry first reads its bank, one entry at a time (the
+// merge owner), and merges the read word by lane before its full write. We hand
+// the arbiters next cycle's requests, so their candidates are registered.
+module hrf_quad_wbuf #(
+  parameter int COLLECTORS = 4
+) (
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          scan_en,
+
+  input  logic                          wb_valid,
+  input  logic [9:0]                    wb_addr,
+  input  logic [15:0]                   wb_mask,
+  input  logic [511:0]                  wb_data,
+  input  logic                          lret_valid,
+  input  logic [9:0]                    lret_addr,
+  input  logic [15:0]                   lret_mask,
+  input  logic [511:0]                  lret_data,
+
+  input  logic [3*COLLECTORS-1:0]       wb_readers,
+  input  logic [3*COLLECTORS-1:0]       lret_readers,
+  input  logic [3*COLLECTORS-1:0]       read_grant,
+  input  logic [7:0]                    waiting,
+
+  input  logic [7:0]                    write_grant,
+  input  logic [7:0]                    merge_grant,
+  input  logic [3:0][7:0]               write_select,
+  input  logic [3:0][511:0]             bank_data,
+  output logic [3:0][511:0]             write_data,
+
+  output logic [7:0]                    live,
+  output logic [7:0][9:0]               address,
+  output logic [7:0]                    wb_fill,
+  output logic [7:0]                    lret_fill,
+
+  output logic [3:0][7:0]               request,
+  output logic [7:0]                    urgent,
+  output logic [7:0]                    partial,
+  output logic [7:0][7:0]               request_address,
+  output logic [7:0][7:0]               older,
+
+  output logic                          room_one,
+  output logic                          room_two,
+  output logic                          empty,
+  output logic                          credits_home,
+  output logic                          lret_credit
+);
+
+  localparam int SLOTS = 3 * COLLECTORS;
+  localparam int PAIRS = 28;
+
+  function automatic int pair(int first, int second);
+    return first * 8 - (first * (first + 1)) / 2 + (second - first - 1);
+  endfunction
+
+  function automatic logic [3:0] lowest4(logic [3:0] candidates);
+    return candidates & (~candidates + 4'd1);
+  endfunction
+
+  logic [7:0]             valid;
+  logic [7:0][15:0]       mask;
+  logic [7:0][511:0]      data;
+  logic [7:0][SLOTS-1:0]  older_readers;
+  logic [7:0][7:0]        blocked;
+  logic [7:0]             merge_load;
+  logic [7:0]             owner;
+  logic [1:0]             merge_bank;
+  logic [PAIRS-1:0]       age;
+  logic [2:0]             owed;
+
+  logic [7:0]             fill;
+  logic [7:0][9:0]        fill_address;
+  logic [7:0]             valid_next;
+  logic [7:0][SLOTS-1:0]  older_readers_next;
+  logic [7:0][7:0]        blocked_next;
+  logic [7:0]             partial_now;
+  logic [7:0]             partial_next;
+  logic [7:0]             eligible_now;
+  logic [7:0]             eligible_next;
+  logic [7:0]             owner_next;
+  logic [7:0]             access_next;
+  logic [7:0][1:0]        bank_next;
+  logic [PAIRS-1:0]       age_next;
+  logic [7:0][7:0]        older_now;
+  logic [511:0]           merge_data;
+  logic                   same_address;
+
+  // fill selection
+  assign wb_fill = {4'b0, wb_valid ? lowest4(~valid[3:0]) : 4'b0};
+  assign lret_fill = {lret_valid ? lowest4(~valid[7:4]) : 4'b0, 4'b0};
+  assign fill = wb_fill | lret_fill;
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_fill_address
+    assign fill_address[entry] = (entry < 4) ? wb_addr : lret_addr;
+  end
+
+  assign same_address = wb_addr == lret_addr;
+
+  // payload
+  assign merge_data = bank_data[merge_bank];
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    hrf_quad_entry u_entry (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .scan_en      (scan_en),
+      .fill         (fill[entry]),
+      .fill_address (fill_address[entry]),
+      .fill_mask    ((entry < 4) ? wb_mask : lret_mask),
+      .fill_data    ((entry < 4) ? wb_data : lret_data),
+      .merge        (merge_load[entry]),
+      .merge_data   (merge_data),
+      .address      (address[entry]),
+      .mask         (mask[entry]),
+      .data         (data[entry])
+    );
+  end
+
+  // per-bank write data
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_data[bank] = '0;
+      for (int entry = 0; entry < 8; entry++) begin
+        if (write_select[bank][entry])
+          write_data[bank] = write_data[bank] | data[entry];
+      end
+    end
+  end
+
+  // age matrix, upper triangle stored
+  for (genvar first = 0; first < 8; first++) begin : g_older
+    for (genvar second = 0; second < 8; second++) begin : g_pair
+      if (first < second) begin : g_upper
+        assign older_now[first][second] = age[pair(first, second)];
+        assign older[first][second] = age_next[pair(first, second)];
+      end else if (first > second) begin : g_lower
+        assign older_now[first][second] = ~age[pair(second, first)];
+        assign older[first][second] = ~age_next[pair(second, first)];
+      end else begin : g_diagonal
+        assign older_now[first][second] = 1'b0;
+        assign older[first][second] = 1'b0;
+      end
+    end
+  end
+
+  // Both ports may fill in one cycle; the ALU entry is then the older one.
+  always_comb begin
+    for (int first = 0; first < 8; first++) begin
+      for (int second = first + 1; second < 8; second++) begin
+        if (fill[first] && fill[second])
+          age_next[pair(first, second)] = 1'b1;
+        else if (fill[first])
+          age_next[pair(first, second)] = 1'b0;
+        else if (fill[second])
+          age_next[pair(first, second)] = 1'b1;
+        else
+          age_next[pair(first, second)] = age[pair(first, second)];
+      end
+    end
+  end
+
+  // next entry state
+  assign live = valid & ~write_grant;
+  assign valid_next = fill | live;
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      if (fill[entry])
+        older_readers_next[entry] = (entry < 4) ? wb_readers : lret_readers;
+      else
+        older_readers_next[entry] = older_readers[entry] & ~read_grant;
+
+      for (int other = 0; other < 8; other++) begin
+        if (other == entry)
+          blocked_next[entry][other] = 1'b0;
+        else if (fill[entry])
+          blocked_next[entry][other] = (live[other] && address[other] == fill_address[entry]) || (entry >= 4 && wb_fill[other] && same_address);
+        else
+          blocked_next[entry][other] = blocked[entry][other] & live[other];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      partial_now[entry] = ~&mask[entry];
+      if (fill[entry])
+        partial_next[entry] = (entry < 4) ? ~&wb_mask : ~&lret_mask;
+      else
+        partial_next[entry] = partial_now[entry] & ~merge_load[entry];
+      eligible_now[entry] = valid[entry] & ~|older_readers[entry] & ~|blocked[entry] & ~merge_load[entry];
+      eligible_next[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry];
+      if (fill[entry])
+        bank_next[entry] = fill_address[entry][1:0];
+      else
+        bank_next[entry] = address[entry][1:0];
+      if (fill[entry])
+        request_address[entry] = fill_address[entry][9:2];
+      else
+        request_address[entry] = address[entry][9:2];
+    end
+  end
+
+  // The merge owner is chosen from this cycle's state, a cycle behind the
+  // write requests, to keep the owner choice out of the arbiter loop.
+  logic [7:0] owner_pool;
+  logic [7:0] owner_oldest;
+
+  assign owner_pool = eligible_now & partial_now & ~merge_grant;
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      owner_oldest[entry] = owner_pool[entry];
+      for (int other = 0; other < 8; other++) begin
+        if (owner_pool[other] && older_now[other][entry])
+          owner_oldest[entry] = 1'b0;
+      end
+    end
+  end
+
+  assign owner_next = |(owner & ~merge_grant) ? owner : owner_oldest;
+
+  // requests for the arbiters
+  assign access_next = eligible_next & (~partial_next | owner_next);
+  assign partial = partial_next;
+  assign urgent = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        request[bank][entry] = access_next[entry] && bank_next[entry] == 2'(bank);
+      end
+    end
+  end
+
+  // registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid <= '0;
+      older_readers <= '0;
+      blocked <= '0;
+      merge_load <= '0;
+      owner <= '0;
+      age <= '0;
+    end else begin
+      valid <= valid_next;
+      older_readers <= older_readers_next;
+      blocked <= blocked_next;
+      merge_load <= merge_grant;
+      owner <= owner_next;
+      age <= age_next;
+    end
+  end
+
+  // bank of the owner, for the merge in the cycle after its read
+  logic [1:0] owner_bank;
+
+  always_comb begin
+    owner_bank = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (owner[entry])
+        owner_bank = owner_bank | address[entry][1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_bank <= owner_bank;
+  end
+
+  // load-return credits, one pulse per freed entry
+  logic [2:0] freed;
+  logic [2:0] owed_total;
+  logic       credit_next;
+
+  assign freed = 3'(write_grant[4]) + 3'(write_grant[5]) + 3'(write_grant[6]) + 3'(write_grant[7]);
+  assign owed_total = owed + freed;
+  assign credit_next = owed_total != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owed <= 3'd0;
+      lret_credit <= 1'b0;
+    end else begin
+      owed <= owed_total - 3'(credit_next);
+      lret_credit <= credit_next;
+    end
+  end
+
+  // port 0 room for the ready
+  logic [3:0] free_next;
+
+  assign free_next = ~valid_next[3:0];
+  assign room_one = |free_next;
+  assign room_two = (free_next & (free_next - 4'd1)) != 4'd0;
+
+  assign empty = ~|valid;
+  assign credits_home = owed == 3'd0 && !lret_credit;
+
+endmodule
