@@ -1,0 +1,878 @@
+==========================
+Hailstone-RF specification
+==========================
+
+Hailstone-RF is the operand register file and collector array of one GPU
+streaming multiprocessor (SM). Four identical quadrant partitions each serve
+one warp scheduler. Each holds a 64 KB register file, the operand collectors
+that gather three sources an instruction, a bank arbiter with its crossbar,
+and two write ports. A vertical spine between the quadrants holds the top's
+own logic: the load-return staging buffer, the memory BIST controller, the
+configuration ring node and the register station of the SM's fill bus. The
+block is built in ASAP7 and runs at 1.2 GHz at the slow corner (SS, 0.63 V,
+100 C).
+
+The signals at the ports, the descriptor and data layouts, the ring frames and
+registers and every ordering rule are given in *Hailstone-RF interface*. This
+document explains how the design works and derives its sizes, budgets and
+margins.
+
+Levels and clocks
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - module
+     - instances
+   * - top
+     - ``hailstone_rf``
+     - one
+   * - quadrant partition
+     - ``hrf_quad``
+     - ``u_quad0`` (NW, R0), ``u_quad1`` (NE, MY), ``u_quad2`` (SW, MX),
+       ``u_quad3`` (SE, R180)
+
+One ``hrf_quad`` layout is placed four times in the orientations listed.
+Its size parameter ``COLLECTORS`` (default 4, range 2 to 4) is set in the
+module's own default, because the top instantiates it without overrides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - main
+     - ``clk``
+     - 0.833 ns (10 ns in ``shift``)
+     - ``func``, ``mbist``, ``shift``
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ``func``, ``mbist``
+
+The main clock is half the 2.4 GHz memory-fabric clock, so load returns cross
+synchronously. In ``shift`` (``test_mode`` = 1) a test clock mux clocks the ring
+domain from ``clk``, so every scan chain shifts on one clock. Setup is signed
+off at SS and hold at SS and FF, with 25 ps of setup and 8 ps of hold
+uncertainty. The three modes are:
+
+``func``
+   Normal operation, ``test_mode`` = 0 and ``scan_en`` = 0.
+
+``mbist``
+   The same pins, while the BIST collars own the macros.
+
+``shift``
+   Scan shift and capture at 10 ns, ``test_mode`` = 1, ``scan_en`` free.
+
+The quadrant partition
+======================
+
+A quadrant takes one 64-bit descriptor a cycle from its warp scheduler, reads
+up to three source registers and sends them as 1,536 bits with the
+instruction's 24-bit tag to the lane ALUs. Results come back on write port 0
+from the ALUs and on write port 1 from the top's load-return stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - dispatch port
+     - descriptor port register and the registered ``disp_ready``
+   * - collectors
+     - ``COLLECTORS`` of them, each with a descriptor, three 512-bit slots and
+       per slot a reuse latch (valid bit and register tag)
+   * - bank arbiter
+     - one arbiter per bank, one access per bank per cycle
+   * - banks
+     - four banks of 256 x 512 bits, each built from four ``fakeram_256x128``
+       macros behind ``hrf_sram_256x128`` wrappers with their BIST collars
+   * - crossbar
+     - four independent 128-bit slices, each from the four macros of that
+       slice to that slice's bits of the twelve slots
+   * - write path
+     - port 0 (ALU) and port 1 (load return) port registers, an eight-entry
+       write buffer drained per bank, read-merge-write for partial masks
+   * - issue stage
+     - oldest ready collector, ``COLLECTORS``:1 mux and the 1,561-bit operand
+       output register
+
+Register address ``R`` has ten bits. Its low two bits select the bank and the
+other eight the entry, so consecutive registers fall in different banks. Slice
+``j`` of a bank holds bits ``128j+127:128j`` of every register.
+
+Collectors and dispatch
+-----------------------
+
+A descriptor goes to the free collector that last served the same warp, if that
+one is free, and otherwise to the lowest-numbered free collector. Keeping a warp
+on its own collector keeps its reuse latches. ``disp_ready`` is registered and
+is high only when the next descriptor is sure to find a free collector in the
+following cycle, so a descriptor never waits in the port register. The rule
+counts the collectors that will be free and adds one when some busy collector
+will surely issue in that cycle. The exact terms are in *Hailstone-RF interface*, section "Dispatch".
+
+Compiler reuse flags work per slot. When an instruction issues, slot ``s``
+keeps its value latched, tagged with source ``s``'s register, only if the
+instruction set reuse flag ``s``. The next instruction in the same collector
+whose source ``s`` names that register hits and reads no bank. Every other
+valid source misses and requests its bank.
+
+A write to register ``R`` on either port clears every latch on ``R`` and every
+pending reuse flag on ``R`` of an instruction still held in a collector, so
+that an instruction in flight cannot latch a value that is already stale. The
+clear works from the write port register in the cycle after the write is
+accepted, in the same cycle as any issue, and a descriptor allocated in that
+cycle already misses. No pin drives more than its port register, which is
+what let the writeback compare close (DR-11 in the design review).
+
+Pipeline
+--------
+
+Cycle 0 is the dispatch handshake at the pins. Without bank conflicts an
+instruction moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - ``disp_valid`` and ``disp_ready`` are high, and the descriptor enters the
+       port register at the end of the cycle
+   * - 1
+     - collector allocation, reuse compare, bank request bits registered
+   * - 2
+     - per-bank arbitration, and the grant drives the macro address and enables
+       through the collar mux (the macro captures at the end of the cycle)
+   * - 3
+     - macro read data, crossbar, slot registers load at the end of the cycle
+   * - 4
+     - issue select, output mux, operand output register loads
+   * - 5
+     - ``opnd_valid`` is high at the pins
+
+That is five cycles against the limit of six. Bank arbitration, the grant and
+the slot-state update form one single-cycle loop, so the arbiters are placed
+centrally to the sixteen macros that they drive. The spare cycle may buy a
+registered bank address if placed timing needs one. The crossbar gets no stage
+of its own. An instruction whose sources all hit, or are not valid, is ready in
+cycle 2 and may issue in that cycle.
+
+A collector is free in its allocation cycle, busy in cycles 2 to 4, and free
+again in cycle 5. It therefore serves one instruction every four cycles when it
+meets no conflict.
+
+Banks and the write buffer
+--------------------------
+
+Each bank makes one access a cycle. Reads have priority over writes that can
+wait, so writes are held in an eight-entry write buffer (entries 0 to 3 for
+port 0 and 4 to 7 for port 1) and drain into banks that no read uses in that
+cycle. Order follows age, which is the acceptance cycle at the ports. A write
+is held while an older instruction still has to read its register, and a
+younger read of a register waits for the older write to it. A write becomes
+urgent, and takes its bank ahead of reads, when a waiting read needs it or
+when its port's four entries are all full. A write with a partial lane mask
+first reads its entry, merges the new lanes in the next cycle and then writes
+the whole register in a later grant, with no other write to that register in
+between.
+
+Port 0 has a registered ``wb_ready``. Port 1 is the load-return link from the
+top, which reaches it through two register stages, so it runs on credits
+instead of a ready. The top starts with four credits per quadrant, spends one
+for each word it sends, and gets one back for each ``lret_credit`` pulse, which
+the quadrant sends when it frees a port-1 entry. One cycle after a load-return
+word is at the quadrant's ``lret`` pins, the quadrant pulses
+``qN_ldone_valid`` with the word's register address. The scheduler releases a
+load's scoreboard entry on that pulse, because a return can sit in the staging
+buffer for many cycles after ``l1_ret`` or ``sfu_ret`` took it.
+
+Collector count and throughput
+------------------------------
+
+Collectors are the quadrant's sizing parameter. Because a collector occupies
+four cycles, a quadrant reaches one instruction a cycle only when four
+collectors rotate and each warp comes back to the collector that holds its
+latches. Fewer collectors than warps in rotation lose the latches, so source 0
+misses and three bank reads are needed. When source 0's bank meets the bank of
+source 1 or 2, which happens half of the time with random banks, the collector
+needs a fifth cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - ``COLLECTORS``
+     - warps in rotation
+     - instructions a cycle
+     - reason
+   * - 4
+     - 4
+     - 1
+     - each collector serves one instruction every four cycles
+   * - 3
+     - 3
+     - 3/4
+     - three collectors every four cycles
+   * - 2
+     - 2
+     - 1/2
+     - two collectors every four cycles
+   * - 2
+     - 4
+     - about 0.44
+     - latches lost, so 2 / 4.5 cycles on average
+
+The design review computed two thirds for two collectors and two warps and
+about 0.57 for two collectors and four warps. Those figures count three cycles
+of occupancy, which would need a collector to be allocated again in its own
+issue cycle. The fixed pipeline frees it one cycle after issue, so the figures
+above hold, and at two collectors the requirement's figure of about 0.7 is not
+reached. Only the planned size meets the workload target.
+
+The table assumes that writes never take a bank from a read. The sustained
+workload makes one full-mask ALU writeback a cycle into a random bank, while
+each instruction's two reads keep two banks busy. When several writebacks in a
+row land in banks that the reads keep using, the four port-0 entries fill, the
+oldest becomes urgent and delays a read by one cycle, and the quadrant loses a
+dispatch cycle because every collector is then busy. A read of a register whose
+write is still in the buffer costs a cycle in the same way. Both cases happen
+in a random workload, so we expect the measured figure to fall somewhat below
+one instruction a cycle at the planned buffer depth. The workload run decides
+it, and the design review keeps the case open.
+
+The top
+=======
+
+Load-return stage
+-----------------
+
+The L1 and the shared-function unit each return 512-bit words on their own
+valid/ready channel, with a quadrant number, a register address and a lane
+mask. Each channel has a two-entry input buffer whose entries are the port
+registers. The stage writes one word a cycle into the staging buffer, round
+robin between the channels whose head word's queue has room, and reads one word
+a cycle out, round robin among the quadrants that have a queued word and a
+credit.
+
+The staging buffer holds 128 entries of 512 bits in eight
+``fakeregfile_128x64`` two-port macros behind ``hrf_sram_128x64_2p`` wrappers,
+split into four queues of 32 entries, one a quadrant (entry = quadrant x 32 +
+pointer). Each entry's address and mask live in flops. A read issued in cycle
+``r`` returns data in ``r+1`` into a register at the buffer, and a second
+register near the spine's midpoint drives the word to all four quadrants, so it
+is at the quadrant's ``lret`` pins in cycle ``r+3`` with only the addressed
+quadrant's ``lret_valid`` high. In the best case a return accepted in cycle 0
+is written to staging in cycle 1, read in cycle 2, at the quadrant in cycle 5,
+and announced on ``qN_ldone`` in cycle 6. With a full queue it waits about 32
+more cycles.
+
+Fill station
+------------
+
+The SM's 576-bit fill bus from the network port to the L1 crosses the spine from
+north to south. Its one register station sits near the spine midpoint and
+gives exactly one cycle from ``fill_in`` to ``fill_out``, with no backpressure.
+The station has no reset, so no fill word is dropped around a reset, and
+``fill_out_valid`` is defined one cycle after the clock starts. The data flops
+load only when ``fill_in_valid`` is high, through eight clock gates of 72 flops
+each. One gate for all 576 flops would leave the enable about 50 ps short of
+the 415 ps input budget (DR-12). The valid flop is not gated. The station keeps
+running through either reset and through BIST.
+
+MBIST controller
+----------------
+
+The controller tests all 72 macros with March C-. It drives the 64 quadrant
+macros in parallel over the ``bist_*`` broadcast and the eight staging macros
+through their own collars. Each collar compares the read data with the
+expected value and keeps a sticky fail bit for its macro. Macro ``16N + 4 x
+bank + slice`` is a quadrant macro and ``64 + k`` is the staging macro that
+holds bits ``64k+63:64k`` of the return word.
+
+A run starts with a drain, because ready low only stops new transfers. The
+controller raises ``bist_hold``, which drops every ready at the ports, and
+waits until both return input buffers, every staging queue and the read
+pipeline are empty, every credit counter is back at four, and all four
+quadrants report ``bist_idle``. A quadrant raises its registered ``bist_idle``
+when its ports are closed, its port registers, collectors and write buffer are
+empty and it owes no credit. The fill bus keeps running. The controller then
+pulses ``bist_clear``, raises ``bist_run`` so that the collars take the macros,
+and runs the March:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 25 35
+
+   * - element
+     - operations
+     - address order
+     - cycles (256 addresses)
+   * - 1
+     - w0
+     - up
+     - 256
+   * - 2
+     - r0, w1
+     - up
+     - 512
+   * - 3
+     - r1, w0
+     - up
+     - 512
+   * - 4
+     - r0, w1
+     - down
+     - 512
+   * - 5
+     - r1, w0
+     - down
+     - 512
+   * - 6
+     - r0
+     - up
+     - 256
+
+One operation takes one cycle, so the March takes 10 x 256 = 2,560 cycles
+(2.13 us). The staging macros take part only at addresses below 128, so they
+see the same six elements over their own 128 entries within the same cycles.
+The controller then waits for the last compares, drops ``bist_run`` and then
+``bist_hold``, sets ``done`` and publishes the results over the ring. The drain
+of an idle block, the clear and the tail add only a few cycles to the 2,560.
+At the end every register and staging entry holds zero, which the last two
+elements leave, and every reuse latch is cleared when ``bist_run`` falls. The
+readies rise again, and a single stuck bit in any macro shows as that macro's
+fail bit.
+
+Ring node
+---------
+
+The configuration ring is eight bits wide with a valid and runs through every
+SM's node. Our node adds one ``ring_clk`` cycle of latency. Frames are four
+bytes (hop count, command, register address, data) and are separated by at
+least one idle cycle. A node that sees a request with a hop count of zero takes
+it and sends the reply in its place, and every other node decrements the count
+and passes the frame on.
+
+The node has two parts. The forwarding stage has no reset. It finds frame
+starts itself, decrements hop counts and takes zero-hop frames, and its state
+clears on any idle cycle, so after a ring reset it starts parsing only at the
+next frame start. The command unit, reset by ``ring_rst_n``, executes taken
+frames and holds the ring registers. While the command unit is in reset the
+forwarding stage discards a taken frame instead of passing it on, so a node in
+reset can never hand its own command to the next SM. The unit starts BIST and
+reads the 72 result bits and ``done`` through two four-phase handshakes with
+the main domain, one in each direction, which recover when either side is
+reset alone. The frame format, register map and handshake rules are in *Hailstone-RF interface*.
+
+Clocks and resets
+=================
+
+Clock latency budget
+--------------------
+
+Port budgets count from the mean clock arrival at the port registers. Most of
+the top's boundary ports (``qN_*``) end on the quadrant's port registers, so the
+top's tree is balanced against the quadrant's own insertion delay. The top's
+registers then see the same mean arrival as the quadrant's, one reference
+serves both levels, and every boundary budget below holds in flat timing. The
+figures are first estimates at SS, to be replaced by the first clock-tree
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - segment
+     - target
+     - tolerance
+   * - ``clk`` port to each quadrant's ``clk`` pin
+     - 150 ps
+     - the four pins within 10 ps of each other
+   * - quadrant ``clk`` pin to its registers (mean)
+     - 250 ps
+     - port registers within 30 ps of the mean
+   * - ``clk`` port to the top's registers (mean)
+     - 400 ps
+     - equal to the sum above within 30 ps, port registers within 30 ps
+   * - ``ring_clk`` port to the ring registers
+     - 150 ps
+     - ring registers within 30 ps of their mean
+
+The clock enters on the north edge in the spine, runs down the spine to the
+die centre and branches to the four quadrant clock pins, which sit at the middle
+of each quadrant's inner edge. The SRAMs hang on the register tree, not on a
+separate macro tree. The 30 ps tolerance is the port skew that sign-off allows
+at ASAP7.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each goes through its
+own two-flop synchronizer (``hrf_sync``, whose flops have no reset), and the
+logic behind it resets synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. The top's synchronized ``rst_n`` is the top's reset. The top
+registers it once more for the quadrants' ``rst_n`` port, and the quadrant
+registers its port once more, so the quadrant's reset runs two cycles behind
+the top's at both edges. ``ring_rst_n`` has its own synchronizer on the ring
+clock after the test clock mux.
+
+A main reset alone returns every main-domain register that has a reset to it.
+The readies drop, collectors become free, latches become invalid, write buffers
+and staging queues empty, the credit counters return to four and the BIST
+controller goes idle with ``done`` and the fail bits at zero. Accepted
+transfers that had not completed are lost, and the register file and staging
+macros keep their contents. The fill station and the ring forwarding stage do
+not notice. After the reset the main side publishes zeros to the ring
+registers. A ring reset alone clears the command unit, the ring registers and
+the ring halves of both handshakes, and the forwarding stage keeps forwarding.
+What each reset does at each port, cycle by cycle, is in *Hailstone-RF interface*.
+
+Every clock gate's enable is ORed with its domain's reset, so the synchronous
+reset reaches the flops behind a gate from any start state (DR-10). The ring
+domain has no clock gate.
+
+Minimum reset length
+--------------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
+least 4 ``ring_clk`` cycles, with the clocks running. Both may be asserted
+together. The lengths come from what each reset must clear. The asynchronous
+pin costs one cycle at each edge, because the first edge after a change may
+miss it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - what the main reset must clear
+     - cycles
+     - why
+   * - sampling of the asynchronous pin
+     - 1
+     - the first edge may miss the fall
+   * - ring-request and publish-ack synchronizers
+     - 2
+     - they have no reset and must show the ring side's real value before the
+       main halves of the handshakes run again
+   * - every control flop with a synchronous reset
+     - 1
+     - one edge with reset asserted loads the reset value
+   * - flops behind clock gates
+     - 1
+     - the gate's latch passes the reset-forced enable in the low phase, so
+       we count one more edge
+   * - the quadrant's two extra reset registers
+     - 2
+     - the quadrant enters reset two edges after the top, so a credit pulse
+       that a quadrant sends just before its reset starts is still on its
+       way
+   * - the two registers of the credit return path
+     - 2
+     - that pulse reaches the top's counter two edges later, and the top must
+       still be in reset then, or its counter would exceed four
+
+The credit path is the longest chain. The top's reset must cover the
+quadrant's two-edge lag, the two credit registers and one edge to load the
+counter, five edges in all, plus the edge lost in sampling, so six cycles
+suffice. Sixteen leaves ten cycles of margin, and also covers the
+synchronizer flushes, the gates and every pipeline, which all clear in three
+edges or fewer. The handshakes with the ring domain need no longer reset,
+because each side raises a new request only after it has seen the other side's
+acknowledge low, however long that takes. Because the quadrant leaves reset
+two edges after the top, a load-return word could reach a quadrant still in
+reset only if the top sent it within two cycles of its own release. It cannot,
+because the earliest return accepted after the release reaches the quadrant
+five cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - what the ring reset must clear
+     - cycles
+     - why
+   * - sampling of the asynchronous pin
+     - 1
+     - the first edge may miss the fall
+   * - command-ack and publish-request synchronizers
+     - 2
+     - no reset, must show the main side's real value at release
+   * - command unit, ring registers and handshake halves
+     - 1
+     - synchronous reset, no clock gate in the ring domain
+
+That is exactly four ``ring_clk`` cycles. The forwarding stage needs no reset
+time, because its state clears on the idle cycle before the next frame.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The sizes below are first estimates from the macro areas and the cell
+estimate. They will be replaced by the figures of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0 um = 1,404 um2, pins on the left edge on M4
+   * - quadrant macros
+     - 16 x 1,404 = 22,472 um2
+   * - quadrant cells
+     - about 72,000 cells at about 0.14 um2, 10,000 um2 (estimate)
+   * - quadrant area at 63% utilization
+     - (22,472 + 10,000) / 0.63 = 51,543 um2, drawn as 200 x 258 um
+       (51,600 um2, 62.9%)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6 um = 281 um2, 8 in the spine (2,247 um2)
+   * - top cells
+     - about 25,000 cells, 3,500 um2 (estimate)
+   * - spine
+     - 130 um wide, full height (68,380 um2)
+   * - die
+     - 15 + 200 + 130 + 200 + 15 = 560 um wide, 258 + 10 + 258 = 526 um
+       high, aspect ratio 1.065
+
+Utilization here is macro and cell area over the quadrant's area. The cells
+alone fill 34% of the area that the macros leave free, which leaves room for
+scan, hold buffers at the macro inputs (about five an input) and the growth of
+8 to 24% that cell area shows from the scan netlist to routing.
+
+The quadrants are placed flush with the die's north and south core edges. The
+north and south quadrant of each side are 10 um apart, a plain channel with no
+cells. Between each quadrant's outer edge and the die's west or east edge lies
+a 15 um strip for the top's port buffers, which is wide enough to carry taps.
+The spine's width is set by routing, not by cells, since its cells and macros
+fill less than a tenth of it.
+
+Inside a quadrant the macros stand in two rows of eight against the north and
+south edges, slices 0 and 1 in one row and slices 2 and 3 in the other, in
+facing pairs with their pins toward a shared channel. Eight macros take 133.8
+um of the 200 um width, which leaves 66 um for four pin channels and the
+margins, and the two 84 um rows leave a 90 um band between them. That band
+holds the collectors, arbiter and write path, and the port registers run along
+the outer edge. The spine holds, from north to south, the ring node, the MBIST
+controller and fill station near the midpoint, and the return stage with its
+macros next to the south-edge pins.
+
+Macro placement inside these rows may be solved as a mixed-integer program on
+half-perimeter wirelength, as in *Floorplanning Using Mixed Integer Linear
+Programming (MILP)* (ECE 1387, CAD for Digital Circuit Synthesis and Layout,
+Exercise 2), section "What to do and what to hand-in?", items 1 and 2. Its
+fixed-size, unrotated modules inside a fixed outline match our macros, and its
+objective takes pins at module centres. We fix each macro's orientation from
+its row and pair, so the pin edge faces the channel, and let the program order
+the macros along the row against the arbiter band and the crossbar slices.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - edge
+     - pins
+     - length
+     - pins a micron
+     - layers (tracks a micron)
+   * - quadrant outer edge
+     - 2,178
+     - 258 um
+     - 8.4
+     - M4 and M6 (36.5)
+   * - spine, south edge
+     - 1,661
+     - 130 um
+     - 12.8
+     - M5 and M7 (36.5)
+   * - spine, north edge
+     - 745
+     - 130 um
+     - 5.7
+     - M5 and M7 (36.5)
+   * - quadrant inner edge
+     - 608
+     - 258 um
+     - 2.4
+     - M4 and M6 (36.5)
+
+The quadrant's outer edge carries dispatch (66 pins), operands (1,561), ALU
+writeback (540) and load-return done (11). The pins are grouped by bit slice,
+so that each slice's pins sit beside its macros, and the top's pins on the die
+edge stand beside them at the same height. The south edge carries the two
+return channels (542 pins each) and the fill exit (577). The north edge carries
+the fill entry (577), the ring (18), clocks, resets and test controls (6) and
+the 144 scan pins. The inner edge carries the return link, BIST, scan, clock and
+reset pins, and the return and BIST pins sit near the die's mid-height, where
+the distribution ends. The track counts use the kit's pitches of 48 nm on M4
+and M5 and 64 nm on M6 and M7, so the busiest edge uses about a third of its
+tracks.
+
+Spine tracks
+------------
+
+A horizontal cut through the spine's south half, between the return stage and
+the midpoint, crosses the following wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - wires
+     - count
+   * - fill bus exit (station to the south pins)
+     - 577
+   * - return word to the midpoint register (data, address, mask, four valids)
+     - 542
+   * - scan chains of quadrants 2 and 3 and of the top
+     - about 80
+   * - staging collars, credits, resets
+     - about 30
+   * - total
+     - about 1,230
+
+With margin for wiring not yet counted we plan for about 1,300 wires. The cut
+is 130 um wide and M5 and M7 give 130 / 0.048 + 130 / 0.064 = 2,708 + 2,031 =
+4,739 tracks, so the wires take under a third of them even if the top's grid
+takes a fifth of M7. The fill bus keeps a band of M7 at the spine's centre
+(577 tracks, about 37 um), and the returns and distribution use M5 beside it.
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - interface
+     - input
+     - output
+     - edge
+   * - dispatch (``qN_disp_*``)
+     - 333 ps
+     - 333 ps
+     - W or E, beside quadrant N
+   * - operands (``qN_opnd_*``)
+     -
+     - 333 ps
+     - W or E
+   * - ALU writeback (``qN_wb_*``)
+     - 375 ps
+     - 375 ps
+     - W or E
+   * - load-return done (``qN_ldone_*``)
+     -
+     - 333 ps
+     - W or E
+   * - L1 and shared-function returns
+     - 458 ps
+     - 458 ps
+     - S
+   * - fill bus
+     - 415 ps
+     - 415 ps
+     - N in, S out
+   * - ring
+     - 4.0 ns
+     - 4.0 ns
+     - N, on ``ring_clk``
+
+These are maximum delays from the mean clock arrival at the port registers. The
+minimum delay of every port is 0. Every input goes straight into a port
+register before any decision uses it, and every output, ready included, comes
+straight from a register, because a ready that depended on the same cycle's
+valid could not meet both budgets. The ports' driver is a ``BUFx2_ASAP7_75t_R``
+and their load 4 fF.
+
+Quadrant ports
+--------------
+
+A path through the top's outer-edge ports runs from the die pin through the
+top's port buffer in the 15 um strip to the quadrant pin. The top's share of it
+is the buffer and that wire, which we budget at 50 ps at SS (a ``BUFx2`` with
+a 20 ps input slew and about 5 fF of load takes about 45 ps in the kit's slow
+library). Each quadrant budget on the outer edge is the top's budget plus that
+share, in both directions. On the inner edge the other end is a top register in
+the spine, and the cycle is split about evenly. The top's side gets the
+register's clock-to-output and up to 130 um of buffered wire with a fanout of
+four, and the quadrant's side gets its pin-to-register or register-to-pin path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - quadrant ports
+     - input
+     - output
+     - derivation
+   * - ``disp_valid``, ``disp_desc``, ``disp_ready``
+     - 383 ps
+     - 383 ps
+     - 333 + 50
+   * - ``opnd_valid``, ``opnd_data``, ``opnd_tag``
+     -
+     - 383 ps
+     - 333 + 50
+   * - ``wb_valid``, ``wb_addr``, ``wb_mask``, ``wb_data``, ``wb_ready``
+     - 425 ps
+     - 425 ps
+     - 375 + 50
+   * - ``ldone_valid``, ``ldone_addr``
+     -
+     - 383 ps
+     - 333 + 50
+   * - ``lret_*`` in, ``lret_credit`` out
+     - 400 ps
+     - 400 ps
+     - top register at the spine midpoint, about half the cycle
+   * - ``bist_*`` in, ``bist_fail``, ``bist_idle`` out
+     - 400 ps
+     - 400 ps
+     - top register at the controller, about half the cycle
+   * - ``rst_n``
+     - 400 ps
+     -
+     - top's registered copy of the synchronized reset
+
+The minimum delays stay at 0 at the quadrant. Leaving out the top's share at
+FF is pessimistic for hold, which is what we want. ``test_mode`` is held by
+case analysis in every mode (0 in ``func`` and ``mbist``, 1 in ``shift``), and
+``scan_en`` is held at 0 in ``func`` and ``mbist``.
+
+Scan ports carry no functional data, but they are constrained in every mode so
+that no endpoint is left out. At 10 ns in ``shift``, the top's ``scan_in``,
+``scan_en`` and ``scan_out`` get 2.0 ns, and the quadrant's 4.0 ns, since the
+top's share includes up to 530 um of spine wire from the north pins. In
+``func`` and ``mbist`` the top's scan ports get 200 ps and the quadrant's 500 ps.
+The top then has 300 ps for the spine wire and the quadrant 300 ps for its
+first or last chain flop, which stitching by location puts near the pin.
+
+Crossings
+---------
+
+In ``func`` and ``mbist``, every path between ``clk`` and ``ring_clk`` is a
+handshake request, acknowledge or qualified data word. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of 0.833 ns with ``set_false_path
+-hold``. The bound keeps a data word ahead of its request, because the receiver
+samples the word at least one full period of its own clock after the
+synchronized request rises. ``rst_n`` and ``ring_rst_n`` are bounded the same way
+to their synchronizers' first stages. In ``shift`` the ring domain runs on
+``clk`` through the mux, and the constraints leave ``scan_en`` free and apply no
+clock-domain exception, so shift and capture paths between the domains are
+timed as ordinary paths at 10 ns and their hold is repaired at both corners.
+
+SRAM paths
+----------
+
+The functional SRAM paths (address, enables and write data in, read data out)
+must keep at least 40 ps of setup slack at SS with the collars in place. The
+arbiter-to-macro path, which carries the collar mux, was estimated at 81 ps of
+slack in review. The macro models have only a typical view, so sign-off
+derates them by 10%, and every SRAM timing figure is an estimate until a
+characterised view exists.
+
+Power and layers
+================
+
+The static IR drop limit is 3% of the supply on each rail. A cell inside a
+quadrant sees the drop of the top's grid down to the quadrant's supply pins plus
+the quadrant's own drop from those pins to the cell, so the two levels share
+the limit. We give the quadrant 1.0% and the top 2.0% (7 mV and 14 mV of the
+typical 0.7 V), because the top's grid carries the current of all four
+quadrants and its own over up to half the die, while each quadrant carries only
+its own current from straps that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - load (estimates at full access)
+     - each
+     - total
+   * - ``fakeram_256x128``
+     - 2.0 mW
+     - 32 mW a quadrant
+   * - ``fakeregfile_128x64``
+     - 0.8 mW
+     - 6.4 mW in the spine
+   * - all macros
+     -
+     - 134.4 mW
+
+Cell power comes from the activity of the throughput workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - power
+   * - quadrant
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, whose M6 straps are the supply pins
+   * - top
+     - M1 to M7
+     - grid on M7, M8 and M9, with M8 and M9 for power only
+
+SLVT cells are at most 32% of each level's cells.
+
+Test
+====
+
+Scan is full. Each quadrant has 16 chains (``scan_in[i]`` to ``scan_out[i]``)
+and the top has 8, on chains 64 to 71 of the top's scan ports. Within each level
+the longest chain is at most 10% longer than the shortest. Flops are swapped
+for scan flops after the floorplan and stitched by location after the first
+global placement. From the architecture's registers we expect about 14,000
+flops in a quadrant (about 880 a chain) and 7,600 at the top (about 950 a
+chain), so one full load takes about 950 shift cycles, 9.5 us at 10 ns. These
+counts will be replaced by the synthesized netlist's.
+
+The stitching keeps the two stages of each synchronizer next to each other in
+their chain, first stage then second, and no chain ends on a first stage
+(DR-7). The ring-domain flops form one segment of chain 71 with a lockup latch
+at each end. The entry latch is clocked by the main domain and the exit latch
+by the ring domain, each transparent while its clock is low, which gives half a
+shift period of hold margin against the skew between the two trees (up to about
+200 ps at FF). Hold is repaired with the ``shift`` constraints as well as the
+functional ones.
+
+Collectors, slots, the output register, the write buffer, the staging queues and
+the fill station are clock-gated through ``hrf_clock_gate`` wrappers, whose test
+enable is ``scan_en``. Synchronizers, clock gates, the clock mux, the lockup
+latches and the SRAMs stand behind wrappers.
+
+Throughput workload
+===================
+
+The testbench's sustained run drives all four quadrants for 2,000 cycles after
+warm-up, with one descriptor a cycle from four warps in rotation. Each
+descriptor has three valid sources. Source 0 hits the latch that the same warp's
+previous instruction left, and sources 1 and 2 fall in two different banks
+chosen at random. Every instruction writes back a full-mask result a fixed ALU
+latency after its operands leave, into a random bank, and each return channel
+carries a word with a random mask every eighth cycle on average. The run prints
+``FIGURE ipc_milli N``, the least over the quadrants of 1000 times the
+instructions issued divided by the cycles counted. The target is 1000, and its
+activity gives the power figure.
