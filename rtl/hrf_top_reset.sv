@@ -1,0 +1,29 @@
+// Reset synchronizers of both clock domains and the quadrants' reset copy
+module hrf_top_reset (
+  input  logic clk,
+  input  logic ring_clock,
+  input  logic rst_n,
+  input  logic ring_rst_n,
+  output logic main_reset_n,
+  output logic quad_reset_n,
+  output logic ring_reset_n
+);
+
+  hrf_sync u_main_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (main_reset_n)
+  );
+
+  hrf_sync u_ring_sync (
+    .clk (ring_clock),
+    .d   (ring_rst_n),
+    .q   (ring_reset_n)
+  );
+
+  // one more stage toward the quadrants, which register it again at their port
+  always_ff @(posedge clk) begin
+    quad_reset_n <= main_reset_n;
+  end
+
+endmodule
