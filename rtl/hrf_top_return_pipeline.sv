@@ -1,0 +1,80 @@
+// Read pipeline from the staging macros to the quadrants' load-return ports
+//
+// The word read in cycle r is registered at the macros at the end of r+1 and
+// again near the spine midpoint at the end of r+2, so it is at the quadrant
+// pins in r+3. Address, mask and data go to every quadrant, and only the
+// addressed quadrant's valid rises.
+module hrf_top_return_pipeline (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         read_enable,
+  input  logic [1:0]   read_quad,
+  input  logic [511:0] read_data,
+  input  logic [9:0]   issued_addr,
+  input  logic [15:0]  issued_mask,
+
+  output logic [3:0]   lret_valid,
+  output logic [9:0]   lret_addr,
+  output logic [15:0]  lret_mask,
+  output logic [511:0] lret_data,
+
+  output logic         empty
+);
+
+  logic         issued_valid;
+  logic [1:0]   issued_quad;
+  logic         buffer_valid;
+  logic [1:0]   buffer_quad;
+  logic [537:0] buffer_word;
+  logic [3:0]   distribution_valid;
+  logic [537:0] distribution_word;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      buffer_valid <= 1'b0;
+      distribution_valid <= 4'd0;
+    end else begin
+      issued_valid <= read_enable;
+      buffer_valid <= issued_valid;
+      distribution_valid <= buffer_valid ? (4'd1 << buffer_quad) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_quad <= read_quad;
+    buffer_quad <= issued_quad;
+  end
+
+  // register at the macros
+  hrf_top_gated_register #(
+    .WIDTH       (538),
+    .SLICE_WIDTH (68)
+  ) u_buffer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issued_valid | ~rst_n),
+    .d       ({issued_addr, issued_mask, read_data}),
+    .q       (buffer_word)
+  );
+
+  // register near the spine midpoint
+  hrf_top_gated_register #(
+    .WIDTH       (538),
+    .SLICE_WIDTH (68)
+  ) u_distribution (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (buffer_valid | ~rst_n),
+    .d       (buffer_word),
+    .q       (distribution_word)
+  );
+
+  assign lret_valid = distribution_valid;
+  assign {lret_addr, lret_mask, lret_data} = distribution_word;
+  assign empty = ~issued_valid & ~buffer_valid & ~(|distribution_valid);
+
+endmodule

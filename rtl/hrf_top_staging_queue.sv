@@ -1,0 +1,128 @@
+// Staging queues of the load-return stage, one 32-entry queue a quadrant
+//
+// The data of entry quad*32 + pointer lives in the staging macros and its
+// register address and mask in flops here. The write side takes one head word
+// a cycle, round robin between the channels whose head's queue has room. The
+// read side issues one entry a cycle, round robin among quadrants with a
+// non-empty queue and a credit. A word can be read in the cycle after its write
+// at the earliest, because a queue's count includes it only then.
+module hrf_top_staging_queue (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic [1:0]           head_valid,
+  input  logic [1:0][1:0]      head_quad,
+  input  logic [1:0][9:0]      head_addr,
+  input  logic [1:0][15:0]     head_mask,
+  input  logic [1:0][511:0]    head_data,
+  output logic [1:0]           pop,
+
+  output logic                 write_enable,
+  output logic [6:0]           write_address,
+  output logic [511:0]         write_data,
+
+  input  logic [3:0]           credit_available,
+  output logic                 read_enable,
+  output logic [6:0]           read_address,
+  output logic [1:0]           read_quad,
+  output logic [9:0]           issued_addr,
+  output logic [15:0]          issued_mask,
+
+  output logic                 empty
+);
+
+  logic [4:0] write_pointer [4];
+  logic [4:0] read_pointer [4];
+  logic [5:0] count [4];
+  logic       last_channel;
+  logic [1:0] last_quad;
+  logic [6:0] read_entry;
+
+  logic [1:0]  eligible;
+  logic [1:0]  grant;
+  logic        write_channel;
+  logic [1:0]  write_quad;
+  logic [3:0]  candidate;
+  logic [1:0]  read_choice;
+  logic [25:0] entry_info [128];
+
+  // write arbitration
+  assign eligible[0] = head_valid[0] & ~count[head_quad[0]][5];
+  assign eligible[1] = head_valid[1] & ~count[head_quad[1]][5];
+  assign grant[0] = eligible[0] & (~eligible[1] | last_channel);
+  assign grant[1] = eligible[1] & (~eligible[0] | ~last_channel);
+  assign pop = grant;
+
+  assign write_enable = |grant;
+  assign write_channel = grant[1];
+  assign write_quad = head_quad[write_channel];
+  assign write_address = {write_quad, write_pointer[write_quad]};
+  assign write_data = head_data[write_channel];
+
+  // read arbitration, the quadrant after the last one served goes first
+  always_comb begin
+    for (int quad = 0; quad < 4; quad++)
+      candidate[quad] = (count[quad] != 6'd0) & credit_available[quad];
+    read_choice = last_quad;
+    read_enable = 1'b0;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (candidate[last_quad + 2'(offset)]) begin
+        read_enable = 1'b1;
+        read_choice = last_quad + 2'(offset);
+      end
+    end
+  end
+
+  assign read_quad = read_choice;
+  assign read_address = {read_choice, read_pointer[read_choice]};
+
+  // queue state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_channel <= 1'b0;
+      last_quad <= 2'd3;
+      for (int quad = 0; quad < 4; quad++) begin
+        write_pointer[quad] <= 5'd0;
+        read_pointer[quad] <= 5'd0;
+        count[quad] <= 6'd0;
+      end
+    end else begin
+      if (write_enable)
+        last_channel <= write_channel;
+      if (read_enable)
+        last_quad <= read_choice;
+      for (int quad = 0; quad < 4; quad++) begin
+        if (write_enable && write_quad == 2'(quad))
+          write_pointer[quad] <= write_pointer[quad] + 5'd1;
+        if (read_enable && read_choice == 2'(quad))
+          read_pointer[quad] <= read_pointer[quad] + 5'd1;
+        count[quad] <= count[quad] + 6'(write_enable && write_quad == 2'(quad)) - 6'(read_enable && read_choice == 2'(quad));
+      end
+    end
+  end
+
+  // register address and mask of each entry
+  for (genvar entry = 0; entry < 128; entry++) begin : g_entry
+    hrf_top_gated_register #(
+      .WIDTH       (26),
+      .SLICE_WIDTH (26)
+    ) u_info (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  ((write_enable & (write_address == 7'(entry))) | ~rst_n),
+      .d       ({head_addr[write_channel], head_mask[write_channel]}),
+      .q       (entry_info[entry])
+    );
+  end
+
+  // the entry read in the previous cycle, for the register at the macros
+  always_ff @(posedge clk) begin
+    read_entry <= read_address;
+  end
+
+  assign {issued_addr, issued_mask} = entry_info[read_entry];
+
+  assign empty = (count[0] == 6'd0) & (count[1] == 6'd0) & (count[2] == 6'd0) & (count[3] == 6'd0);
+
+endmodule
