@@ -96,8 +96,8 @@ module hailstone_rf (
 );
 
   logic         ring_clock;
+  logic         port_reset_n;
   logic         main_reset_n;
-  logic         quad_reset_n;
   logic         ring_reset_n;
 
   logic         stage_write_enable;
@@ -146,8 +146,8 @@ module hailstone_rf (
     .ring_clock   (ring_clock),
     .rst_n        (rst_n),
     .ring_rst_n   (ring_rst_n),
+    .port_reset_n (port_reset_n),
     .main_reset_n (main_reset_n),
-    .quad_reset_n (quad_reset_n),
     .ring_reset_n (ring_reset_n)
   );
 
@@ -164,6 +164,7 @@ module hailstone_rf (
   // load-return stage
   hrf_top_load_return u_load_return (
     .clk           (clk),
+    .port_rst_n    (port_reset_n),
     .rst_n         (main_reset_n),
     .scan_en       (scan_en),
     .hold          (bist_hold),
@@ -261,7 +262,7 @@ module hailstone_rf (
   // quadrants
   hrf_quad u_quad0 (
     .clk         (clk),
-    .rst_n       (quad_reset_n),
+    .rst_n       (main_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:0]),
@@ -298,7 +299,7 @@ module hailstone_rf (
 
   hrf_quad u_quad1 (
     .clk         (clk),
-    .rst_n       (quad_reset_n),
+    .rst_n       (main_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:16]),
@@ -335,7 +336,7 @@ module hailstone_rf (
 
   hrf_quad u_quad2 (
     .clk         (clk),
-    .rst_n       (quad_reset_n),
+    .rst_n       (main_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[47:32]),
@@ -372,7 +373,7 @@ module hailstone_rf (
 
   hrf_quad u_quad3 (
     .clk         (clk),
-    .rst_n       (quad_reset_n),
+    .rst_n       (main_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[63:48]),

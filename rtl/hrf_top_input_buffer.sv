@@ -6,6 +6,7 @@
 // same cycle's valid.
 module hrf_top_input_buffer (
   input  logic         clk,
+  input  logic         port_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         hold,
@@ -64,15 +65,20 @@ module hrf_top_input_buffer (
       entry_valid <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      ready <= 1'b0;
     end else begin
       entry_valid <= next_valid;
       if (accept)
         write_pointer <= ~write_pointer;
       if (pop)
         read_pointer <= ~read_pointer;
-      ready <= ~(&next_valid) & ~hold;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      ready <= 1'b0;
+    else
+      ready <= ~(&next_valid) & ~hold;
   end
 
   assign in_ready = ready;

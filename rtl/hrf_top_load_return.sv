@@ -1,6 +1,7 @@
 // Load-return stage: input buffers, staging queues, credits and read pipeline
 module hrf_top_load_return (
   input  logic         clk,
+  input  logic         port_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         hold,
@@ -54,6 +55,7 @@ module hrf_top_load_return (
 
   hrf_top_input_buffer u_l1_buffer (
     .clk        (clk),
+    .port_rst_n (port_rst_n),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .hold       (hold),
@@ -74,6 +76,7 @@ module hrf_top_load_return (
 
   hrf_top_input_buffer u_sfu_buffer (
     .clk        (clk),
+    .port_rst_n (port_rst_n),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .hold       (hold),
