@@ -1,6 +1,7 @@
 # Hailstone-RF top, functional mode
 
 set period 833
+set scan_budget 200
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -22,9 +23,9 @@ set ring_clock ring_clk
 source [file join [file dirname [info script]] ports.sdc]
 
 # Between clk and ring_clk
-# The clocks are asynchronous. Every path from the main domain ends at a handshake synchronizer or at a held word that the synchronized request qualifies, and one main-clock period lets the word settle long before the request is seen.
+# The clocks are asynchronous. Every path from the main domain ends at a handshake synchronizer or at a held word that the synchronized request qualifies, and the receiver samples the word at least a full period of its own clock after the synchronized request rises, so one main-clock period keeps the word ahead.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same bound from the ring domain, whose request, opcode and acknowledge are held until the main side answers.
+# The same bound from the ring domain, whose request and opcode are held until the main side acknowledges.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

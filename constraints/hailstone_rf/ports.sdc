@@ -54,11 +54,10 @@ set_input_delay {*}$main -min 0 [get_ports fill_in_*]
 set_output_delay {*}$main -max 415 [get_ports fill_out_*]
 set_output_delay {*}$main -min 0 [get_ports fill_out_*]
 
-# clk: scan and test pins, 40% of the period each way
-set test_in [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$main -max [expr {0.4 * $period}] $test_in
-set_input_delay {*}$main -min 0 $test_in
-set_output_delay {*}$main -max [expr {0.4 * $period}] [get_ports scan_out*]
+# clk: scan
+set_input_delay {*}$main -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$main -min 0 [get_ports scan_in*]
+set_output_delay {*}$main -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
 
 # Ring

@@ -1,6 +1,7 @@
 # Hailstone-RF quadrant partition, functional mode
 
 set period 833
+set scan_budget 500
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -8,8 +9,6 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test pins
-# test_mode is 0 outside test.
-set_case_analysis 0 [get_ports test_mode]
 # scan_en is 0 outside shift, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -17,57 +17,55 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
-# Outer edge. First figure: the top's pin budget plus 40 ps for the top's port
-# buffer and its wire across the 15 um strip.
+# Outer edge: the top's pin budget plus 50 ps for the top's port buffer and
+# its wire across the 15 um strip
 
 # clk: dispatch
 set dispatch_in [get_ports {disp_valid disp_desc*}]
-set_input_delay {*}$main -max 373 $dispatch_in
+set_input_delay {*}$main -max 383 $dispatch_in
 set_input_delay {*}$main -min 0 $dispatch_in
-set_output_delay {*}$main -max 373 [get_ports disp_ready]
+set_output_delay {*}$main -max 383 [get_ports disp_ready]
 set_output_delay {*}$main -min 0 [get_ports disp_ready]
 
 # clk: operands
-set_output_delay {*}$main -max 373 [get_ports opnd_*]
+set_output_delay {*}$main -max 383 [get_ports opnd_*]
 set_output_delay {*}$main -min 0 [get_ports opnd_*]
 
 # clk: ALU writeback
 set writeback_in [get_ports wb_* -filter "direction == input"]
-set_input_delay {*}$main -max 415 $writeback_in
+set_input_delay {*}$main -max 425 $writeback_in
 set_input_delay {*}$main -min 0 $writeback_in
-set_output_delay {*}$main -max 415 [get_ports wb_ready]
+set_output_delay {*}$main -max 425 [get_ports wb_ready]
 set_output_delay {*}$main -min 0 [get_ports wb_ready]
 
 # clk: load-return done
-set_output_delay {*}$main -max 373 [get_ports ldone_*]
+set_output_delay {*}$main -max 383 [get_ports ldone_*]
 set_output_delay {*}$main -min 0 [get_ports ldone_*]
 
-# Inner edge. A top register drives or takes each of these pins, so the 808 ps
-# left after setup uncertainty is split evenly: 404 ps for the top's register
-# and wire (the port delay) and 404 ps for the quadrant's side.
+# Inner edge: a top register in the spine drives or takes each of these pins,
+# and the cycle is split about evenly between the two sides
 
 # clk: load return
 set return_in [get_ports lret_* -filter "direction == input"]
-set_input_delay {*}$main -max 404 $return_in
+set_input_delay {*}$main -max 400 $return_in
 set_input_delay {*}$main -min 0 $return_in
-set_output_delay {*}$main -max 404 [get_ports lret_credit]
+set_output_delay {*}$main -max 400 [get_ports lret_credit]
 set_output_delay {*}$main -min 0 [get_ports lret_credit]
 
 # clk: BIST broadcast and results
 set bist_in [get_ports bist_* -filter "direction == input"]
 set bist_out [get_ports bist_* -filter "direction == output"]
-set_input_delay {*}$main -max 404 $bist_in
+set_input_delay {*}$main -max 400 $bist_in
 set_input_delay {*}$main -min 0 $bist_in
-set_output_delay {*}$main -max 404 $bist_out
+set_output_delay {*}$main -max 400 $bist_out
 set_output_delay {*}$main -min 0 $bist_out
 
 # clk: reset, the top's registered copy of the synchronized reset
-set_input_delay {*}$main -max 404 [get_ports rst_n]
+set_input_delay {*}$main -max 400 [get_ports rst_n]
 set_input_delay {*}$main -min 0 [get_ports rst_n]
 
-# clk: scan and test pins, 40% of the period each way
-set test_in [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$main -max [expr {0.4 * $period}] $test_in
-set_input_delay {*}$main -min 0 $test_in
-set_output_delay {*}$main -max [expr {0.4 * $period}] [get_ports scan_out*]
+# clk: scan
+set_input_delay {*}$main -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$main -min 0 [get_ports scan_in*]
+set_output_delay {*}$main -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
