@@ -76,6 +76,18 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # the clock arrives at every register as at the ports.
 set_clock_latency 0 [all_clocks]
 
+# gatesyn lets clk through the ring domain's test clock mux although the SDC
+# holds test_mode at 0, and then times the ring registers against clk as
+# well, under the crossing bounds and ring_clk's 4 ns port budgets. The two
+# clocks never share a register in this mode, so synthesis takes them as
+# exclusive and drops the bounds between them. It keeps the synchronizers'
+# gates as written, because their inputs are then untimed.
+if {$level eq "hailstone_rf"} {
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks ring_clk]
+    unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_clock_groups -physically_exclusive -group clk -group ring_clk
+}
+
 # Clock gates
 # hrf_clock_gate instantiates the kit's ICG; one whose enable synthesis can
 # prove constant would otherwise go.
