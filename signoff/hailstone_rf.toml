@@ -1,0 +1,69 @@
+include = "signoff/hailstone_rf.limits.toml"
+design = "designs/hailstone_rf.json"
+
+[files]
+synth = "build/hailstone_rf/synth/hailstone_rf.v"
+def = "build/hailstone_rf/final/hailstone_rf.def"
+gds = "build/hailstone_rf/final/hailstone_rf.gds"
+
+# Macros
+[[macro]]
+name = "hrf_quad"
+lef = "build/hrf_quad/views/hrf_quad.lef"
+gds = "build/hrf_quad/final/hrf_quad.gds"
+lib = { slow = "build/hrf_quad/views/hrf_quad_slow.lib", typical = "build/hrf_quad/views/hrf_quad_typical.lib", fast = "build/hrf_quad/views/hrf_quad_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hailstone_rf/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hailstone_rf/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hailstone_rf/shift.sdc"]
+
+# Scan port budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
