@@ -107,6 +107,24 @@ report_checks -path_count 50 > $out/reports/paths.txt
 report_estimate -path_count 4 > $out/reports/estimate.txt
 report_check_types > $out/reports/design_rules.txt
 
+# Functional SRAM paths, collar mux included: from the registers outside the
+# BIST logic and the collars into the macros, and from the macros' read data
+# back to those registers
+set macros [get_cells * -filter "ref_name =~ fake*"]
+if {[llength $macros]} {
+    set functional {}
+    foreach register [all_registers -cells] {
+        set name [get_full_name $register]
+        if {![string match *bist_* $name] && ![string match *u_sram.* $name]} {
+            lappend functional $register
+        }
+    }
+    set macro_in [get_pins -of_objects $macros -filter "direction == input"]
+    set macro_out [get_pins -of_objects $macros -filter "direction == output"]
+    report_checks -from $functional -to $macro_in -path_count 20 > $out/reports/sram_in.txt
+    report_checks -through $macro_out -to $functional -path_count 20 > $out/reports/sram_out.txt
+}
+
 # Threshold mix, standard cells only
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 foreach cell [get_cells *] {
