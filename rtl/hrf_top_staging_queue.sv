@@ -37,7 +37,6 @@ module hrf_top_staging_queue (
   logic [5:0] count [4];
   logic       last_channel;
   logic [1:0] last_quad;
-  logic [6:0] read_entry;
 
   logic [1:0]  eligible;
   logic [1:0]  grant;
@@ -45,7 +44,11 @@ module hrf_top_staging_queue (
   logic [1:0]  write_quad;
   logic [3:0]  candidate;
   logic [1:0]  read_choice;
+  logic [3:0]  push;
+  logic [3:0]  take;
   logic [25:0] entry_info [128];
+  logic [25:0] queue_head_info [4];
+  logic [25:0] issued_info;
 
   // write arbitration
   assign eligible[0] = head_valid[0] & ~count[head_quad[0]][5];
@@ -78,6 +81,15 @@ module hrf_top_staging_queue (
   assign read_address = {read_choice, read_pointer[read_choice]};
 
   // queue state
+  // Count steps are chosen by push and take at the end of the path, because
+  // both come late out of the arbiters.
+  always_comb begin
+    for (int quad = 0; quad < 4; quad++) begin
+      push[quad] = write_enable & (write_quad == 2'(quad));
+      take[quad] = read_enable & (read_choice == 2'(quad));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_channel <= 1'b0;
@@ -93,11 +105,15 @@ module hrf_top_staging_queue (
       if (read_enable)
         last_quad <= read_choice;
       for (int quad = 0; quad < 4; quad++) begin
-        if (write_enable && write_quad == 2'(quad))
+        if (push[quad])
           write_pointer[quad] <= write_pointer[quad] + 5'd1;
-        if (read_enable && read_choice == 2'(quad))
+        if (take[quad])
           read_pointer[quad] <= read_pointer[quad] + 5'd1;
-        count[quad] <= count[quad] + 6'(write_enable && write_quad == 2'(quad)) - 6'(read_enable && read_choice == 2'(quad));
+        case ({push[quad], take[quad]})
+          2'b10: count[quad] <= count[quad] + 6'd1;
+          2'b01: count[quad] <= count[quad] - 6'd1;
+          default: count[quad] <= count[quad];
+        endcase
       end
     end
   end
@@ -116,12 +132,19 @@ module hrf_top_staging_queue (
     );
   end
 
-  // the entry read in the previous cycle, for the register at the macros
-  always_ff @(posedge clk) begin
-    read_entry <= read_address;
+  // Address and mask of the entry being read. Each queue's head is looked up
+  // from its read pointer while the arbiter decides, and the choice is
+  // registered beside the macro read.
+  always_comb begin
+    for (int quad = 0; quad < 4; quad++)
+      queue_head_info[quad] = entry_info[{2'(quad), read_pointer[quad]}];
   end
 
-  assign {issued_addr, issued_mask} = entry_info[read_entry];
+  always_ff @(posedge clk) begin
+    issued_info <= queue_head_info[read_choice];
+  end
+
+  assign {issued_addr, issued_mask} = issued_info;
 
   assign empty = (count[0] == 6'd0) & (count[1] == 6'd0) & (count[2] == 6'd0) & (count[3] == 6'd0);
 
