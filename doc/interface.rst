@@ -216,19 +216,19 @@ loaded with 4 fF.
      - in
      - 1
      - ``clk``
-     - 2.0 ns in ``shift``, 0 otherwise
+     - 4.0 ns in ``shift``, 0 otherwise
      - N
    * - ``scan_in``
      - in
      - 72
      - ``clk``
-     - 2.0 ns in ``shift``, 200 ps otherwise
+     - 4.0 ns in ``shift``, 333 ps otherwise
      - N
    * - ``scan_out``
      - out
      - 72
      - ``clk``
-     - 2.0 ns in ``shift``, 200 ps otherwise
+     - 4.0 ns in ``shift``, 333 ps otherwise
      - N
 
 Scan bits ``16N+15:16N`` belong to quadrant ``N`` and bits 71 to 64 to the top.
@@ -254,74 +254,74 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``disp_valid``, ``disp_desc``
      - in
      - 1, 64
-     - 383 ps
+     - 373 ps
      - outer
      -
    * - ``disp_ready``
      - out
      - 1
-     - 383 ps
+     - 373 ps
      - outer
      -
    * - ``opnd_valid``, ``opnd_data``, ``opnd_tag``
      - out
      - 1, 1536, 24
-     - 383 ps
+     - 373 ps
      - outer
      -
    * - ``wb_valid``, ``wb_addr``, ``wb_mask``, ``wb_data``
      - in
      - 1, 10, 16, 512
-     - 425 ps
+     - 415 ps
      - outer
      - write port 0 (ALU)
    * - ``wb_ready``
      - out
      - 1
-     - 425 ps
+     - 415 ps
      - outer
      -
    * - ``ldone_valid``, ``ldone_addr``
      - out
      - 1, 10
-     - 383 ps
+     - 373 ps
      - outer
      -
    * - ``lret_valid``, ``lret_addr``, ``lret_mask``, ``lret_data``
      - in
      - 1, 10, 16, 512
-     - 400 ps
+     - 404 ps
      - inner
      - write port 1 (load return), no ready
    * - ``lret_credit``
      - out
      - 1
-     - 400 ps
+     - 404 ps
      - inner
      - one pulse returns one credit
    * - ``bist_hold``, ``bist_run``, ``bist_clear``, ``bist_ce``, ``bist_we``,
        ``bist_cmp``, ``bist_data``
      - in
      - 1 each
-     - 400 ps
+     - 404 ps
      - inner
      - BIST broadcast
    * - ``bist_addr``
      - in
      - 8
-     - 400 ps
+     - 404 ps
      - inner
      - BIST broadcast
    * - ``bist_fail``
      - out
      - 16
-     - 400 ps
+     - 404 ps
      - inner
      - sticky fail bit of macro ``4 x bank + slice``
    * - ``bist_idle``
      - out
      - 1
-     - 400 ps
+     - 404 ps
      - inner
      - registered, quadrant drained
    * - ``clk``
@@ -333,7 +333,7 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - 400 ps
+     - 404 ps
      - inner
      - the top's registered synchronous reset
    * - ``test_mode``
@@ -341,7 +341,7 @@ east edge and the inner edge faces the spine. All are on ``clk``.
      - 1
      - static
      - inner
-     - as at the top
+     - 0 in ``func`` and ``mbist``, 1 in ``shift``
    * - ``scan_en``
      - in
      - 1
@@ -351,7 +351,7 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - 4.0 ns in ``shift``, 500 ps otherwise
+     - 4.0 ns in ``shift``, 333 ps otherwise
      - inner
      - ``scan_out`` is 0 in RTL
 
@@ -442,10 +442,13 @@ three counts:
 * ``soon`` is 1 if some busy collector will have no pending source at the
   start of ``k+1`` and does not issue in ``k``, since one such collector surely
   issues in ``k+1``, and 0 otherwise;
-* ``held`` is 1 if the port register will hold a descriptor in ``k+1``.
+* ``held`` is 1 if ``disp_ready`` is high in ``k``, because a transfer may
+  then take place at edge ``k`` and the valid pin may feed nothing but the port
+  register.
 
 ``disp_ready`` is high in ``k+1`` when ``free + soon - held`` is at least 1 and
-the quadrant is neither in reset nor holding for BIST. With four collectors and
+the quadrant is not holding for BIST. It is low while the quadrant is in reset,
+and may be high from the edge at which its logic leaves reset. With four collectors and
 one descriptor a cycle in the conflict-free case this keeps ``disp_ready``
 high. A descriptor taken in cycle ``k`` is allocated in cycle ``k+1``, always
 to a free collector, and its operands are at the pins in cycle ``k+5`` at the
@@ -457,8 +460,8 @@ ALU writeback
 A writeback taken in cycle ``k`` is in the port register in ``k+1`` and enters
 a free port-0 entry of the write buffer at the end of ``k+1``. ``wb_ready`` for
 cycle ``k+1`` is high when the port-0 entries that will be free in ``k+1``,
-less one if the port register will hold a write in ``k+1``, number at least
-one, and the quadrant is neither in reset nor holding for BIST.
+less one if ``wb_ready`` is high in ``k``, number at least one, and the
+quadrant is not holding for BIST. Reset works as for ``disp_ready``.
 
 Load returns
 ------------
@@ -531,8 +534,8 @@ reply passes unchanged, and a request with a nonzero hop count passes with the
 count decremented by one. A request with a hop count of zero is taken by this
 node, which sends the reply ``[0x80][cmd][addr][data']`` in its place, byte for
 byte in the same cycles. ``data'`` is the register's value for a read, looked
-up when the address byte arrives, and the written byte for a write. For other
-commands ``data'`` is unspecified. A write is executed at its fourth byte.
+up when the address byte arrives, and the request's data byte for a write and
+for any other command. A write is executed at its fourth byte.
 
 A taken frame that has fewer than four bytes executes nothing, and what the
 node sends for it is unspecified but never a request. Bytes after the fourth
@@ -561,8 +564,9 @@ Registers
    * - 0x00
      - CTRL
      - W, reads 0
-     - bit 0 START BIST, bit 1 REFRESH results. A write while
-       ``STATUS.cmd_busy`` is set is ignored.
+     - bit 0 START BIST, bit 1 REFRESH results, START if both are set. A
+       write while ``STATUS.cmd_busy`` is set, or with neither bit set, does
+       nothing.
    * - 0x01
      - STATUS
      - R
@@ -582,9 +586,11 @@ Registers
      - read 0
 
 Writes to read-only addresses do nothing but still get their reply. ``busy``
-is set while the controller drains or runs, and ``done`` is set at the end of a
-run and cleared only by a main reset. The results belong to a finished run when
-``done`` is 1 and ``busy`` is 0. A START while BIST is busy is ignored.
+is set while the controller drains or runs. START sets ``busy`` and clears
+``done`` and the fail bits, and the end of the run clears ``busy`` and sets
+``done`` with the new fail bits. A main reset clears all three. The results
+belong to a finished run when ``done`` is 1 and ``busy`` is 0. A START while
+BIST is busy is ignored.
 
 Crossings with the main domain
 ------------------------------
@@ -608,7 +614,9 @@ publish register into STATUS and RESULT and raises the acknowledge, and it drops
 the acknowledge when the synchronized request is low. The main side publishes
 after every main reset, when BIST starts, when it ends, and on REFRESH. A
 publish wanted while one is in progress waits and then goes with the newest
-values.
+values. After a main reset the first publish also waits 63 ``clk`` cycles, more
+than three ring clocks, so that the ring side has seen the old request fall
+before the publish register changes.
 
 BIST
 ====
@@ -705,19 +713,22 @@ The main reset
 --------------
 
 Let edge 0 be the first ``clk`` edge that samples ``rst_n`` low. The top's
-synchronized reset is asserted after edge 1, and the top's flops load their
-reset values at edge 2. The quadrant's ``rst_n`` port falls after edge 2, its
-own reset is asserted after edge 3, and its flops load their reset values at
-edge 4. A level is in reset from the edge at which its flops load their reset
-values until they leave them. A transfer taken at that first edge (edge 2 at a
-top port, edge 4 at a quadrant port) meets a ready computed before the reset
-and is lost with the other transfers in flight.
+synchronizer output falls after edge 1, so the top's readies load 0 at edge 2.
+The top's logic reset, which is also the quadrants' ``rst_n``, falls after edge
+2, and the top's logic loads its reset values at edge 3. In the quadrant, the
+port register of ``rst_n`` falls after edge 3 and the readies load 0 at edge 4,
+and the quadrant's logic reset falls after edge 4 and its logic loads its reset
+values at edge 5. A level is in reset from the edge at which its logic loads
+its reset values until it loads its first values out of reset. Since every
+ready is already low at that first edge, the last transfer before a reset takes
+place at edge 2 at a top port or edge 4 at a quadrant port at the latest, and
+it is lost with the other transfers in flight.
 
 Release is counted the same way from edge 0', the first edge that samples
-``rst_n`` high. The top's flops load their first values out of reset at edge
-2' and the quadrant's at edge 4', so the first transfer can take place at edge
-3' at a top port and at edge 5' at a quadrant port, and it must work.
-``rst_n`` must be low for at least 16 edges.
+``rst_n`` high. The top's logic loads its first values out of reset at edge 3'
+and the quadrant's at edge 5', and a ready may be high at those edges, so the
+first transfer can take place at edge 3' at a top port and at edge 5' at a
+quadrant port, and it must work. ``rst_n`` must be low for at least 16 edges.
 
 .. list-table::
    :header-rows: 1
@@ -759,11 +770,12 @@ Release is counted the same way from edge 0', the first edge that samples
 The ring reset
 --------------
 
-The ring reset is synchronized on the ring clock after the test clock mux, and
-counts the same way. The command unit's flops load their reset values at the
-second ``ring_clk`` edge after the one that samples ``ring_rst_n`` low, and load
-their first values out of reset at the second edge after the one that samples
-it high. ``ring_rst_n`` must be low for at least 4 ``ring_clk`` edges.
+The ring reset is synchronized on the ring clock after the test clock mux. Its
+synchronizer output falls after the edge that follows the one that samples
+``ring_rst_n`` low, and from then on the forwarding stage discards taken frames.
+The command unit loads its reset values at the second ``ring_clk`` edge after
+the one that samples ``ring_rst_n`` low, and its first values out of reset at
+the second edge after the one that samples it high. ``ring_rst_n`` must be low for at least 4 ``ring_clk`` edges.
 
 .. list-table::
    :header-rows: 1

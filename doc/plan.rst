@@ -346,13 +346,15 @@ and runs the March:
 One operation takes one cycle, so the March takes 10 x 256 = 2,560 cycles
 (2.13 us). The staging macros take part only at addresses below 128, so they
 see the same six elements over their own 128 entries within the same cycles.
-The controller then waits for the last compares, drops ``bist_run`` and then
-``bist_hold``, sets ``done`` and publishes the results over the ring. The drain
-of an idle block, the clear and the tail add only a few cycles to the 2,560.
-At the end every register and staging entry holds zero, which the last two
-elements leave, and every reuse latch is cleared when ``bist_run`` falls. The
-readies rise again, and a single stuck bit in any macro shows as that macro's
-fail bit.
+The controller then waits 16 cycles for the last compares to land, captures
+the fail bits, drops ``bist_run`` and one cycle later ``bist_hold``, sets
+``done`` and publishes the results over the ring. START clears ``done`` and
+the published fail bits, so a run in progress shows ``busy`` with ``done`` at
+0. With an idle block the drain takes a few cycles, and a run takes about
+2,585 cycles from START to ``done``. At the end every register and staging
+entry holds zero, which the last two elements leave, and every reuse latch is
+cleared when ``bist_run`` falls. The readies rise again, and a single stuck bit
+in any macro shows as that macro's fail bit.
 
 Ring node
 ---------
@@ -421,11 +423,17 @@ Resets
 Both resets are active low and asynchronous at the pins. Each goes through its
 own two-flop synchronizer (``hrf_sync``, whose flops have no reset), and the
 logic behind it resets synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. The top's synchronized ``rst_n`` is the top's reset. The top
-registers it once more for the quadrants' ``rst_n`` port, and the quadrant
-registers its port once more, so the quadrant's reset runs two cycles behind
-the top's at both edges. ``ring_rst_n`` has its own synchronizer on the ring
-clock after the test clock mux.
+asynchronous reset. ``ring_rst_n`` has its own synchronizer on the ring clock
+after the test clock mux.
+
+The main reset is staged so that every ready falls one edge before the logic
+behind it enters reset and rises in the edge at which that logic leaves it.
+The top's ready registers reset from the synchronizer's output, and the top's
+logic from one flop later. That flop's output is also the quadrants' ``rst_n``.
+Inside the quadrant, the port register of ``rst_n`` resets the readies and one
+more register resets the logic, so the quadrant's logic runs two edges behind
+the top's. A transfer taken just before a reset lands in logic that is about to
+be reset and is lost, and no port takes a transfer while its logic is in reset.
 
 A main reset alone returns every main-domain register that has a reset to it.
 The readies drop, collectors become free, latches become invalid, write buffers
@@ -436,7 +444,8 @@ macros keep their contents. The fill station and the ring forwarding stage do
 not notice. After the reset the main side publishes zeros to the ring
 registers. A ring reset alone clears the command unit, the ring registers and
 the ring halves of both handshakes, and the forwarding stage keeps forwarding.
-What each reset does at each port, cycle by cycle, is in *Hailstone-RF interface*.
+What each reset does at each port, edge by edge, is in *Hailstone-RF
+interface*.
 
 Every clock gate's enable is ORed with its domain's reset, so the synchronous
 reset reaches the flops behind a gate from any start state (DR-10). The ring
@@ -453,7 +462,7 @@ miss it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 40 12 48
 
    * - what the main reset must clear
      - cycles
@@ -461,7 +470,7 @@ miss it.
    * - sampling of the asynchronous pin
      - 1
      - the first edge may miss the fall
-   * - ring-request and publish-ack synchronizers
+   * - ring-request and publish-acknowledge synchronizers in the main domain
      - 2
      - they have no reset and must show the ring side's real value before the
        main halves of the handshakes run again
@@ -469,35 +478,35 @@ miss it.
      - 1
      - one edge with reset asserted loads the reset value
    * - flops behind clock gates
+     - 0 (1 counted)
+     - the enable includes the reset, so the gate passes the same edge, and we
+       count one edge of margin for the gate's latch
+   * - the quadrant's extra reset register
+     - 2
+     - the quadrant's logic enters reset two edges after the top's, so a credit
+       pulse that it sends in those two edges is still on its way
+   * - the first register of the credit return path
      - 1
-     - the gate's latch passes the reset-forced enable in the low phase, so
-       we count one more edge
-   * - the quadrant's two extra reset registers
-     - 2
-     - the quadrant enters reset two edges after the top, so a credit pulse
-       that a quadrant sends just before its reset starts is still on its
-       way
-   * - the two registers of the credit return path
-     - 2
-     - that pulse reaches the top's counter two edges later, and the top must
-       still be in reset then, or its counter would exceed four
+     - that pulse must meet the top's first credit register while it is still
+       in reset, or the counter would exceed four
 
-The credit path is the longest chain. The top's reset must cover the
-quadrant's two-edge lag, the two credit registers and one edge to load the
-counter, five edges in all, plus the edge lost in sampling, so six cycles
-suffice. Sixteen leaves ten cycles of margin, and also covers the
-synchronizer flushes, the gates and every pipeline, which all clear in three
+The credit path is the longest chain. The top's logic must stay in reset for
+the quadrant's two-edge lag and the edge at which the first credit register
+drops the pulse, and with the edge lost in sampling and the edge counted for
+the gates that makes five cycles. Sixteen leaves eleven cycles of margin and
+also covers the synchronizer flushes and every pipeline, which clear in three
 edges or fewer. The handshakes with the ring domain need no longer reset,
 because each side raises a new request only after it has seen the other side's
-acknowledge low, however long that takes. Because the quadrant leaves reset
-two edges after the top, a load-return word could reach a quadrant still in
-reset only if the top sent it within two cycles of its own release. It cannot,
-because the earliest return accepted after the release reaches the quadrant
-five cycles later.
+acknowledge low, however long that takes. After a main reset the main side
+also waits 63 cycles, more than three ring clocks, before its first publish, so
+that the ring side has seen the old request fall. At release, a load-return
+word could reach a quadrant still in reset only if the top sent it within two
+cycles of its own release. It cannot, because the earliest return accepted
+after the release reaches the quadrant five cycles later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 40 12 48
 
    * - what the ring reset must clear
      - cycles
@@ -505,7 +514,7 @@ five cycles later.
    * - sampling of the asynchronous pin
      - 1
      - the first edge may miss the fall
-   * - command-ack and publish-request synchronizers
+   * - command-acknowledge and publish-request synchronizers in the ring domain
      - 2
      - no reset, must show the main side's real value at release
    * - command unit, ring registers and handshake halves
@@ -513,7 +522,8 @@ five cycles later.
      - synchronous reset, no clock gate in the ring domain
 
 That is exactly four ``ring_clk`` cycles. The forwarding stage needs no reset
-time, because its state clears on the idle cycle before the next frame.
+time, because its state clears on the idle cycle before the next frame, and it
+discards a frame that it takes while the command unit is in reset.
 
 Floorplan
 =========
@@ -709,13 +719,14 @@ Quadrant ports
 
 A path through the top's outer-edge ports runs from the die pin through the
 top's port buffer in the 15 um strip to the quadrant pin. The top's share of it
-is the buffer and that wire, which we budget at 50 ps at SS (a ``BUFx2`` with
-a 20 ps input slew and about 5 fF of load takes about 45 ps in the kit's slow
-library). Each quadrant budget on the outer edge is the top's budget plus that
-share, in both directions. On the inner edge the other end is a top register in
-the spine, and the cycle is split about evenly. The top's side gets the
-register's clock-to-output and up to 130 um of buffered wire with a fanout of
-four, and the quadrant's side gets its pin-to-register or register-to-pin path.
+is the buffer and that wire, which we budget at 40 ps at SS. A ``BUFx2`` with a
+20 ps input slew and about 3 fF of load (15 um of wire and one input) takes
+about 35 ps in the kit's slow library. Each quadrant budget on the outer edge
+is the top's budget plus that share, in both directions. On the inner edge the
+other end is a top register in the spine, and the 808 ps left after the setup
+uncertainty is split evenly. The top's side gets the register's
+clock-to-output and up to 130 um of buffered wire with a fanout of four, and
+the quadrant's side gets its pin-to-register or register-to-pin path.
 
 .. list-table::
    :header-rows: 1
@@ -726,46 +737,48 @@ four, and the quadrant's side gets its pin-to-register or register-to-pin path.
      - output
      - derivation
    * - ``disp_valid``, ``disp_desc``, ``disp_ready``
-     - 383 ps
-     - 383 ps
-     - 333 + 50
+     - 373 ps
+     - 373 ps
+     - 333 + 40
    * - ``opnd_valid``, ``opnd_data``, ``opnd_tag``
      -
-     - 383 ps
-     - 333 + 50
+     - 373 ps
+     - 333 + 40
    * - ``wb_valid``, ``wb_addr``, ``wb_mask``, ``wb_data``, ``wb_ready``
-     - 425 ps
-     - 425 ps
-     - 375 + 50
+     - 415 ps
+     - 415 ps
+     - 375 + 40
    * - ``ldone_valid``, ``ldone_addr``
      -
-     - 383 ps
-     - 333 + 50
+     - 373 ps
+     - 333 + 40
    * - ``lret_*`` in, ``lret_credit`` out
-     - 400 ps
-     - 400 ps
-     - top register at the spine midpoint, about half the cycle
+     - 404 ps
+     - 404 ps
+     - top register at the spine midpoint, half of 808 ps
    * - ``bist_*`` in, ``bist_fail``, ``bist_idle`` out
-     - 400 ps
-     - 400 ps
-     - top register at the controller, about half the cycle
+     - 404 ps
+     - 404 ps
+     - top register at the controller, half of 808 ps
    * - ``rst_n``
-     - 400 ps
+     - 404 ps
      -
-     - top's registered copy of the synchronized reset
+     - the top's registered copy of the synchronized reset
 
 The minimum delays stay at 0 at the quadrant. Leaving out the top's share at
 FF is pessimistic for hold, which is what we want. ``test_mode`` is held by
 case analysis in every mode (0 in ``func`` and ``mbist``, 1 in ``shift``), and
 ``scan_en`` is held at 0 in ``func`` and ``mbist``.
 
-Scan ports carry no functional data, but they are constrained in every mode so
-that no endpoint is left out. At 10 ns in ``shift``, the top's ``scan_in``,
-``scan_en`` and ``scan_out`` get 2.0 ns, and the quadrant's 4.0 ns, since the
-top's share includes up to 530 um of spine wire from the north pins. In
-``func`` and ``mbist`` the top's scan ports get 200 ps and the quadrant's 500 ps.
-The top then has 300 ps for the spine wire and the quadrant 300 ps for its
-first or last chain flop, which stitching by location puts near the pin.
+The scan and test ports (``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``)
+carry no functional data and have no budget in the requirements. They are
+constrained in every mode so that no endpoint is left out, with 40% of the
+period each way at both levels (333 ps in ``func`` and ``mbist``, 4.0 ns in
+``shift``). Between a top pin on the north edge and a quadrant's inner-edge pin
+lie up to 530 um of spine wire, which in ``shift`` has 2 ns and in ``func``
+only about 140 ps. That is enough because stitching by location puts a chain's
+first and last flop next to its pin, so the quadrant uses little of its
+share, and flat timing checks it.
 
 Crossings
 ---------
