@@ -1,7 +1,11 @@
 # Hailstone-RF quadrant partition, port constraints shared by every mode
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with ::hrf_no_port_drivers set to 1, because the
+# view writer would count the input driver into every arc.
+if {![info exists ::hrf_no_port_drivers] || !$::hrf_no_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation
