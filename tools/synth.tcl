@@ -20,10 +20,12 @@ foreach vt $thresholds {
     read_liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
-# Cells kept out of the netlist
-# DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after the floorplan.
-# The fractional-drive cells are the ones the platform bars from layout.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+# Cells kept out of the netlist, as in layout
+# DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after the
+# floorplan, which it cannot do for falling-edge or resettable flops. The
+# weakest drives are left out for routability. The instantiated clock gates
+# stay, but no new ones are made.
+set_dont_use {*xp33_ASAP7* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
 
 # Macros last, since their Liberty is in ns and pF
 if {$level eq "hrf_quad"} {
