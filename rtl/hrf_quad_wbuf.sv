@@ -39,9 +39,11 @@ module hrf_quad_wbuf #(
   output logic [7:0]                    lret_fill,
 
   output logic [3:0][7:0]               request,
+  output logic [3:0][7:0]               fill_request,
   output logic [7:0]                    urgent,
   output logic [7:0]                    partial,
   output logic [7:0][7:0]               request_address,
+  output logic [1:0][7:0]               fill_request_address,
   output logic [7:0][7:0]               older,
 
   output logic                          room_one,
@@ -81,10 +83,7 @@ module hrf_quad_wbuf #(
   logic [7:0]             partial_now;
   logic [7:0]             partial_next;
   logic [7:0]             eligible_now;
-  logic [7:0]             eligible_next;
   logic [7:0]             owner_next;
-  logic [7:0]             access_next;
-  logic [7:0][1:0]        bank_next;
   logic [PAIRS-1:0]       age_next;
   logic [7:0][7:0]        older_now;
   logic [511:0]           merge_data;
@@ -137,13 +136,10 @@ module hrf_quad_wbuf #(
     for (genvar second = 0; second < 8; second++) begin : g_pair
       if (first < second) begin : g_upper
         assign older_now[first][second] = age[pair(first, second)];
-        assign older[first][second] = age_next[pair(first, second)];
       end else if (first > second) begin : g_lower
         assign older_now[first][second] = ~age[pair(second, first)];
-        assign older[first][second] = ~age_next[pair(second, first)];
       end else begin : g_diagonal
         assign older_now[first][second] = 1'b0;
-        assign older[first][second] = 1'b0;
       end
     end
   end
@@ -186,25 +182,32 @@ module hrf_quad_wbuf #(
     end
   end
 
+  // Held entries request from this cycle's state, so a write whose last
+  // older reader or older entry goes in this cycle waits one cycle more. Only
+  // this cycle's own grant is taken out at once.
+  logic [7:0] held_ready;
+  logic [7:0] held_access;
+  logic [7:0] fill_blocked;
+  logic [7:0] fill_ready;
+
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       partial_now[entry] = ~&mask[entry];
-      if (fill[entry])
-        partial_next[entry] = (entry < 4) ? ~&wb_mask : ~&lret_mask;
-      else
-        partial_next[entry] = partial_now[entry] & ~merge_load[entry];
+      partial_next[entry] = partial_now[entry] & ~merge_load[entry];
       eligible_now[entry] = valid[entry] & ~|older_readers[entry] & ~|blocked[entry] & ~merge_load[entry];
-      eligible_next[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry];
-      if (fill[entry])
-        bank_next[entry] = fill_address[entry][1:0];
-      else
-        bank_next[entry] = address[entry][1:0];
-      if (fill[entry])
-        request_address[entry] = fill_address[entry][9:2];
-      else
-        request_address[entry] = address[entry][9:2];
+      held_ready[entry] = valid[entry] & ~write_grant[entry] & ~merge_grant[entry] & ~|older_readers[entry] & ~|blocked[entry];
+      fill_blocked[entry] = 1'b0;
+      for (int other = 0; other < 8; other++) begin
+        if (other != entry && live[other] && address[other] == fill_address[entry])
+          fill_blocked[entry] = 1'b1;
+      end
+      if (entry >= 4 && |wb_fill && same_address)
+        fill_blocked[entry] = 1'b1;
     end
   end
+
+  assign fill_ready[3:0] = wb_fill[3:0] & {4{&wb_mask & ~|wb_readers}} & ~fill_blocked[3:0];
+  assign fill_ready[7:4] = lret_fill[7:4] & {4{&lret_mask & ~|lret_readers}} & ~fill_blocked[7:4];
 
   // The merge owner is chosen from this cycle's state, a cycle behind the
   // write requests, to keep the owner choice out of the arbiter loop.
@@ -226,15 +229,22 @@ module hrf_quad_wbuf #(
   assign owner_next = |(owner & ~merge_grant) ? owner : owner_oldest;
 
   // requests for the arbiters
-  assign access_next = eligible_next & (~partial_next | owner_next);
+  assign held_access = held_ready & (~partial_next | owner_next);
   assign partial = partial_next;
   assign urgent = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
+  assign older = older_now;
+  assign fill_request_address[0] = wb_addr[9:2];
+  assign fill_request_address[1] = lret_addr[9:2];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int entry = 0; entry < 8; entry++) begin
-        request[bank][entry] = access_next[entry] && bank_next[entry] == 2'(bank);
+        request[bank][entry] = held_access[entry] && address[entry][1:0] == 2'(bank);
+        fill_request[bank][entry] = fill_ready[entry] && fill_address[entry][1:0] == 2'(bank);
       end
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      request_address[entry] = address[entry][9:2];
     end
   end
 
@@ -290,6 +300,12 @@ module hrf_quad_wbuf #(
       lret_credit <= credit_next;
     end
   end
+
+  // A write in a port register always finds a free entry of its port, and the
+  // owed credits never exceed the port's four entries.
+  assert property (@(posedge clk) disable iff (!reset_n) wb_valid |-> ~&valid[3:0]);
+  assert property (@(posedge clk) disable iff (!reset_n) lret_valid |-> ~&valid[7:4]);
+  assert property (@(posedge clk) disable iff (!reset_n) {1'b0, owed} + {1'b0, freed} <= 4'd4);
 
   // port 0 room for the ready
   logic [3:0] free_next;
