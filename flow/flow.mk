@@ -1,0 +1,67 @@
+# Layout flow of both levels
+#
+# Each stage reads the database of the stage before it and writes its own
+# under build/<level>/<stage>/.  A stage reruns only when the checksum of its
+# inputs changes: its script, the shared scripts, the level's settings, the
+# checksum of the stage before it and any file it reads besides.
+
+FLOW_DIR    := $(ROOT)/flow
+KIT         ?= $(FLOW_HOME)/platforms/asap7
+
+QUAD        := hrf_quad
+TOP         := hailstone_rf
+QUAD_NETLIST ?= $(BUILD)/$(QUAD)/synth/$(QUAD).v
+TOP_NETLIST  ?= $(BUILD)/$(TOP)/synth/$(TOP).v
+QUAD_SDC    := $(ROOT)/constraints/$(QUAD)
+TOP_SDC     := $(ROOT)/constraints/$(TOP)
+QUAD_VIEWS  := $(BUILD)/$(QUAD)/views
+
+# Each stage after the first names the stage that it reads.
+STAGES      := floorplan macros:floorplan grid:macros pins:grid scan_swap:pins \
+               global_place:scan_swap scan_stitch:global_place place:scan_stitch
+TIMED       := global_place scan_stitch place
+
+# Shared scripts come first in a stage's checksum.  A stage script of the
+# level's own folder wins over a shared one of the same name.  Of the level's
+# settings a stage counts the design array and the array of its own name.
+flow_common  = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tracks.tcl
+settings     = awk -v stage=$(2) '{ line = line $$$$0 } /\\$$$$/ { next } \
+                 line ~ "^set (design|" stage ")\\(" { print line } { line = "" }' $(FLOW_DIR)/$(1).tcl
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
+stage_name   = $(word 1,$(subst :, ,$(1)))
+stage_input  = $(word 2,$(subst :, ,$(1)))
+
+define run_stage
+	@mkdir -p $(@D)
+	@echo "layout: $(1) $(2)"
+	@cd $(@D) && set -o pipefail && \
+	  KIT=$(KIT) LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
+	  THREADS=$(THREADS) NETLIST=$(3) SDC_DIR=$(4) QUAD_VIEWS=$(QUAD_VIEWS) \
+	  $(PNR_TOOL) -exit $(call stage_script,$(1),$(2)) > $(2).log 2>&1 \
+	  || { tail -n 30 $(2).log; exit 1; }
+endef
+
+# $(1) level, $(2) stage, $(3) stage before, $(4) netlist, $(5) constraints,
+# $(6) further inputs
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256)
+	@mkdir -p $$(@D)
+	@{ $(settings); cat $(flow_common) $$(call stage_script,$(1),$(2)) \
+	  $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6) \
+	  $(if $(filter $(2),$(TIMED)),$(wildcard $(5)/*.sdc)); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256 $(if $(3),$(BUILD)/$(1)/$(3)/$(1).odb) $(6)
+	$$(call run_stage,$(1),$(2),$(4),$(5))
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(QUAD),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(QUAD_NETLIST),$(QUAD_SDC),$(if $(call stage_input,$(stage)),,$(QUAD_NETLIST)))))
+
+.PHONY: quad FORCE
+quad: $(BUILD)/$(QUAD)/place/$(QUAD).odb
+
+FORCE:

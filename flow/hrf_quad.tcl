@@ -1,0 +1,73 @@
+# Quadrant partition settings, by stage
+
+set design(top) hrf_quad
+set design(netlist) $::env(NETLIST)
+set design(sdc_dir) $::env(SDC_DIR)
+set design(sram) fakeram_256x128
+set design(macro_lefs) [list $kit/lef/fakeram_256x128.lef]
+set design(macro_libs) [list fakeram_256x128 [dict create \
+  slow $kit/lib/NLDM/fakeram_256x128.lib \
+  typical $kit/lib/NLDM/fakeram_256x128.lib \
+  fast $kit/lib/NLDM/fakeram_256x128.lib]]
+set design(vts) {RVT LVT SLVT}
+set design(corners) {slow fast}
+set design(timing_modes) {func shift}
+set design(tap) TAPCELL_ASAP7_75t_R
+set design(scan_chains) 16
+set design(scan_in) scan_in
+set design(scan_out) scan_out
+set design(scan_enable) scan_en
+
+# Weakest drives are left out for routability, and flops without a scan
+# twin or with a reset are left out because the swap cannot map them.
+set design(dont_use) {*xp33_ASAP7* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
+
+# The height is fixed by the die plan (two quadrants and a channel), and
+# both sides are whole steps of a grid that keeps every routing track and
+# row in step when the block is mirrored at the top.
+set floorplan(utilization) 0.63
+set floorplan(height) 259.2
+set floorplan(step_x) 1.728
+
+set macros(index_pattern) {g_macro\W*(\d+)\W}
+set macros(outer_column) 10.0
+set macros(inner_column) 10.0
+set macros(back_gap) 0.0
+set macros(halo) 1.0
+set macros(pin_track_pitch) 0.048
+set macros(pin_track_offset) 0.024
+set macros(channel_density) 30
+
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_pitch) 5.4
+set grid(m5_offset) 1.35
+set grid(m6_width) 0.288
+set grid(m6_pitch) 5.4
+set grid(m6_offset) 2.7
+set grid(macro_halo) 1.0
+
+set pins(edge_margin) 1.0
+set pins(outer_layers) {M4 M6}
+set pins(inner_layers) {M4 M6}
+set pins(link_density) 8.4
+set pins(wide_spacing) 0.072
+
+set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+set global_place(density) 0.70
+set global_place(padding) 1
+
+set scan_stitch(sync_stages) {}
+set scan_stitch(segment_clock) {}
+set scan_stitch(segment_chain) -1
+set scan_stitch(strip_axis) y
+set scan_stitch(entry_side) high
+set scan_stitch(lane_pair_width) 6.0
+set scan_stitch(first_port) 0
+set scan_stitch(lockup) DLLx1_ASAP7_75t_R
+set scan_stitch(out_buffer) BUFx2_ASAP7_75t_R
+set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
+set scan_stitch(enable_fanout) 40
+
+set place(setup_margin) 0

@@ -1,0 +1,37 @@
+# Quadrant power grid: M1 and M2 rails, M5 and M6 straps
+#
+# The M6 straps are the partition's supply pins, which the top's M7 straps
+# land on. The macros' M4 supply pins take the M5 straps that run over them.
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_db [stage_db macros]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) \
+  -offset $grid(m5_offset) -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) \
+  -offset $grid(m6_offset) -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name sram -macro -cells $design(sram) -voltage_domains CORE \
+  -halo [list $grid(macro_halo) $grid(macro_halo) $grid(macro_halo) $grid(macro_halo)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage
