@@ -8,6 +8,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# ring_clk
+# The tester may keep ring_clk running, but the test clock mux takes it to no
+# register in this mode.
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
 # Test pins
 # test_mode is 1 in test, so the test clock mux clocks the ring domain from clk and every chain shifts on one clock.
 set_case_analysis 1 [get_ports test_mode]
