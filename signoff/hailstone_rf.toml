@@ -38,6 +38,58 @@ sdc = ["constraints/hailstone_rf/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/hailstone_rf/shift.sdc"]
 
+# The shift constraints keep the functional port delays, on clk for the ring
+# ports as well
+[[timing.port]]
+name = "q*_disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "q*_opnd_*"
+modes = ["shift"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "q*_wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "q*_ldone_*"
+modes = ["shift"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "l1_ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+
+[[timing.port]]
+name = "sfu_ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # Scan port budgets
 [[timing.port]]
 name = "scan_in*"

@@ -27,44 +27,45 @@ name = "shift"
 sdc = ["constraints/hrf_quad/shift.sdc"]
 
 # Port budgets of the partition: the top's budget plus its port buffer and
-# strip wire on the outer edge, about half the cycle on the inner edge
+# strip wire on the outer edge, about half the cycle on the inner edge. The
+# shift constraints keep the same port delays.
 [[timing.port]]
 name = "disp_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.383]
 output_ns = [0.0, 0.383]
 
 [[timing.port]]
 name = "opnd_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 output_ns = [0.0, 0.383]
 
 [[timing.port]]
 name = "wb_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "ldone_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 output_ns = [0.0, 0.383]
 
 [[timing.port]]
 name = "lret_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "bist_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
