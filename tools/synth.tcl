@@ -42,19 +42,26 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # RTL
+# The top's list holds only its own files, so the quadrant's list comes first.
+set lists {hrf_quad}
+if {$level eq "hailstone_rf"} {
+    lappend lists hailstone_rf
+}
 set sources {}
 set includes {}
-set list [open rtl/$level.f]
-foreach line [split [read $list] \n] {
-    set line [string trim [regsub {//.*$|#.*$} $line {}]]
-    if {$line eq ""} continue
-    if {[regexp {^\+incdir\+(.*)$} $line -> dir]} {
-        lappend includes {*}[split [string trimright $dir +] +]
-    } else {
-        lappend sources $line
+foreach name $lists {
+    set list [open rtl/$name.f]
+    foreach line [split [read $list] \n] {
+        set line [string trim [regsub {//.*$|#.*$} $line {}]]
+        if {$line eq ""} continue
+        if {[regexp {^\+incdir\+(.*)$} $line -> dir]} {
+            lappend includes {*}[split [string trimright $dir +] +]
+        } elseif {$line ni $sources} {
+            lappend sources $line
+        }
     }
+    close $list
 }
-close $list
 set options [list -top $level]
 foreach dir $includes { lappend options -include $dir }
 
