@@ -60,8 +60,6 @@
     "files": [
       "tb/hrf_fault_pkg.sv",
       "tb/hrf_ref_pkg.sv",
-      "models/fakeram_256x128.sv",
-      "models/fakeregfile_128x64.sv",
       "tb/hailstone_rf_tb.sv"
     ],
     "inc": [

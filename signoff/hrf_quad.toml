@@ -13,6 +13,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
 
+# The bench runs the whole top, whose staging macros need their model here.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # Modes
 [[mode]]
 name = "func"
