@@ -1,11 +1,11 @@
 // Quadrant partition of the operand register file
 //
-// Every input lands in a port register and every output leaves from a
-// register. Descriptors go to the collectors, which read their sources from the
-// four banks through per-bank arbiters and the crossbar and issue the oldest
-// ready instruction to the operand register. Writebacks from the ALU port and
-// the load-return port wait in the write buffer and drain into banks that no
-// read needs. The MBIST collars take the macros while bist_run is high.
+// Descriptors go to the collectors, which read their sources from the four
+// banks through per-bank arbiters and the crossbar, and the oldest ready
+// instruction goes to the operand register. Writebacks from the ALU port and the
+// load-return port wait in the write buffer and drain into banks that no read
+// needs. Every input lands in a port register and every output leaves from a
+// register, and the MBIST collars take the macros while bist_run is high.
 module hrf_quad #(
   parameter int COLLECTORS = 4
 ) (

@@ -1,11 +1,11 @@
 // Arbiter of one bank: one access a cycle to its four macros
 //
-// Each cycle we register two candidates from next cycle's requests: the read of
-// the oldest collector with a requesting slot in this bank (lowest slot first),
+// Each cycle we register two candidates from next cycle's requests, the read of
+// the oldest collector with a requesting slot in this bank (lowest slot first)
 // and the write buffer entry that would go first (the oldest urgent one, else
-// the oldest). The grant then only picks between them, so the macro pins see
-// two gates after the candidate registers. Reads win over writes unless the
-// write is urgent. A partial entry's candidate access is its merge read.
+// the oldest). The grant then only picks between them, reads first unless the
+// write is urgent, so the macro pins are two gates from the candidate registers.
+// A partial entry's access is its merge read.
 module hrf_quad_arbiter #(
   parameter int COLLECTORS = 4
 ) (

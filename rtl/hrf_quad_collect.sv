@@ -3,10 +3,10 @@
 // A descriptor in the dispatch port register goes to the free collector that
 // last served its warp, else to the lowest free one. Each valid source either
 // hits the slot's reuse latch or requests its bank, after waiting for every
-// older buffered write to its register. A slot's latch_valid bit carries the
-// reuse flag while the collector is busy and is the latch itself once the
-// collector is free, and every write in a port register clears it on a match.
-// We register a one-hot select of the oldest collector that will be ready.
+// older buffered write to its register. A slot's latch_valid bit holds the
+// reuse flag while the collector is busy and is the latch once it is free, and
+// a write in a port register clears it on a match. The issue select of the
+// oldest collector that will be ready is registered one-hot.
 module hrf_quad_collect #(
   parameter int COLLECTORS = 4
 ) (

@@ -1,11 +1,11 @@
 // Write buffer of eight entries, 0 to 3 for the ALU port and 4 to 7 for loads
 //
 // An entry fills from its port register and drains into its bank through the
-// bank arbiter. It may write once no older instruction still has to read its
-// register (older_readers) and no older entry holds the same register
-// (blocked). A partial entry first reads its bank, one entry at a time (the
-// merge owner), and merges the read word by lane before its full write. We hand
-// the arbiters next cycle's requests, so their candidates are registered.
+// bank arbiter, once no older instruction still has to read its register
+// (older_readers) and no older entry holds the same register (blocked). A
+// partial entry first reads its bank, one entry at a time (the merge owner), and
+// merges the read word by lane before its full write. We hand the arbiters next
+// cycle's requests, so their candidates can be registered.
 module hrf_quad_wbuf #(
   parameter int COLLECTORS = 4
 ) (
@@ -144,7 +144,7 @@ module hrf_quad_wbuf #(
     end
   end
 
-  // Both ports may fill in one cycle; the ALU entry is then the older one.
+  // When both ports fill in one cycle, the ALU entry is the older one.
   always_comb begin
     for (int first = 0; first < 8; first++) begin
       for (int second = first + 1; second < 8; second++) begin
