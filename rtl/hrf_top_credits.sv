@@ -15,6 +15,13 @@ module hrf_top_credits (
   logic [3:0] returned_first;
   logic [3:0] returned_second;
   logic [2:0] count [4];
+  logic [2:0] count_next [4];
+
+  // credit_available is registered from the next count for the read arbiter
+  always_comb begin
+    for (int quad = 0; quad < 4; quad++)
+      count_next[quad] = count[quad] + 3'(returned_second[quad]) - 3'(read_enable && read_quad == 2'(quad));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -22,20 +29,21 @@ module hrf_top_credits (
       returned_second <= 4'd0;
       for (int quad = 0; quad < 4; quad++)
         count[quad] <= 3'd4;
+      credit_available <= 4'hf;
     end else begin
       returned_first <= lret_credit;
       returned_second <= returned_first;
-      for (int quad = 0; quad < 4; quad++)
-        count[quad] <= count[quad] + 3'(returned_second[quad]) - 3'(read_enable && read_quad == 2'(quad));
+      for (int quad = 0; quad < 4; quad++) begin
+        count[quad] <= count_next[quad];
+        credit_available[quad] <= count_next[quad] != 3'd0;
+      end
     end
   end
 
   always_comb begin
     credits_home = 1'b1;
-    for (int quad = 0; quad < 4; quad++) begin
-      credit_available[quad] = count[quad] != 3'd0;
+    for (int quad = 0; quad < 4; quad++)
       credits_home = credits_home & (count[quad] == 3'd4);
-    end
   end
 
 endmodule

@@ -35,6 +35,8 @@ module hrf_top_staging_queue (
   logic [4:0] write_pointer [4];
   logic [4:0] read_pointer [4];
   logic [5:0] count [4];
+  logic [3:0] occupied;
+  logic [3:0] full;
   logic       last_channel;
   logic [1:0] last_quad;
 
@@ -43,16 +45,21 @@ module hrf_top_staging_queue (
   logic        write_channel;
   logic [1:0]  write_quad;
   logic [3:0]  candidate;
+  logic [3:0]  read_grant;
   logic [1:0]  read_choice;
+  logic [6:0]  channel_address [2];
   logic [3:0]  push;
   logic [3:0]  take;
+  logic [5:0]  count_next [4];
   logic [25:0] entry_info [128];
   logic [25:0] queue_head_info [4];
   logic [25:0] issued_info;
 
   // write arbitration
-  assign eligible[0] = head_valid[0] & ~count[head_quad[0]][5];
-  assign eligible[1] = head_valid[1] & ~count[head_quad[1]][5];
+  // The staging address of each channel's head is formed beside the grant,
+  // which then only selects one, to keep the macro address path short.
+  assign eligible[0] = head_valid[0] & ~full[head_quad[0]];
+  assign eligible[1] = head_valid[1] & ~full[head_quad[1]];
   assign grant[0] = eligible[0] & (~eligible[1] | last_channel);
   assign grant[1] = eligible[1] & (~eligible[0] | ~last_channel);
   assign pop = grant;
@@ -60,33 +67,51 @@ module hrf_top_staging_queue (
   assign write_enable = |grant;
   assign write_channel = grant[1];
   assign write_quad = head_quad[write_channel];
-  assign write_address = {write_quad, write_pointer[write_quad]};
+  assign channel_address[0] = {head_quad[0], write_pointer[head_quad[0]]};
+  assign channel_address[1] = {head_quad[1], write_pointer[head_quad[1]]};
+  assign write_address = channel_address[write_channel];
   assign write_data = head_data[write_channel];
 
   // read arbitration, the quadrant after the last one served goes first
+  assign candidate = occupied & credit_available;
+
+  // The grant is one-hot and selects the read pointer directly, because the
+  // macro read address is the latest path of the stage.
   always_comb begin
-    for (int quad = 0; quad < 4; quad++)
-      candidate[quad] = (count[quad] != 6'd0) & credit_available[quad];
-    read_choice = last_quad;
-    read_enable = 1'b0;
+    read_grant = 4'd0;
     for (int offset = 4; offset >= 1; offset--) begin
-      if (candidate[last_quad + 2'(offset)]) begin
-        read_enable = 1'b1;
-        read_choice = last_quad + 2'(offset);
+      if (candidate[last_quad + 2'(offset)])
+        read_grant = 4'd1 << (last_quad + 2'(offset));
+    end
+  end
+
+  always_comb begin
+    read_address = 7'd0;
+    read_choice = 2'd0;
+    for (int quad = 0; quad < 4; quad++) begin
+      if (read_grant[quad]) begin
+        read_address = read_address | {2'(quad), read_pointer[quad]};
+        read_choice = read_choice | 2'(quad);
       end
     end
   end
 
+  assign read_enable = |read_grant;
   assign read_quad = read_choice;
-  assign read_address = {read_choice, read_pointer[read_choice]};
 
   // queue state
   // Count steps are chosen by push and take at the end of the path, because
-  // both come late out of the arbiters.
+  // both come late out of the arbiters. The occupied and full flags are
+  // registered from the next count, so the arbiters start from flops.
   always_comb begin
     for (int quad = 0; quad < 4; quad++) begin
       push[quad] = write_enable & (write_quad == 2'(quad));
-      take[quad] = read_enable & (read_choice == 2'(quad));
+      take[quad] = read_grant[quad];
+      case ({push[quad], take[quad]})
+        2'b10: count_next[quad] = count[quad] + 6'd1;
+        2'b01: count_next[quad] = count[quad] - 6'd1;
+        default: count_next[quad] = count[quad];
+      endcase
     end
   end
 
@@ -99,6 +124,8 @@ module hrf_top_staging_queue (
         read_pointer[quad] <= 5'd0;
         count[quad] <= 6'd0;
       end
+      occupied <= 4'd0;
+      full <= 4'd0;
     end else begin
       if (write_enable)
         last_channel <= write_channel;
@@ -109,11 +136,9 @@ module hrf_top_staging_queue (
           write_pointer[quad] <= write_pointer[quad] + 5'd1;
         if (take[quad])
           read_pointer[quad] <= read_pointer[quad] + 5'd1;
-        case ({push[quad], take[quad]})
-          2'b10: count[quad] <= count[quad] + 6'd1;
-          2'b01: count[quad] <= count[quad] - 6'd1;
-          default: count[quad] <= count[quad];
-        endcase
+        count[quad] <= count_next[quad];
+        occupied[quad] <= count_next[quad] != 6'd0;
+        full[quad] <= count_next[quad][5];
       end
     end
   end
@@ -146,6 +171,6 @@ module hrf_top_staging_queue (
 
   assign {issued_addr, issued_mask} = issued_info;
 
-  assign empty = (count[0] == 6'd0) & (count[1] == 6'd0) & (count[2] == 6'd0) & (count[3] == 6'd0);
+  assign empty = ~(|occupied);
 
 endmodule
