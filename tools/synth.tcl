@@ -85,6 +85,16 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # the clock arrives at every register as at the ports.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis aims at a late derate 15 points above the SDC's, which leaves the
+# placer room for wire delay. On commit 94f530c this cost the quadrant no area.
+set_timing_derate -late 1.20 -cell_delay
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+        set_timing_derate -late 1.25 -cell_delay $cells
+    }
+}
+
 # gatesyn lets clk through the ring domain's test clock mux although the SDC
 # holds test_mode at 0, and then times the ring registers against clk as
 # well, under the crossing bounds and ring_clk's 4 ns port budgets. The two
