@@ -447,10 +447,10 @@ three counts:
   register.
 
 ``disp_ready`` is high in ``k+1`` when ``free + soon - held`` is at least 1 and
-the quadrant is not holding for BIST. It is low while the quadrant is in reset,
-and may be high from the edge at which its logic leaves reset. With four collectors and
-one descriptor a cycle in the conflict-free case this keeps ``disp_ready``
-high. A descriptor taken in cycle ``k`` is allocated in cycle ``k+1``, always
+the quadrant is not holding for BIST. It is low while the quadrant is in
+reset, and may be high from the edge at which its logic leaves reset. With four
+collectors and one descriptor a cycle in the conflict-free case this keeps
+``disp_ready`` high. A descriptor taken in cycle ``k`` is allocated in cycle ``k+1``, always
 to a free collector, and its operands are at the pins in cycle ``k+5`` at the
 earliest. Without bank conflicts they arrive no later than cycle ``k+6``.
 
@@ -760,10 +760,11 @@ quadrant port, and it must work. ``rst_n`` must be low for at least 16 edges.
    * - fill bus
      - unaffected
    * - ring
-     - forwarding is unaffected. After the reset the main side publishes zeros,
-       so STATUS and RESULT read 0. A command whose ring request is still high
-       when the main reset ends is executed after it, and a START then begins a
-       new run
+     - forwarding is unaffected. STATUS and RESULT keep their old values until
+       the zero publish arrives, which leaves the main side 63 cycles after the
+       reset ends and then takes the crossing (a few ring cycles). A command
+       whose ring request is still high when the main reset ends is executed
+       after it, and a START then begins a new run
    * - register file, staging macros
      - contents kept
 

@@ -118,7 +118,8 @@ on its own collector keeps its reuse latches. ``disp_ready`` is registered and
 is high only when the next descriptor is sure to find a free collector in the
 following cycle, so a descriptor never waits in the port register. The rule
 counts the collectors that will be free and adds one when some busy collector
-will surely issue in that cycle. The exact terms are in *Hailstone-RF interface*, section "Dispatch".
+will surely issue in that cycle. The exact terms are in
+*Hailstone-RF interface*, section "Dispatch".
 
 Compiler reuse flags work per slot. When an instruction issues, slot ``s``
 keeps its value latched, tagged with source ``s``'s register, only if the
@@ -711,7 +712,11 @@ These are maximum delays from the mean clock arrival at the port registers. The
 minimum delay of every port is 0. Every input goes straight into a port
 register before any decision uses it, and every output, ready included, comes
 straight from a register, because a ready that depended on the same cycle's
-valid could not meet both budgets. The ports' driver is a ``BUFx2_ASAP7_75t_R``
+valid could not meet both budgets. The ring ports are the one exception. The
+node's single ``ring_clk`` cycle of latency leaves the hop decrement, the reply
+substitution and the read lookup between ``ring_in`` and the output and command
+registers, and the 4 ns budgets on the 10 ns ring clock leave about 2 ns for
+that logic. The ports' driver is a ``BUFx2_ASAP7_75t_R``
 and their load 4 fF.
 
 Quadrant ports
