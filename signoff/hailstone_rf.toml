@@ -113,6 +113,42 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_request.request$*"]
+reason = "request of the ring-to-main command handshake, into u_request_sync in the main domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_request.opcode_start$*"]
+reason = "command opcode, held in a ring flop while the request is high and read on the main side only with the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_request.acknowledge$*"]
+reason = "acknowledge of the command handshake, into u_acknowledge_sync in the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_publish.request$*"]
+reason = "request of the main-to-ring publish handshake, into u_request_sync in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_publish.held*"]
+reason = "published done, busy and fail bits, held while the request is high and copied in the ring domain only in the cycle its synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_publish.acknowledge$*"]
+reason = "acknowledge of the publish handshake, into u_acknowledge_sync in the main domain"
+
+# Lockup latches at both ends of the ring-domain segment of chain 71
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching puts between the main and ring domains' flops"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

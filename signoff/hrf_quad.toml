@@ -94,6 +94,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Test pin that the quadrant does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the quadrant has no test clock mux; the port stays so that both levels have the same test pins"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
