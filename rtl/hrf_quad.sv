@@ -238,12 +238,9 @@ module hrf_quad #(
   end
 
   // collectors
-  logic [3:0][SLOTS-1:0]                bank_read_request;
+  logic [SLOTS-1:0]                     read_request;
   logic [SLOTS-1:0][7:0]                read_address;
   logic [COLLECTORS-1:0][COLLECTORS-1:0] collector_older;
-  logic [COLLECTORS-1:0]                allocate;
-  logic [3:0][2:0]                      bank_new_request;
-  logic [2:0][7:0]                      new_address;
   logic [SLOTS-1:0]                     wb_readers;
   logic [SLOTS-1:0]                     lret_readers;
   logic [7:0]                           waiting;
@@ -259,12 +256,9 @@ module hrf_quad #(
   logic [7:0][9:0]                      entry_address;
   logic [7:0]                           wb_fill;
   logic [7:0]                           lret_fill;
-  logic [3:0][7:0]                      bank_write_request;
-  logic [3:0][7:0]                      bank_fill_request;
-  logic [1:0][7:0]                      fill_address;
+  logic [7:0]                           write_request;
   logic [7:0]                           write_urgent;
   logic [7:0]                           write_partial;
-  logic [7:0][7:0]                      write_address;
   logic [7:0][7:0]                      entry_older;
   logic                                 buffer_room_one;
   logic                                 buffer_room_two;
@@ -304,12 +298,9 @@ module hrf_quad #(
     .lret_fill     (lret_fill),
     .write_grant   (write_grant),
     .read_grant    (read_grant),
-    .read_request  (bank_read_request),
+    .request       (read_request),
     .read_address  (read_address),
     .older         (collector_older),
-    .allocate      (allocate),
-    .new_request   (bank_new_request),
-    .new_address   (new_address),
     .wb_readers    (wb_readers),
     .lret_readers  (lret_readers),
     .waiting       (waiting),
@@ -350,12 +341,9 @@ module hrf_quad #(
     .address         (entry_address),
     .wb_fill         (wb_fill),
     .lret_fill       (lret_fill),
-    .request         (bank_write_request),
-    .fill_request    (bank_fill_request),
+    .request         (write_request),
     .urgent          (write_urgent),
     .partial         (write_partial),
-    .request_address (write_address),
-    .fill_request_address (fill_address),
     .older           (entry_older),
     .room_one        (buffer_room_one),
     .room_two        (buffer_room_two),
@@ -367,22 +355,17 @@ module hrf_quad #(
   // bank arbiters
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     hrf_quad_arbiter #(
-      .COLLECTORS (COLLECTORS)
+      .COLLECTORS (COLLECTORS),
+      .BANK       (bank)
     ) u_arbiter (
-      .clk             (clk),
-      .reset_n         (reset_n),
-      .read_request    (bank_read_request[bank]),
+      .read_request    (read_request),
+      .read_bank       (source_bank),
       .read_address    (read_address),
       .collector_older (collector_older),
-      .allocate        (allocate),
-      .new_request     (bank_new_request[bank]),
-      .new_address     (new_address),
-      .write_request   (bank_write_request[bank]),
-      .fill_request    (bank_fill_request[bank]),
+      .write_request   (write_request),
       .write_urgent    (write_urgent),
       .write_partial   (write_partial),
-      .write_address   (write_address),
-      .fill_address    (fill_address),
+      .write_address   (entry_address),
       .entry_older     (entry_older),
       .read_grant      (bank_read_grant[bank]),
       .write_grant     (bank_write_grant[bank]),

@@ -1,30 +1,24 @@
 // Arbiter of one bank: one access a cycle to its four macros
 //
-// Each cycle we register two candidates from next cycle's requests, the read of
-// the oldest collector with a requesting slot in this bank (lowest slot first)
-// and the write buffer entry that would go first (the oldest urgent one, else
-// the oldest). The grant then only picks between them, reads first unless the
-// write is urgent, so the macro pins are two gates from the candidate registers.
-// A partial entry's access is its merge read.
+// Requests come from registers, the collectors' slot request bits and the
+// write buffer's entry request bits, so the choice starts at the clock edge.
+// The read goes to the oldest collector with a requesting slot in this bank
+// (lowest slot first) and the write to the oldest urgent entry, else the
+// oldest entry, and reads win unless the write is urgent. A partial entry's
+// access is its merge read.
 module hrf_quad_arbiter #(
-  parameter int COLLECTORS = 4
+  parameter int COLLECTORS = 4,
+  parameter int BANK = 0
 ) (
-  input  logic                                  clk,
-  input  logic                                  reset_n,
-
   input  logic [3*COLLECTORS-1:0]               read_request,
+  input  logic [3*COLLECTORS-1:0][1:0]          read_bank,
   input  logic [3*COLLECTORS-1:0][7:0]          read_address,
   input  logic [COLLECTORS-1:0][COLLECTORS-1:0] collector_older,
-  input  logic [COLLECTORS-1:0]                 allocate,
-  input  logic [2:0]                            new_request,
-  input  logic [2:0][7:0]                       new_address,
 
   input  logic [7:0]                            write_request,
-  input  logic [7:0]                            fill_request,
   input  logic [7:0]                            write_urgent,
   input  logic [7:0]                            write_partial,
-  input  logic [7:0][7:0]                       write_address,
-  input  logic [1:0][7:0]                       fill_address,
+  input  logic [7:0][9:0]                       write_address,
   input  logic [7:0][7:0]                       entry_older,
 
   output logic [3*COLLECTORS-1:0]               read_grant,
@@ -39,28 +33,19 @@ module hrf_quad_arbiter #(
 
   localparam int SLOTS = 3 * COLLECTORS;
 
-  logic             read_valid;
-  logic [SLOTS-1:0] read_select;
-  logic [7:0]       read_entry;
-  logic             write_valid;
-  logic             write_first;
-  logic             write_merge;
-  logic [7:0]       write_entry;
-
-  // Read candidate. A collector allocated this cycle is the youngest, so its
-  // sources only go first when no other collector reads this bank.
+  // reads of this bank
+  logic [SLOTS-1:0]      slot_request;
   logic [COLLECTORS-1:0] collector_request;
   logic [COLLECTORS-1:0] collector_first;
-  logic [SLOTS-1:0]      held_select;
-  logic [7:0]            held_entry;
-  logic [2:0]            new_first;
-  logic [7:0]            new_entry;
-  logic [SLOTS-1:0]      read_select_next;
-  logic [7:0]            read_entry_next;
+  logic [SLOTS-1:0]      read_select;
+  logic [7:0]            read_entry;
 
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_request[slot] = read_request[slot] && read_bank[slot] == 2'(BANK);
+    end
     for (int collector = 0; collector < COLLECTORS; collector++) begin
-      collector_request[collector] = |read_request[3*collector +: 3];
+      collector_request[collector] = |slot_request[3*collector +: 3];
     end
     for (int collector = 0; collector < COLLECTORS; collector++) begin
       collector_first[collector] = collector_request[collector];
@@ -70,121 +55,66 @@ module hrf_quad_arbiter #(
       end
     end
     for (int collector = 0; collector < COLLECTORS; collector++) begin
-      held_select[3*collector] = collector_first[collector] & read_request[3*collector];
-      held_select[3*collector+1] = collector_first[collector] & read_request[3*collector+1] & ~read_request[3*collector];
-      held_select[3*collector+2] = collector_first[collector] & read_request[3*collector+2] & ~read_request[3*collector+1] & ~read_request[3*collector];
+      read_select[3*collector] = collector_first[collector] & slot_request[3*collector];
+      read_select[3*collector+1] = collector_first[collector] & slot_request[3*collector+1] & ~slot_request[3*collector];
+      read_select[3*collector+2] = collector_first[collector] & slot_request[3*collector+2] & ~slot_request[3*collector+1] & ~slot_request[3*collector];
     end
-    held_entry = '0;
+    read_entry = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (held_select[slot])
-        held_entry = held_entry | read_address[slot];
-    end
-
-    new_first[0] = new_request[0];
-    new_first[1] = new_request[1] & ~new_request[0];
-    new_first[2] = new_request[2] & ~new_request[1] & ~new_request[0];
-    new_entry = '0;
-    for (int slot = 0; slot < 3; slot++) begin
-      if (new_first[slot])
-        new_entry = new_entry | new_address[slot];
-    end
-
-    if (|read_request) begin
-      read_select_next = held_select;
-      read_entry_next = held_entry;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        read_select_next[slot] = allocate[slot / 3] & new_first[slot % 3];
-      end
-      read_entry_next = new_entry;
+      if (read_select[slot])
+        read_entry = read_entry | read_address[slot];
     end
   end
 
-  // Write candidate. Entries filled this cycle are younger than every held
-  // entry, the ALU port's before the load port's.
-  logic [7:0] held_urgent;
-  logic [7:0] held_urgent_first;
-  logic [7:0] held_any_first;
-  logic [7:0] fill_urgent;
-  logic [7:0] fill_first;
-  logic [7:0] fill_urgent_first;
-  logic [7:0] write_select_next;
-  logic [7:0] write_entry_next;
-  logic       urgent_next;
-
-  assign held_urgent = write_request & write_urgent;
-  assign fill_urgent = fill_request & write_urgent;
-
-  function automatic logic [7:0] first_fill(logic [7:0] fills);
-    return |fills[3:0] ? {4'b0, fills[3:0]} : fills;
-  endfunction
+  // writes to this bank
+  logic [7:0] entry_request;
+  logic [7:0] urgent_request;
+  logic [7:0] urgent_first;
+  logic [7:0] any_first;
+  logic [7:0] write_entry;
+  logic       write_merge;
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
-      held_urgent_first[entry] = held_urgent[entry];
-      held_any_first[entry] = write_request[entry];
+      entry_request[entry] = write_request[entry] && write_address[entry][1:0] == 2'(BANK);
+    end
+  end
+
+  assign urgent_request = entry_request & write_urgent;
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      urgent_first[entry] = urgent_request[entry];
+      any_first[entry] = entry_request[entry];
       for (int other = 0; other < 8; other++) begin
-        if (entry_older[other][entry] && held_urgent[other])
-          held_urgent_first[entry] = 1'b0;
-        if (entry_older[other][entry] && write_request[other])
-          held_any_first[entry] = 1'b0;
+        if (entry_older[other][entry] && urgent_request[other])
+          urgent_first[entry] = 1'b0;
+        if (entry_older[other][entry] && entry_request[other])
+          any_first[entry] = 1'b0;
       end
     end
-    fill_urgent_first = first_fill(fill_urgent);
-    fill_first = first_fill(fill_request);
+  end
 
-    if (|held_urgent)
-      write_select_next = held_urgent_first;
-    else if (|fill_urgent)
-      write_select_next = fill_urgent_first;
-    else if (|write_request)
-      write_select_next = held_any_first;
-    else
-      write_select_next = fill_first;
+  assign write_select = |urgent_request ? urgent_first : any_first;
 
-    write_entry_next = '0;
+  always_comb begin
+    write_entry = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      if (write_select_next[entry] && write_request[entry])
-        write_entry_next = write_entry_next | write_address[entry];
-    end
-    if (|(write_select_next[3:0] & fill_request[3:0]))
-      write_entry_next = write_entry_next | fill_address[0];
-    if (|(write_select_next[7:4] & fill_request[7:4]))
-      write_entry_next = write_entry_next | fill_address[1];
-  end
-
-  assign urgent_next = |held_urgent | |fill_urgent;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_valid <= 1'b0;
-      read_select <= '0;
-      write_valid <= 1'b0;
-      write_first <= 1'b0;
-      write_select <= '0;
-    end else begin
-      read_valid <= |read_request | |new_request;
-      read_select <= read_select_next;
-      write_valid <= |write_request | |fill_request;
-      write_first <= urgent_next;
-      write_select <= write_select_next;
+      if (write_select[entry])
+        write_entry = write_entry | write_address[entry][9:2];
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_entry <= read_entry_next;
-    write_entry <= write_entry_next;
-    write_merge <= |(write_select_next & write_partial & write_request);
-  end
+  assign write_merge = |(write_select & write_partial);
 
   // grant
   logic take_write;
   logic take_read;
 
-  assign take_write = write_valid & (write_first | ~read_valid);
-  assign take_read = read_valid & ~take_write;
+  assign take_write = |entry_request & (|urgent_request | ~|slot_request);
+  assign take_read = |slot_request & ~take_write;
 
-  assign chip_enable = read_valid | write_valid;
+  assign chip_enable = take_write | take_read;
   assign write_enable = take_write & ~write_merge;
   assign address = take_write ? write_entry : read_entry;
 

@@ -29,12 +29,9 @@ module hrf_quad_collect #(
   input  logic [7:0]                            write_grant,
   input  logic [3*COLLECTORS-1:0]               read_grant,
 
-  output logic [3:0][3*COLLECTORS-1:0]          read_request,
+  output logic [3*COLLECTORS-1:0]               request,
   output logic [3*COLLECTORS-1:0][7:0]          read_address,
   output logic [COLLECTORS-1:0][COLLECTORS-1:0] older,
-  output logic [COLLECTORS-1:0]                 allocate,
-  output logic [3:0][2:0]                       new_request,
-  output logic [2:0][7:0]                       new_address,
   output logic [3*COLLECTORS-1:0]               wb_readers,
   output logic [3*COLLECTORS-1:0]               lret_readers,
   output logic [7:0]                            waiting,
@@ -67,6 +64,7 @@ module hrf_quad_collect #(
   logic [SLOTS-1:0]            latch_valid;
   logic [SLOTS-1:0]            pending;
   logic [SLOTS-1:0][7:0]       wait_mask;
+  logic [COLLECTORS-1:0]       allocate;
   logic [PAIRS-1:0]            age;
 
   // descriptor fields
@@ -161,26 +159,15 @@ module hrf_quad_collect #(
         wait_next[slot] = wait_mask[slot] & ~write_grant;
         latch_next[slot] = latch_valid[slot] & ~(wb_valid & wb_match[slot]) & ~(lret_valid & lret_match[slot]);
       end
-      request_next[slot] = ~allocate[slot / 3] & pending_next[slot] & ~read_grant[slot] & ~|wait_next[slot];
+      request_next[slot] = pending_next[slot] & ~read_grant[slot] & ~|wait_next[slot];
     end
   end
 
-  // requests for the arbiters, held collectors apart from the one allocated
+  // source addresses for the arbiters and the crossbar
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        read_request[bank][slot] = request_next[slot] && source[slot][1:0] == 2'(bank);
-      end
-      for (int slot = 0; slot < 3; slot++) begin
-        new_request[bank][slot] = disp_valid && miss[slot] && !(|new_wait[slot]) && new_source[slot][1:0] == 2'(bank);
-      end
-    end
     for (int slot = 0; slot < SLOTS; slot++) begin
       read_address[slot] = source[slot][9:2];
       source_bank[slot] = source[slot][1:0];
-    end
-    for (int slot = 0; slot < 3; slot++) begin
-      new_address[slot] = new_source[slot][9:2];
     end
   end
 
@@ -274,6 +261,7 @@ module hrf_quad_collect #(
       issue_select <= '0;
       latch_valid <= '0;
       pending <= '0;
+      request <= '0;
       reading <= '0;
       wait_mask <= '0;
       age <= '0;
@@ -283,6 +271,7 @@ module hrf_quad_collect #(
       issue_select <= issue_next;
       latch_valid <= bist_run ? '0 : latch_next;
       pending <= pending_next;
+      request <= request_next;
       reading <= read_grant;
       wait_mask <= wait_next;
       age <= age_next;

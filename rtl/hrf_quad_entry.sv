@@ -45,9 +45,10 @@ module hrf_quad_entry (
       .gated_clk   (lane_clk)
     );
 
+    // The fill selects the data, so merge only drives the sixteen enables.
     always_ff @(posedge lane_clk) begin
-      lane_mask <= merge | fill_mask[lane];
-      lane_data <= merge ? merge_data[32*lane +: 32] : fill_data[32*lane +: 32];
+      lane_mask <= fill ? fill_mask[lane] : 1'b1;
+      lane_data <= fill ? fill_data[32*lane +: 32] : merge_data[32*lane +: 32];
     end
 
     assign mask[lane] = lane_mask;

@@ -4,8 +4,8 @@
 // bank arbiter, once no older instruction still has to read its register
 // (older_readers) and no older entry holds the same register (blocked). A
 // partial entry first reads its bank, one entry at a time (the merge owner), and
-// merges the read word by lane before its full write. We hand the arbiters next
-// cycle's requests, so their candidates can be registered.
+// merges the read word by lane before its full write. The request and urgent
+// bits that the bank arbiters take are registered.
 module hrf_quad_wbuf #(
   parameter int COLLECTORS = 4
 ) (
@@ -38,12 +38,9 @@ module hrf_quad_wbuf #(
   output logic [7:0]                    wb_fill,
   output logic [7:0]                    lret_fill,
 
-  output logic [3:0][7:0]               request,
-  output logic [3:0][7:0]               fill_request,
+  output logic [7:0]                    request,
   output logic [7:0]                    urgent,
   output logic [7:0]                    partial,
-  output logic [7:0][7:0]               request_address,
-  output logic [1:0][7:0]               fill_request_address,
   output logic [7:0][7:0]               older,
 
   output logic                          room_one,
@@ -182,37 +179,21 @@ module hrf_quad_wbuf #(
     end
   end
 
-  // Held entries request from this cycle's state, so a write whose last
-  // older reader or older entry goes in this cycle waits one cycle more. Only
-  // this cycle's own grant is taken out at once.
-  logic [7:0] held_ready;
-  logic [7:0] held_access;
-  logic [7:0] fill_blocked;
-  logic [7:0] fill_ready;
+  // The merge owner is chosen from this cycle's state, so a partial entry may
+  // start its merge read from the second cycle after it fills.
+  logic [7:0] owner_pool;
+  logic [7:0] owner_oldest;
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       partial_now[entry] = ~&mask[entry];
-      partial_next[entry] = partial_now[entry] & ~merge_load[entry];
       eligible_now[entry] = valid[entry] & ~|older_readers[entry] & ~|blocked[entry] & ~merge_load[entry];
-      held_ready[entry] = valid[entry] & ~write_grant[entry] & ~merge_grant[entry] & ~|older_readers[entry] & ~|blocked[entry];
-      fill_blocked[entry] = 1'b0;
-      for (int other = 0; other < 8; other++) begin
-        if (other != entry && live[other] && address[other] == fill_address[entry])
-          fill_blocked[entry] = 1'b1;
-      end
-      if (entry >= 4 && |wb_fill && same_address)
-        fill_blocked[entry] = 1'b1;
+      if (fill[entry])
+        partial_next[entry] = (entry < 4) ? ~&wb_mask : ~&lret_mask;
+      else
+        partial_next[entry] = partial_now[entry] & ~merge_load[entry];
     end
   end
-
-  assign fill_ready[3:0] = wb_fill[3:0] & {4{&wb_mask & ~|wb_readers}} & ~fill_blocked[3:0];
-  assign fill_ready[7:4] = lret_fill[7:4] & {4{&lret_mask & ~|lret_readers}} & ~fill_blocked[7:4];
-
-  // The merge owner is chosen from this cycle's state, a cycle behind the
-  // write requests, to keep the owner choice out of the arbiter loop.
-  logic [7:0] owner_pool;
-  logic [7:0] owner_oldest;
 
   assign owner_pool = eligible_now & partial_now & ~merge_grant;
 
@@ -228,25 +209,19 @@ module hrf_quad_wbuf #(
 
   assign owner_next = |(owner & ~merge_grant) ? owner : owner_oldest;
 
-  // requests for the arbiters
-  assign held_access = held_ready & (~partial_next | owner_next);
-  assign partial = partial_next;
-  assign urgent = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
-  assign older = older_now;
-  assign fill_request_address[0] = wb_addr[9:2];
-  assign fill_request_address[1] = lret_addr[9:2];
+  // requests for the arbiters, registered
+  logic [7:0] request_next;
+  logic [7:0] urgent_next;
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int entry = 0; entry < 8; entry++) begin
-        request[bank][entry] = held_access[entry] && address[entry][1:0] == 2'(bank);
-        fill_request[bank][entry] = fill_ready[entry] && fill_address[entry][1:0] == 2'(bank);
-      end
-    end
     for (int entry = 0; entry < 8; entry++) begin
-      request_address[entry] = address[entry][9:2];
+      request_next[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry] & (~partial_next[entry] | owner_next[entry]);
     end
   end
+
+  assign urgent_next = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
+  assign partial = partial_now;
+  assign older = older_now;
 
   // registers
   always_ff @(posedge clk) begin
@@ -257,6 +232,8 @@ module hrf_quad_wbuf #(
       merge_load <= '0;
       owner <= '0;
       age <= '0;
+      request <= '0;
+      urgent <= '0;
     end else begin
       valid <= valid_next;
       older_readers <= older_readers_next;
@@ -264,6 +241,8 @@ module hrf_quad_wbuf #(
       merge_load <= merge_grant;
       owner <= owner_next;
       age <= age_next;
+      request <= request_next;
+      urgent <= urgent_next;
     end
   end
 
