@@ -95,6 +95,14 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
     }
 }
 
+# The functional SRAM paths must keep 40 ps of setup slack at sign-off, so
+# synthesis builds every path into and out of a macro 40 ps short.
+set macros [get_cells * -filter "ref_name =~ fake*"]
+if {[llength $macros]} {
+    set_path_margin 40 -to [get_pins -of_objects $macros -filter "direction == input"]
+    set_path_margin 40 -through [get_pins -of_objects $macros -filter "direction == output"]
+}
+
 # gatesyn lets clk through the ring domain's test clock mux although the SDC
 # holds test_mode at 0, and then times the ring registers against clk as
 # well, under the crossing bounds and ring_clk's 4 ns port budgets. The two
