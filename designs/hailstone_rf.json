@@ -66,7 +66,18 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=latency",
+      "+test=random",
+      "+test=hazard",
+      "+test=returns",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=reset_sweep",
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/plan.rst",

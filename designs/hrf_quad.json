@@ -55,7 +55,18 @@
     ],
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=latency",
+      "+test=random",
+      "+test=hazard",
+      "+test=returns",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=reset_sweep",
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/plan.rst",
