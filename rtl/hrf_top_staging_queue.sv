@@ -5,7 +5,7 @@
 // a cycle, round robin between the channels whose head's queue has room. The
 // read side issues one entry a cycle, round robin among quadrants with a
 // non-empty queue and a credit. A word can be read in the cycle after its write
-// at the earliest, because a queue's count includes it only then.
+// at the earliest, because the occupied flag of its queue counts it only then.
 module hrf_top_staging_queue (
   input  logic                 clk,
   input  logic                 rst_n,
