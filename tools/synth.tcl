@@ -87,12 +87,10 @@ set_clock_latency 0 [all_clocks]
 
 # Synthesis aims at a late derate 15 points above the SDC's, which leaves the
 # placer room for wire delay. On commit 94f530c this cost the quadrant no area.
+set macro_masters [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.20 -cell_delay
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    set cells [get_lib_cells -quiet */$macro]
-    if {[llength $cells]} {
-        set_timing_derate -late 1.25 -cell_delay $cells
-    }
+if {[llength $macro_masters]} {
+    set_timing_derate -late 1.25 -cell_delay $macro_masters
 }
 
 # The functional SRAM paths must keep 40 ps of setup slack at sign-off, so
@@ -128,16 +126,27 @@ synthesize -stages $out/stages
 write_netlist $out/$level.v
 
 # Reports
+# The estimate is the one the netlist was built by, at the synthesis margins.
+# The path reports time the netlist at the SDC's own derates and without the
+# SRAM margin; they take ideal clocks, wires by fan-out and no repair.
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cells.txt
-report_checks -path_count 50 > $out/reports/paths.txt
 report_estimate -path_count 4 > $out/reports/estimate.txt
 report_check_types > $out/reports/design_rules.txt
+set_timing_derate -late 1.05 -cell_delay
+if {[llength $macro_masters]} {
+    set_timing_derate -late 1.10 -cell_delay $macro_masters
+}
+set macros [get_cells * -filter "ref_name =~ fake*"]
+if {[llength $macros]} {
+    unset_path_exceptions -to [get_pins -of_objects $macros -filter "direction == input"]
+    unset_path_exceptions -through [get_pins -of_objects $macros -filter "direction == output"]
+}
+report_checks -path_count 50 > $out/reports/paths.txt
 
 # Functional SRAM paths, collar mux included: from the registers outside the
 # BIST logic and the collars into the macros, and from the macros' read data
 # back to those registers
-set macros [get_cells * -filter "ref_name =~ fake*"]
 if {[llength $macros]} {
     set functional {}
     foreach register [all_registers -cells] {
