@@ -17,3 +17,8 @@ all: quad top
 -include tb/bench.mk
 -include model/model.mk
 -include scripts/checks.mk
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	bash .ci/steps.sh

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The checks of every landing, in order; each one's verdict is counted.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="$out/${name// /_}.log"
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log"
+    fi
+}
+
+# RTL, bench and the locked limits at each level
+step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench --out "$out/signoff-quad-function"
+step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench --out "$out/signoff-top-function"
+
+# Full-size flow, as far as it goes
+step "synthesis" make synth THREADS="${THREADS:-8}"
+step "quad layout" make quad THREADS="${THREADS:-8}"
+step "quad early" signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out "$out/signoff-quad-early"
+step "top layout" make top THREADS="${THREADS:-8}"
+step "top early" signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out "$out/signoff-top-early"
+
+# Floorplan and scan targets of the placed design
+step "floorplan check" make check-floorplan
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
