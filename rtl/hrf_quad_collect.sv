@@ -309,7 +309,7 @@ module hrf_quad_collect #(
 
   assign new_waits = {|new_wait[2], |new_wait[1], |new_wait[0]};
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) disp_valid |-> |free);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !disp_valid || (|free));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (hit & new_waits) == 3'b0);
 
   // dispatch room: free collectors next cycle plus one if some collector will
