@@ -26,81 +26,81 @@ covers it. A test that does not exist yet is marked "not yet run".
      - high
      - A write also clears every pending reuse flag on its register in every
        collector.
-     - not yet run (bench directed case of this sequence, pipeline model)
+     - bench run ``ordering`` (``case_stale_latch``) and the pipeline model, not yet run
    * - DR-2
      - Collectors bound to ``warp % COLLECTORS`` collide: with three, warps 3
        and 0 share collector 0 in consecutive cycles, and with two and four
        warps each latch is overwritten before its warp returns.
      - high
      - Any free collector, preferring the one that last served the warp.
-     - not yet run (workload run, and a recorded run at two collectors)
+     - bench run ``workload`` (``ipc_milli``), not yet run. A run at two collectors does not exist yet
    * - DR-3
      - A warp dispatched twice in a row waited for its bound collector, so the
        second instruction reached the port in cycle 8 and blocked the others.
      - high
      - Any free collector, and a ready that promises one for the next cycle.
-     - not yet run (bench assertion of six cycles without bank conflicts)
+     - bench run ``latency``, not yet run
    * - DR-4
      - A write to R5 accepted after A's dispatch drained before A's second,
        conflicted read of R5, so A read the newer value.
      - medium
      - Order by age: a write waits for older readers, and a younger read
        waits for the older write.
-     - not yet run (pipeline model, bench directed cases in both orders)
+     - bench run ``ordering`` (``case_late_read``) and the pipeline model, not yet run
    * - DR-5
      - A load return can wait about 35 cycles in staging, so an instruction
        released on the ``l1_ret`` handshake read the old value.
      - medium
      - ``qN_ldone`` pulses one cycle after port 1 takes the word, and the
        window before it is stated as free.
-     - not yet run (bench scoreboard releases loads on ``qN_ldone``)
+     - bench runs ``ordering`` (``case_full_queue``) and ``returns``, not yet run
    * - DR-6
      - A BIST start during traffic met accepted descriptors, buffered writes
        and staged returns, which broke March reads and lost returns.
      - high
      - BIST drains the block first, clears the reuse latches at the end and
        leaves every entry at zero.
-     - not yet run (bench BIST start in mid-traffic)
+     - bench run ``bist_traffic``, not yet run
    * - DR-7
      - Stitching by location could put a synchronizer's first stage at the
        end of a chain or between unrelated flops.
      - high
      - The two stages stay consecutive, first then second, and no chain ends
        on a first stage.
-     - not yet run (scan check in CI, sign-off crossings check)
+     - the floorplan and scan check in CI and the sign-off ``crossings`` check, not yet run
    * - DR-8
      - Scan links between the ring and main domains had no hold repair, since
        they are asynchronous in ``func`` and span two trees in ``shift``.
      - medium
      - One ring segment in chain 71 with a lockup latch at each end, and hold
        repaired with the ``shift`` constraints.
-     - not yet run (sign-off hold in ``shift`` at FF, scan shift simulation)
+     - sign-off ``slack`` (hold in ``shift`` at FF) and a scan shift simulation, not yet run
    * - DR-9
      - A fill word one cycle after reset release was dropped, and a ring reset
        released mid-frame made the node take a data byte as a hop count.
      - medium
      - No reset in the fill station or the ring forwarding stage, and parsing
        starts only after an idle cycle.
-     - not yet run (bench reset runs with fill and ring traffic)
+     - bench runs ``reset_main`` and ``reset_ring``, not yet run
    * - DR-10
      - From an all-ones start, a staging queue whose gate opened only on push
        or pop kept its pointers through reset and showed 32 phantom entries.
      - medium
      - Every clock gate is enabled while its domain's reset is asserted.
-     - not yet run (gate-level run from all ones, four-state reset check)
+     - bench runs from random start states (``bench-random-start``), sign-off ``gatesim`` from all ones and the four-state reset simulation, not yet run
    * - DR-11
      - The same-cycle writeback compare from ``qN_wb_addr`` through 95 um of
        wire and fifteen compares closed at about -56 ps at SS.
      - medium
      - Every input is registered at the port, and the clear and the reuse
        compare work from the port register with the same outcome.
-     - not yet run (placed timing at SS)
+     - placed timing at SS and sign-off ``slack``, not yet run
    * - DR-12
      - One clock gate for all 577 fill flops left its enable about 47 ps short
        of the 415 ps budget.
      - medium
      - Eight gates of 72 flops at the station.
-     - not yet run (placed and routed timing on ``fill_in_valid`` at SS)
+     - placed and routed timing on ``fill_in_valid`` at SS, not yet run
    * - SR-1
      - A ring node held in reset passed its own zero-hop START frame on, so
        the next SM ran a BIST that erased its registers.
@@ -108,13 +108,13 @@ covers it. A test that does not exist yet is marked "not yet run".
      - Frame starts, hop decrement and taking of zero-hop frames sit in the
        unreset forwarding stage, whose state clears on an idle cycle, and a
        frame taken while the command unit is in reset is discarded.
-     - not yet run (bench ring frames during ring reset)
+     - bench run ``reset_ring``, not yet run
    * - SR-2
      - The BIST controller had no way to tell when a quadrant had drained.
      - high
      - A registered ``bist_idle`` from each quadrant, and the March starts
        only when all four are high.
-     - not yet run (bench BIST start in mid-traffic)
+     - bench run ``bist_traffic``, not yet run
    * - SR-3
      - The load-return rule allowed a read accepted before the return's
        handshake to get the new value.
@@ -122,7 +122,7 @@ covers it. A test that does not exist yet is marked "not yet run".
      - Port-1 writes are ordered by age like port 0, so such a read gets the
        old value, and only the window from the handshake to ``qN_ldone`` is
        free.
-     - not yet run (pipeline model, bench load-return order case)
+     - bench run ``ordering`` (``case_load_overtakes_read``) and the pipeline model, not yet run
    * - SR-4
      - Capture paths between the main and ring domains were untimed in every
        mode.
@@ -130,7 +130,7 @@ covers it. A test that does not exist yet is marked "not yet run".
      - The ``shift`` constraints leave ``scan_en`` free and apply no
        clock-domain exception, so those paths are timed at 10 ns and their
        hold is repaired at both corners.
-     - not yet run (sign-off timing in ``shift`` at SS and FF)
+     - sign-off ``slack`` in ``shift`` at SS and FF, not yet run
    * - A-1
      - The figures of two thirds (two collectors, two warps) and 0.57 (two
        collectors, four warps) count three cycles of occupancy, but a
@@ -141,7 +141,7 @@ covers it. A test that does not exist yet is marked "not yet run".
        a bypass from issue to allocation that the plan does not have. The
        specification gives the corrected figures, and only the planned size of
        four meets the workload target.
-     - not yet run (recorded run at two collectors)
+     - a run at two collectors does not exist yet
    * - A-2
      - Writebacks into banks that the reads keep busy fill the four port-0
        entries, the oldest becomes urgent and takes its bank from a read,
@@ -151,7 +151,7 @@ covers it. A test that does not exist yet is marked "not yet run".
      - high
      - Open. The workload run decides whether the buffer depth holds one
        instruction a cycle.
-     - not yet run (workload run, ``ipc_milli`` against 1000)
+     - bench run ``workload`` (``ipc_milli`` against 1000), not yet run
    * - A-3
      - After a main reset the main side could raise its publish request again
        before the ring side had seen the old one fall. The ring side would then
@@ -159,14 +159,14 @@ covers it. A test that does not exist yet is marked "not yet run".
      - medium
      - The main side raises a request only with its synchronized acknowledge
        low, and waits 63 cycles after a main reset before the first publish.
-     - not yet run (messages model, bench main reset during a publish)
+     - bench run ``reset_sweep`` (main reset in each cycle of a publish), not yet run
    * - A-4
      - With one reset register for readies and logic alike, a ready loaded
        before the reset is still high at the edge at which the logic loads its
        reset values, so a port takes a transfer while its logic is in reset.
      - medium
      - The readies reset one register ahead of the logic at both levels.
-     - not yet run (bench reset in mid-traffic at the minimum length)
+     - bench run ``reset_main`` (resets at 16 cycles in mid-traffic, first access after release), not yet run
    * - A-5
      - If the ring side took a publish only on a rising synchronized request,
        a ring reset during a publish would leave it waiting for a rise that
@@ -174,4 +174,4 @@ covers it. A test that does not exist yet is marked "not yet run".
      - medium
      - The ring side takes the publish whenever the synchronized request is
        high and its acknowledge is low.
-     - not yet run (messages model, bench ring reset during a publish)
+     - bench run ``reset_sweep`` (ring reset in each ring cycle of a publish), not yet run

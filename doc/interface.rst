@@ -483,7 +483,8 @@ addressed quadrant's ``lret_valid`` is high.
 
 A word at a quadrant's ``lret`` pins in cycle ``k`` enters the port register in
 ``k+1`` and a free port-1 entry at the end of ``k+1``. ``ldone_valid`` is high in
-cycle ``k+1``, with ``ldone_addr`` the word's register, and at the top
+cycle ``k+1``, with ``ldone_addr`` the word's register (``ldone_addr`` has no
+meaning while ``ldone_valid`` is low), and at the top
 ``qN_ldone_valid`` and ``qN_ldone_addr`` show the same in the same cycle. In the
 best case a return taken on ``l1_ret`` in cycle 0 is written to staging in
 cycle 1, read in 2, at the quadrant's pins in 5 and on ``qN_ldone`` in 6.
@@ -636,8 +637,9 @@ at the controller and again at the quadrant's port.
      - meaning
    * - ``bist_hold``
      - 1
-     - high from START until the run ends. While the quadrant's copy is high,
-       ``disp_ready`` and ``wb_ready`` are low
+     - high from START until the run ends. ``disp_ready`` and ``wb_ready`` are
+       low from the cycle after the quadrant's copy rises until the cycle after
+       it falls
    * - ``bist_run``
      - 1
      - the collars own the macros while the quadrant's copy is high. When it

@@ -132,7 +132,9 @@ pending reuse flag on ``R`` of an instruction still held in a collector, so
 that an instruction in flight cannot latch a value that is already stale. The
 clear works from the write port register in the cycle after the write is
 accepted, in the same cycle as any issue, and a descriptor allocated in that
-cycle already misses. No pin drives more than its port register, which is
+cycle already misses. That descriptor keeps its own reuse flag, since the write
+is older and the descriptor's read comes after it, so the value it latches is
+the new one. No pin drives more than its port register, which is
 what let the writeback compare close (DR-11 in the design review).
 
 Pipeline
@@ -186,7 +188,30 @@ urgent, and takes its bank ahead of reads, when a waiting read needs it or
 when its port's four entries are all full. A write with a partial lane mask
 first reads its entry, merges the new lanes in the next cycle and then writes
 the whole register in a later grant, with no other write to that register in
-between.
+between. One partial entry at a time makes its merge read, the oldest eligible
+one, chosen a cycle ahead.
+
+A few rules of timing within a cycle keep the buffer from hanging, and the
+pipeline model needed each of them:
+
+* An entry filled in cycle ``k`` waits for the older readers of its register,
+  but not for a slot whose read is granted in that same cycle, because nothing
+  would clear that bit later.
+* A collector allocated in cycle ``k`` waits for the buffered writes to its
+  sources, but not for an entry that is written to its bank in that same cycle.
+  Otherwise the bit would stay set on a free entry, and the collector would
+  hang, or, once the entry was refilled by a younger write, wait for that one
+  and read the younger value.
+* An entry freed at the end of cycle ``k`` takes a new write from cycle ``k+1``
+  on, which is what the ready counts.
+* A read's wait for a partial write ends when the entry is freed after its full
+  write, not at its merge read.
+
+Each bank's arbiter chooses from registered state only (the slots' request
+bits, the entries' request and urgent bits, a registered matrix of entries
+with the same address, and the ages), and no bank's choice depends on
+another's in the same cycle. That keeps the arbitration loop inside one cycle
+at 1.2 GHz.
 
 Port 0 has a registered ``wb_ready``. Port 1 is the load-return link from the
 top, which reaches it through two register stages, so it runs on credits
