@@ -8,7 +8,7 @@ ring node, the BIST drain, the load-return order and scan capture. Rows DR-1 to
 DR-12 are the first review's findings, SR-1 to SR-4 the second review's, and
 A-1 onwards are faults found while the specification was written. Each row
 gives the failing case, its severity, the fix or the reason for none, and what
-covers it. A test that does not exist yet is marked "not yet run".
+covers it. A test that exists but has no recorded result yet is marked "not yet run".
 
 .. list-table::
    :header-rows: 1
