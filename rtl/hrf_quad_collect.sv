@@ -319,7 +319,8 @@ module hrf_quad_collect #(
   always_comb begin
     room = 3'(|ready_next);
     for (int collector = 0; collector < COLLECTORS; collector++) begin
-      room = room + 3'(~busy_next[collector]);
+      if (!busy_next[collector])
+        room = room + 3'd1;
     end
   end
 
