@@ -1560,11 +1560,12 @@ module hailstone_rf_tb;
 
     // Partial writes take the write buffer longer, so only their order is planned
     for (int q = 0; q < 4; q++) begin
-      foreach (wb_fifo[q][i]) wb_fifo[q][i].exact = 1'b0;
-      foreach (disp_fifo[q][i]) disp_fifo[q][i].exact = 1'b0;
+      for (int i = 0; i < wb_fifo[q].size(); i++) wb_fifo[q][i].exact = 1'b0;
+      for (int i = 0; i < disp_fifo[q].size(); i++) disp_fifo[q][i].exact = 1'b0;
     end
-    foreach (ret_fifo[0][i]) ret_fifo[0][i].exact = 1'b0;
-    foreach (ret_fifo[1][i]) ret_fifo[1][i].exact = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < ret_fifo[c].size(); i++) ret_fifo[c][i].exact = 1'b0;
+    end
     drain(300);
   endtask
 

@@ -1,5 +1,8 @@
 // Transaction-level reference model of the register file ports
 package hrf_ref_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
 
   localparam int QUADS = 4;
   localparam int REGS = 1024;
