@@ -79,18 +79,22 @@ proc macro_last {a b} {
 
 # One scene per timing mode and corner. Setup is judged at the slow corner,
 # hold at both, and shift mode takes part so that chain hold gets repaired.
-proc read_timing {} {
-  foreach mode $::design(timing_modes) {
+proc read_timing {{modes ""}} {
+  if {$modes eq ""} {
+    set modes $::design(timing_modes)
+  }
+  foreach mode $modes {
     read_sdc -mode $mode $::design(sdc_dir)/$mode.sdc
   }
-  foreach mode $::design(timing_modes) {
+  foreach mode $modes {
     foreach corner $::design(corners) {
       define_scene ${mode}_$corner -mode $mode -liberty $::liberty($corner)
     }
   }
-  set_mode [lindex $::design(timing_modes) 0]
+  set_mode [lindex $modes 0]
   source $::flow(kit)/setRC.tcl
   set_dont_use $::design(dont_use)
+  set_routing_layers -signal $::design(signal_layers) -clock $::design(clock_layers)
 }
 
 proc open_stage {from} {

@@ -18,8 +18,9 @@ QUAD_VIEWS  := $(BUILD)/$(QUAD)/views
 
 # Each stage after the first names the stage that it reads.
 STAGES      := floorplan macros:floorplan grid:macros pins:grid scan_swap:pins \
-               global_place:scan_swap scan_stitch:global_place place:scan_stitch
-TIMED       := global_place scan_stitch place
+               global_place:scan_swap scan_stitch:global_place place:scan_stitch \
+               global_route:place
+TIMED       := global_place scan_stitch place global_route
 
 # Shared scripts come first in a stage's checksum.  A stage script of the
 # level's own folder wins over a shared one of the same name.  Of the level's
@@ -61,7 +62,31 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(QUAD),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(QUAD_NETLIST),$(QUAD_SDC),$(if $(call stage_input,$(stage)),,$(QUAD_NETLIST)))))
 
-.PHONY: quad FORCE
-quad: $(BUILD)/$(QUAD)/place/$(QUAD).odb
+# Views of the partition for the top, each written in a session of its own
+QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(QUAD).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(QUAD)_$(corner).lib)
+
+$(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/place/inputs.sha256
+	@mkdir -p $(@D)
+	@{ $(call settings,$(QUAD),views); cat $(flow_common) $(FLOW_DIR)/$(QUAD)/views.tcl \
+	  $(BUILD)/$(QUAD)/place/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+view_name = $(if $(filter %.lef,$(1)),lef,$(patsubst $(QUAD)_%.lib,%,$(notdir $(1))))
+
+$(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/place/$(QUAD).odb
+	@echo "layout: $(QUAD) view $(call view_name,$@)"
+	@cd $(@D) && set -o pipefail && \
+	  KIT=$(KIT) LEVEL=$(QUAD) STAGE=views BUILD_DIR=$(BUILD)/$(QUAD) FLOW_DIR=$(FLOW_DIR) \
+	  THREADS=$(THREADS) NETLIST=$(QUAD_NETLIST) SDC_DIR=$(QUAD_SDC) VIEW=$(call view_name,$@) \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/$(QUAD)/views.tcl > view_$(call view_name,$@).log 2>&1 \
+	  || { tail -n 30 view_$(call view_name,$@).log; exit 1; }
+
+# The top reads the partition's views in every stage.
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
+
+.PHONY: quad quad-views top FORCE
+quad: $(BUILD)/$(QUAD)/place/$(QUAD).odb quad-views
+quad-views: $(QUAD_VIEW_FILES)
+top: $(BUILD)/$(TOP)/place/$(TOP).odb
 
 FORCE:

@@ -13,6 +13,8 @@ set design(vts) {RVT LVT SLVT}
 set design(corners) {slow fast}
 set design(timing_modes) {func shift}
 set design(tap) TAPCELL_ASAP7_75t_R
+set design(signal_layers) M2-M6
+set design(clock_layers) M4-M6
 set design(scan_chains) 16
 set design(scan_in) scan_in
 set design(scan_out) scan_out
@@ -36,7 +38,6 @@ set macros(back_gap) 0.0
 set macros(halo) 1.0
 set macros(pin_track_pitch) 0.048
 set macros(pin_track_offset) 0.024
-set macros(channel_density) 30
 
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
@@ -51,7 +52,6 @@ set pins(edge_margin) 1.0
 set pins(outer_layers) {M4 M6}
 set pins(inner_layers) {M4 M6}
 set pins(link_density) 8.4
-set pins(wide_spacing) 0.072
 
 set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -71,3 +71,7 @@ set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
 set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
+
+set global_route(adjustment) 0.25
+
+set views(source) place

@@ -83,7 +83,7 @@ proc snake {units across along lanes toward_high} {
     set first [expr {$lane * $count / $lanes}]
     set last [expr {($lane + 1) * $count / $lanes - 1}]
     set run [lsort -real -index $along [lrange $units $first $last]]
-    if {($lane % 2 == 0) == $toward_high} {
+    if {($lane % 2 == 0) != $toward_high} {
       set run [lreverse $run]
     }
     set order [concat $order $run]
@@ -232,7 +232,8 @@ if {$longest > 1.1 * $shortest} {
 # scan enable tree
 # Loads are cut in halves across their longer side until a group fits one
 # buffer, each buffer stands at its group's centre, and the buffers are
-# grouped the same way level by level up to the port.
+# grouped the same way level by level up to the port. The nets are left
+# free afterwards, so that repairs size the buffers for slew.
 proc load_groups {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -258,7 +259,6 @@ foreach iterm [$enable_net getITerms] {
 set tree_master [$db findMaster $scan_stitch(enable_buffer)]
 set depth 0
 set buffers 0
-set tree_nets {}
 while {[llength $loads] > $scan_stitch(enable_fanout)} {
   set next {}
   set group_index 0
@@ -266,7 +266,6 @@ while {[llength $loads] > $scan_stitch(enable_fanout)} {
     set name scan_enable_${depth}_$group_index
     set buffer [odb::dbInst_create $block $tree_master $name]
     set net [odb::dbNet_create $block $name]
-    lappend tree_nets $net
     set x 0.0
     set y 0.0
     foreach load $group {
@@ -291,10 +290,6 @@ while {[llength $loads] > $scan_stitch(enable_fanout)} {
   set loads $next
   incr depth
 }
-foreach net $tree_nets {
-  $net setDoNotTouch 1
-}
-$enable_net setDoNotTouch 1
 puts "scan enable: $buffers buffers in $depth levels"
 
 global_connect

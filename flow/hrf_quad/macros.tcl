@@ -74,14 +74,12 @@ foreach index [lsort -integer [dict keys $srams]] {
 tapcell -tapcell_master $design(tap) -endcap_master $design(tap) \
   -distance 25 -halo_width_x $macros(halo) -halo_width_y $macros(halo)
 
-# Pin channels keep room for the hold buffers of the macro inputs, so
-# logic may take only part of them. The blockages stop short of the
-# channels' taps, which would otherwise stand under them.
-set inset [expr {$macros(halo) + 0.5}]
+# Pin channels keep room for the hold buffers of the macro inputs: global
+# placement leaves them empty, while repairs and legalization may use them.
 foreach pair {0 1 2 3} {
-  set x0 [expr {$macros(outer_column) + $pair * $pair_step + $sram_width + $inset}]
-  set x1 [expr {$x0 + $channel - 2 * $inset}]
-  create_blockage -region [list $x0 0 $x1 $height] -max_density $macros(channel_density)
+  set x0 [expr {$macros(outer_column) + $pair * $pair_step + $sram_width}]
+  set x1 [expr {$x0 + $channel}]
+  create_blockage -region [list $x0 0 $x1 $height] -soft
 }
 
 save_stage

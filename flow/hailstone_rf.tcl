@@ -1,0 +1,87 @@
+# Top level settings, by stage
+
+set design(top) hailstone_rf
+set design(netlist) $::env(NETLIST)
+set design(sdc_dir) $::env(SDC_DIR)
+set design(quad) hrf_quad
+set design(quad_views) $::env(QUAD_VIEWS)
+set design(stage_sram) fakeregfile_128x64
+set design(macro_lefs) [list $kit/lef/fakeregfile_128x64.lef $::env(QUAD_VIEWS)/hrf_quad.lef]
+set design(macro_libs) [list \
+  fakeregfile_128x64 [dict create \
+    slow $kit/lib/NLDM/fakeregfile_128x64.lib \
+    typical $kit/lib/NLDM/fakeregfile_128x64.lib \
+    fast $kit/lib/NLDM/fakeregfile_128x64.lib] \
+  hrf_quad [dict create \
+    slow $::env(QUAD_VIEWS)/hrf_quad_slow.lib \
+    typical $::env(QUAD_VIEWS)/hrf_quad_typical.lib \
+    fast $::env(QUAD_VIEWS)/hrf_quad_fast.lib]]
+set design(vts) {RVT LVT SLVT}
+set design(corners) {slow fast}
+set design(timing_modes) {func shift}
+set design(tap) TAPCELL_ASAP7_75t_R
+set design(signal_layers) M2-M7
+set design(clock_layers) M4-M7
+set design(scan_chains) 8
+set design(scan_in) scan_in
+set design(scan_out) scan_out
+set design(scan_enable) scan_en
+set design(dont_use) {*xp33_ASAP7* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
+
+# Quadrants sit flush with the die's north and south edges. The channel
+# between two quadrants of a side is a whole step of the quadrant's own
+# grid, so that mirrored copies keep their pins on the top's tracks.
+set floorplan(strip) 15.0
+set floorplan(channel) 8.64
+set floorplan(spine) 129.6
+set floorplan(step_x) 1.728
+
+set macros(quad_pattern) {u_quad(\d)}
+set macros(stage_pattern) {g_stage\W*(\d+)\W}
+set macros(halo_x) 0.5
+set macros(halo_y) 4.5
+set macros(stage_bottom) 20.0
+set macros(stage_channel) 10.0
+set macros(pin_track_pitch) 0.048
+set macros(pin_track_offset) 0.024
+set macros(fill_pattern) {^u_fill\.}
+set macros(fill_height) 24.0
+
+set grid(rail_width) 0.018
+set grid(m7_width) 0.544
+set grid(m7_pitch) 10.8
+set grid(m7_offset) 2.7
+set grid(m8_width) 1.6
+set grid(m8_pitch) 21.6
+set grid(m8_offset) 5.4
+set grid(m9_width) 1.6
+set grid(m9_pitch) 43.2
+set grid(m9_offset) 10.8
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m8_m9_cut_pitch) 0.114
+
+set pins(edge_margin) 1.0
+set pins(return_layer) M5
+set pins(fill_layer) M7
+set pins(fill_pitch) 0.128
+
+set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+set global_place(density) 0.60
+set global_place(padding) 1
+
+set scan_stitch(sync_stages) {{first_stage(\$_DFF_P_)?$} {second_stage\1}}
+set scan_stitch(segment_clock) ring_clk
+set scan_stitch(segment_chain) 7
+set scan_stitch(strip_axis) x
+set scan_stitch(entry_side) high
+set scan_stitch(lane_pair_width) 6.0
+set scan_stitch(first_port) 64
+set scan_stitch(lockup) DLLx1_ASAP7_75t_R
+set scan_stitch(out_buffer) BUFx2_ASAP7_75t_R
+set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
+set scan_stitch(enable_fanout) 40
+
+set place(setup_margin) 0
+
+set global_route(adjustment) 0.25

@@ -1,0 +1,29 @@
+# Views of the partition for the top: the LEF abstract, or the timing model
+# of one corner
+#
+# Each view is written in a session of its own. With several corners loaded
+# the fast model would take the slow clock-to-output. The constraints are
+# read without their input drivers, which the model would otherwise count
+# into every arc.
+
+source $::env(FLOW_DIR)/common.tcl
+
+set view $::env(VIEW)
+set source_stage $views(source)
+file mkdir $flow(build)/views
+
+if {$view eq "lef"} {
+  read_db [stage_db $source_stage]
+  write_abstract_lef -bloat_occupied_layers $flow(build)/views/$design(top).lef
+  exit
+}
+
+set design(corners) [list $view]
+read_kit_liberty
+read_db [stage_db $source_stage]
+set ::hrf_no_port_drivers 1
+read_sdc $design(sdc_dir)/func.sdc
+source $flow(kit)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name $design(top)_$view -cell_name $design(top) \
+  $flow(build)/views/$design(top)_$view.lib
