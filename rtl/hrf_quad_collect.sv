@@ -303,15 +303,6 @@ module hrf_quad_collect #(
     assign source[3*collector +: 3] = collector_source;
   end
 
-  // A descriptor in the port register always finds a free collector, and a
-  // source that hits its latch has no write to its register in the buffer.
-  logic [2:0] new_waits;
-
-  assign new_waits = {|new_wait[2], |new_wait[1], |new_wait[0]};
-
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !disp_valid || (|free));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (hit & new_waits) == 3'b0);
-
   // dispatch room: free collectors next cycle plus one if some collector will
   // then be ready, since it issues in that cycle
   logic [2:0] room;

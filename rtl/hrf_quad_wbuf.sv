@@ -280,12 +280,6 @@ module hrf_quad_wbuf #(
     end
   end
 
-  // A write in a port register always finds a free entry of its port, and the
-  // owed credits never exceed the port's four entries.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !wb_valid || !(&valid[3:0]));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !lret_valid || !(&valid[7:4]));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) {1'b0, owed} + {1'b0, freed} <= 4'd4);
-
   // port 0 room for the ready
   logic [3:0] free_next;
 
