@@ -1,7 +1,9 @@
 // Test clock mux of the ring domain
 //
-// The ASAP7 library has no clock mux cell, so this is plain logic. The select
-// is the static test_mode pin, so the mux never switches while a clock runs.
+// The kit has no clock mux cell, so the mux is one AO22 with an inverter on
+// the select. Each clock enters a single AND term, so holding test_mode cuts
+// the other clock off by case analysis, which a mux built by synthesis with a
+// consensus term would not do. The select is the static test_mode pin.
 module hrf_clock_mux (
   input  logic functional_clock,
   input  logic test_clock,
@@ -9,6 +11,19 @@ module hrf_clock_mux (
   output logic clock
 );
 
-  assign clock = test_mode ? test_clock : functional_clock;
+  logic functional_select;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (functional_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (test_mode),
+    .A2 (test_clock),
+    .B1 (functional_select),
+    .B2 (functional_clock),
+    .Y  (clock)
+  );
 
 endmodule
