@@ -1,9 +1,9 @@
 // Two-entry input buffer of one load-return channel
 //
 // The entries are the channel's port registers and load straight from the
-// pins through their clock gates. Ready is registered and high only when an
-// entry is sure to be free in the next cycle, so no handshake depends on the
-// same cycle's valid.
+// pins, the wide fields through their clock gates. Ready is registered and high
+// only when an entry is sure to be free in the next cycle, so no handshake
+// depends on the same cycle's valid.
 module hrf_top_input_buffer (
   input  logic         clk,
   input  logic         port_rst_n,
@@ -33,20 +33,33 @@ module hrf_top_input_buffer (
   logic       ready;
   logic       accept;
   logic [1:0] next_valid;
+  logic [1:0] load;
 
-  logic [539:0] word [2];
+  logic [1:0]   quad [2];
+  logic [537:0] word [2];
 
   assign accept = in_valid & ready;
 
+  // The quadrant field steers the staging write, so it has a reset and no
+  // unknown reaches the arbiter or the macro address after a reset.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign load[entry] = accept & (write_pointer == 1'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        quad[entry] <= 2'd0;
+      else if (load[entry])
+        quad[entry] <= in_quad;
+    end
+
     hrf_top_gated_register #(
-      .WIDTH       (540),
+      .WIDTH       (538),
       .SLICE_WIDTH (68)
     ) u_word (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  ((accept & (write_pointer == 1'(entry))) | ~rst_n),
-      .d       ({in_quad, in_addr, in_mask, in_data}),
+      .enable  (load[entry] | ~rst_n),
+      .d       ({in_addr, in_mask, in_data}),
       .q       (word[entry])
     );
   end
@@ -85,7 +98,8 @@ module hrf_top_input_buffer (
 
   // head of the queue
   assign head_valid = entry_valid[read_pointer];
-  assign {head_quad, head_addr, head_mask, head_data} = word[read_pointer];
+  assign head_quad = quad[read_pointer];
+  assign {head_addr, head_mask, head_data} = word[read_pointer];
   assign empty = ~(|entry_valid);
 
 endmodule

@@ -35,18 +35,17 @@ module hrf_top_return_pipeline (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid <= 1'b0;
+      issued_quad <= 2'd0;
       buffer_valid <= 1'b0;
+      buffer_quad <= 2'd0;
       distribution_valid <= 4'd0;
     end else begin
       issued_valid <= read_enable;
+      issued_quad <= read_quad;
       buffer_valid <= issued_valid;
+      buffer_quad <= issued_quad;
       distribution_valid <= buffer_valid ? (4'd1 << buffer_quad) : 4'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    issued_quad <= read_quad;
-    buffer_quad <= issued_quad;
   end
 
   // register at the macros

@@ -53,7 +53,8 @@ module hrf_top_staging_queue (
   logic [5:0]  count_next [4];
   logic [25:0] entry_info [128];
   logic [25:0] queue_head_info [4];
-  logic [25:0] issued_info;
+  logic [25:0] head_info [4];
+  logic [1:0]  issued_choice;
 
   // write arbitration
   // The staging address of each channel's head is formed beside the grant,
@@ -157,19 +158,27 @@ module hrf_top_staging_queue (
     );
   end
 
-  // Address and mask of the entry being read. Each queue's head is looked up
-  // from its read pointer while the arbiter decides, and the choice is
-  // registered beside the macro read.
+  // Address and mask of the entry being read. Every queue's head is looked up
+  // from its read pointer and registered in the read cycle, apart from the
+  // arbiter, and the registered choice picks one in the next cycle.
   always_comb begin
     for (int quad = 0; quad < 4; quad++)
       queue_head_info[quad] = entry_info[{2'(quad), read_pointer[quad]}];
   end
 
   always_ff @(posedge clk) begin
-    issued_info <= queue_head_info[read_choice];
+    for (int quad = 0; quad < 4; quad++)
+      head_info[quad] <= queue_head_info[quad];
   end
 
-  assign {issued_addr, issued_mask} = issued_info;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issued_choice <= 2'd0;
+    else
+      issued_choice <= read_choice;
+  end
+
+  assign {issued_addr, issued_mask} = head_info[issued_choice];
 
   assign empty = ~(|occupied);
 
