@@ -122,7 +122,7 @@ if {[llength $gates]} {
 }
 puts "clock gates kept: [llength $gates]"
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/$level.v
 
 # Reports
