@@ -84,6 +84,26 @@ $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/place/$(QUAD).o
 # The top reads the partition's views in every stage.
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
 
+# Layout pictures of the placed levels, drawn by the open tool from the DEF
+PICTURE_TOOL ?= openroad
+LAYOUT_DOC   := $(ROOT)/doc/layout
+QUAD_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef
+TOP_MACRO_LEFS  := $(KIT)/lef/fakeregfile_128x64.lef $(QUAD_VIEWS)/$(QUAD).lef
+
+define picture_rule
+$(LAYOUT_DOC)/$(1).png: $(BUILD)/$(1)/place/$(1).odb $(FLOW_DIR)/picture.tcl
+	@mkdir -p $$(@D)
+	@echo "picture: $(1)"
+	@cd $(BUILD)/$(1)/place && QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(BUILD)/$(1)/place/$(1).def \
+	  MACRO_LEFS="$(2)" PNG=$$@ WIDTH=$(3) \
+	  $(PICTURE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+endef
+$(eval $(call picture_rule,$(QUAD),$(QUAD_MACRO_LEFS),600))
+$(eval $(call picture_rule,$(TOP),$(TOP_MACRO_LEFS),800))
+
+.PHONY: layout-pictures
+layout-pictures: $(LAYOUT_DOC)/$(QUAD).png $(LAYOUT_DOC)/$(TOP).png
+
 .PHONY: quad quad-views top FORCE
 quad: $(BUILD)/$(QUAD)/place/$(QUAD).odb quad-views
 quad-views: $(QUAD_VIEW_FILES)

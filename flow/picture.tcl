@@ -1,0 +1,21 @@
+# Layout picture of a placed or routed level, from its DEF
+#
+# The layout tool draws no pictures, so this runs in the open tool, which
+# reads the DEF with the kit's and the level's LEFs.
+
+set kit $::env(KIT)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Rails and the top straps would hide the cells.
+set hidden {}
+foreach layer {M1 M2 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width $::env(WIDTH) {*}$hidden $::env(PNG)
