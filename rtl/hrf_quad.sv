@@ -245,7 +245,7 @@ module hrf_quad #(
   logic [SLOTS-1:0]                     lret_readers;
   logic [7:0]                           waiting;
   logic [SLOTS-1:0]                     reading;
-  logic [SLOTS-1:0][1:0]                source_bank;
+  logic [SLOTS-1:0][3:0]                source_bank;
   logic [COLLECTORS-1:0]                issue_select;
   logic [COLLECTORS-1:0][23:0]          tag;
   logic                                 dispatch_room_one;
@@ -260,6 +260,7 @@ module hrf_quad #(
   logic [7:0]                           write_urgent;
   logic [7:0]                           write_partial;
   logic [7:0][7:0]                      entry_older;
+  logic [7:0][9:0]                      write_address;
   logic                                 buffer_room_one;
   logic                                 buffer_room_two;
   logic                                 buffer_empty;
@@ -344,6 +345,7 @@ module hrf_quad #(
     .request         (write_request),
     .urgent          (write_urgent),
     .partial         (write_partial),
+    .request_address (write_address),
     .older           (entry_older),
     .room_one        (buffer_room_one),
     .room_two        (buffer_room_two),
@@ -358,6 +360,8 @@ module hrf_quad #(
       .COLLECTORS (COLLECTORS),
       .BANK       (bank)
     ) u_arbiter (
+      .clk             (clk),
+      .reset_n         (reset_n),
       .read_request    (read_request),
       .read_bank       (source_bank),
       .read_address    (read_address),
@@ -365,7 +369,7 @@ module hrf_quad #(
       .write_request   (write_request),
       .write_urgent    (write_urgent),
       .write_partial   (write_partial),
-      .write_address   (entry_address),
+      .write_address   (write_address),
       .entry_older     (entry_older),
       .read_grant      (bank_read_grant[bank]),
       .write_grant     (bank_write_grant[bank]),

@@ -1,17 +1,21 @@
 // Arbiter of one bank: one access a cycle to its four macros
 //
-// Requests come from registers, the collectors' slot request bits and the
-// write buffer's entry request bits, so the choice starts at the clock edge.
 // The read goes to the oldest collector with a requesting slot in this bank
-// (lowest slot first) and the write to the oldest urgent entry, else the
-// oldest entry, and reads win unless the write is urgent. A partial entry's
-// access is its merge read.
+// (lowest slot first), chosen from the collectors' registered request bits.
+// The write candidate, the oldest urgent entry of this bank or else its oldest
+// entry, is chosen a cycle ahead from the write buffer's next state and
+// registered, so the write data mux and the address see flops. Reads win over
+// writes unless the write is urgent, and a partial entry's access is its merge
+// read.
 module hrf_quad_arbiter #(
   parameter int COLLECTORS = 4,
   parameter int BANK = 0
 ) (
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+
   input  logic [3*COLLECTORS-1:0]               read_request,
-  input  logic [3*COLLECTORS-1:0][1:0]          read_bank,
+  input  logic [3*COLLECTORS-1:0][3:0]          read_bank,
   input  logic [3*COLLECTORS-1:0][7:0]          read_address,
   input  logic [COLLECTORS-1:0][COLLECTORS-1:0] collector_older,
 
@@ -42,7 +46,7 @@ module hrf_quad_arbiter #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_request[slot] = read_request[slot] && read_bank[slot] == 2'(BANK);
+      slot_request[slot] = read_request[slot] & read_bank[slot][BANK];
     end
     for (int collector = 0; collector < COLLECTORS; collector++) begin
       collector_request[collector] = |slot_request[3*collector +: 3];
@@ -66,13 +70,13 @@ module hrf_quad_arbiter #(
     end
   end
 
-  // writes to this bank
+  // write candidate for the next cycle
   logic [7:0] entry_request;
   logic [7:0] urgent_request;
   logic [7:0] urgent_first;
   logic [7:0] any_first;
-  logic [7:0] write_entry;
-  logic       write_merge;
+  logic [7:0] select_next;
+  logic [7:0] entry_next;
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
@@ -95,23 +99,42 @@ module hrf_quad_arbiter #(
     end
   end
 
-  assign write_select = |urgent_request ? urgent_first : any_first;
+  assign select_next = |urgent_request ? urgent_first : any_first;
 
   always_comb begin
-    write_entry = '0;
+    entry_next = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      if (write_select[entry])
-        write_entry = write_entry | write_address[entry][9:2];
+      if (select_next[entry])
+        entry_next = entry_next | write_address[entry][9:2];
     end
   end
 
-  assign write_merge = |(write_select & write_partial);
+  logic       write_valid;
+  logic       write_first;
+  logic       write_merge;
+  logic [7:0] write_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+      write_first <= 1'b0;
+      write_merge <= 1'b0;
+      write_select <= '0;
+      write_entry <= '0;
+    end else begin
+      write_valid <= |entry_request;
+      write_first <= |urgent_request;
+      write_merge <= |(select_next & write_partial);
+      write_select <= select_next;
+      write_entry <= entry_next;
+    end
+  end
 
   // grant
   logic take_write;
   logic take_read;
 
-  assign take_write = |entry_request & (|urgent_request | ~|slot_request);
+  assign take_write = write_valid & (write_first | ~|slot_request);
   assign take_read = |slot_request & ~take_write;
 
   assign chip_enable = take_write | take_read;

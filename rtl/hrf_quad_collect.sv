@@ -37,7 +37,7 @@ module hrf_quad_collect #(
   output logic [7:0]                            waiting,
 
   output logic [3*COLLECTORS-1:0]               reading,
-  output logic [3*COLLECTORS-1:0][1:0]          source_bank,
+  output logic [3*COLLECTORS-1:0][3:0]          source_bank,
   output logic [COLLECTORS-1:0]                 issue_select,
   output logic [COLLECTORS-1:0][23:0]           tag,
   output logic                                  room_one,
@@ -167,7 +167,6 @@ module hrf_quad_collect #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       read_address[slot] = source[slot][9:2];
-      source_bank[slot] = source[slot][1:0];
     end
   end
 
@@ -284,6 +283,7 @@ module hrf_quad_collect #(
     logic [3:0]      collector_warp;
     logic [23:0]     collector_tag;
     logic [2:0][9:0] collector_source;
+    logic [2:0][3:0] collector_bank;
 
     hrf_clock_gate u_gate (
       .clk         (clk),
@@ -296,11 +296,15 @@ module hrf_quad_collect #(
       collector_warp <= new_warp;
       collector_tag <= new_tag;
       collector_source <= new_source;
+      for (int slot = 0; slot < 3; slot++) begin
+        collector_bank[slot] <= 4'b0001 << new_source[slot][1:0];
+      end
     end
 
     assign warp[collector] = collector_warp;
     assign tag[collector] = collector_tag;
     assign source[3*collector +: 3] = collector_source;
+    assign source_bank[3*collector +: 3] = collector_bank;
   end
 
   // dispatch room: free collectors next cycle plus one if some collector will

@@ -1,10 +1,12 @@
 // Collector slot loaded through its crossbar leg from the bank of its source
+//
+// The bank select is one-hot, decoded when the collector was allocated.
 module hrf_quad_slot (
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
   input  logic              load,
-  input  logic [1:0]        bank,
+  input  logic [3:0]        bank,
   input  logic [3:0][511:0] bank_data,
   output logic [511:0]      data
 );
@@ -25,8 +27,18 @@ module hrf_quad_slot (
       .gated_clk   (slice_clk)
     );
 
+    logic [127:0] slice_next;
+
+    always_comb begin
+      slice_next = '0;
+      for (int source = 0; source < 4; source++) begin
+        if (bank[source])
+          slice_next = slice_next | bank_data[source][128*slice +: 128];
+      end
+    end
+
     always_ff @(posedge slice_clk) begin
-      slice_data <= bank_data[bank][128*slice +: 128];
+      slice_data <= slice_next;
     end
 
     assign data[128*slice +: 128] = slice_data;

@@ -4,8 +4,8 @@
 // bank arbiter, once no older instruction still has to read its register
 // (older_readers) and no older entry holds the same register (blocked). A
 // partial entry first reads its bank, one entry at a time (the merge owner), and
-// merges the read word by lane before its full write. The request and urgent
-// bits that the bank arbiters take are registered.
+// merges the read word by lane before its full write. We hand the arbiters next
+// cycle's requests, so that they can register their write candidates.
 module hrf_quad_wbuf #(
   parameter int COLLECTORS = 4
 ) (
@@ -41,6 +41,7 @@ module hrf_quad_wbuf #(
   output logic [7:0]                    request,
   output logic [7:0]                    urgent,
   output logic [7:0]                    partial,
+  output logic [7:0][9:0]               request_address,
   output logic [7:0][7:0]               older,
 
   output logic                          room_one,
@@ -133,10 +134,13 @@ module hrf_quad_wbuf #(
     for (genvar second = 0; second < 8; second++) begin : g_pair
       if (first < second) begin : g_upper
         assign older_now[first][second] = age[pair(first, second)];
+        assign older[first][second] = age_next[pair(first, second)];
       end else if (first > second) begin : g_lower
         assign older_now[first][second] = ~age[pair(second, first)];
+        assign older[first][second] = ~age_next[pair(second, first)];
       end else begin : g_diagonal
         assign older_now[first][second] = 1'b0;
+        assign older[first][second] = 1'b0;
       end
     end
   end
@@ -209,19 +213,16 @@ module hrf_quad_wbuf #(
 
   assign owner_next = |(owner & ~merge_grant) ? owner : owner_oldest;
 
-  // requests for the arbiters, registered
-  logic [7:0] request_next;
-  logic [7:0] urgent_next;
-
+  // next cycle's requests for the arbiters
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
-      request_next[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry] & (~partial_next[entry] | owner_next[entry]);
+      request[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry] & (~partial_next[entry] | owner_next[entry]);
+      request_address[entry] = fill[entry] ? fill_address[entry] : address[entry];
     end
   end
 
-  assign urgent_next = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
-  assign partial = partial_now;
-  assign older = older_now;
+  assign urgent = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
+  assign partial = partial_next;
 
   // registers
   always_ff @(posedge clk) begin
@@ -232,8 +233,6 @@ module hrf_quad_wbuf #(
       merge_load <= '0;
       owner <= '0;
       age <= '0;
-      request <= '0;
-      urgent <= '0;
     end else begin
       valid <= valid_next;
       older_readers <= older_readers_next;
@@ -241,8 +240,6 @@ module hrf_quad_wbuf #(
       merge_load <= merge_grant;
       owner <= owner_next;
       age <= age_next;
-      request <= request_next;
-      urgent <= urgent_next;
     end
   end
 
