@@ -52,6 +52,9 @@ module hrf_quad #(
 );
 
   localparam int SLOTS = 3 * COLLECTORS;
+  localparam int WB_ENTRIES = 8;
+  localparam int LRET_ENTRIES = 4;
+  localparam int ENTRIES = WB_ENTRIES + LRET_ENTRIES;
 
   // Scan is stitched after placement, which rewires scan_in and scan_out.
   assign scan_out = '0;
@@ -243,7 +246,7 @@ module hrf_quad #(
   logic [COLLECTORS-1:0][COLLECTORS-1:0] collector_older;
   logic [SLOTS-1:0]                     wb_readers;
   logic [SLOTS-1:0]                     lret_readers;
-  logic [7:0]                           waiting;
+  logic [ENTRIES-1:0]                   waiting;
   logic [SLOTS-1:0]                     reading;
   logic [SLOTS-1:0][3:0]                source_bank;
   logic [COLLECTORS-1:0]                issue_select;
@@ -252,27 +255,27 @@ module hrf_quad #(
   logic                                 dispatch_room_two;
   logic                                 collectors_idle;
 
-  logic [7:0]                           entry_live;
-  logic [7:0][9:0]                      entry_address;
-  logic [7:0]                           wb_fill;
-  logic [7:0]                           lret_fill;
-  logic [7:0]                           write_request;
-  logic [7:0]                           write_urgent;
-  logic [7:0]                           write_partial;
-  logic [7:0][7:0]                      entry_older;
-  logic [7:0][9:0]                      write_address;
+  logic [ENTRIES-1:0]                   entry_live;
+  logic [ENTRIES-1:0][9:0]              entry_address;
+  logic [ENTRIES-1:0]                   wb_fill;
+  logic [ENTRIES-1:0]                   lret_fill;
+  logic [ENTRIES-1:0]                   write_request;
+  logic [ENTRIES-1:0]                   write_urgent;
+  logic [ENTRIES-1:0]                   write_partial;
+  logic [ENTRIES-1:0][ENTRIES-1:0]      entry_older;
+  logic [ENTRIES-1:0][9:0]              write_address;
   logic                                 buffer_room_one;
   logic                                 buffer_room_two;
   logic                                 buffer_empty;
   logic                                 credits_home;
 
   logic [3:0][SLOTS-1:0]                bank_read_grant;
-  logic [3:0][7:0]                      bank_write_grant;
-  logic [3:0][7:0]                      bank_merge_grant;
-  logic [3:0][7:0]                      write_select;
+  logic [3:0][ENTRIES-1:0]              bank_write_grant;
+  logic [3:0][ENTRIES-1:0]              bank_merge_grant;
+  logic [3:0][ENTRIES-1:0]              write_select;
   logic [SLOTS-1:0]                     read_grant;
-  logic [7:0]                           write_grant;
-  logic [7:0]                           merge_grant;
+  logic [ENTRIES-1:0]                   write_grant;
+  logic [ENTRIES-1:0]                   merge_grant;
 
   logic [3:0]                           chip_enable;
   logic [3:0]                           write_enable;
@@ -281,7 +284,8 @@ module hrf_quad #(
   logic [3:0][511:0]                    bank_read_data;
 
   hrf_quad_collect #(
-    .COLLECTORS (COLLECTORS)
+    .COLLECTORS (COLLECTORS),
+    .ENTRIES    (ENTRIES)
   ) u_collect (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -316,7 +320,9 @@ module hrf_quad #(
 
   // write buffer
   hrf_quad_wbuf #(
-    .COLLECTORS (COLLECTORS)
+    .COLLECTORS   (COLLECTORS),
+    .WB_ENTRIES   (WB_ENTRIES),
+    .LRET_ENTRIES (LRET_ENTRIES)
   ) u_wbuf (
     .clk             (clk),
     .reset_n         (reset_n),
@@ -358,6 +364,7 @@ module hrf_quad #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     hrf_quad_arbiter #(
       .COLLECTORS (COLLECTORS),
+      .ENTRIES    (ENTRIES),
       .BANK       (bank)
     ) u_arbiter (
       .clk             (clk),

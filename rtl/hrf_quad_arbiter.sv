@@ -9,6 +9,7 @@
 // read.
 module hrf_quad_arbiter #(
   parameter int COLLECTORS = 4,
+  parameter int ENTRIES = 12,
   parameter int BANK = 0
 ) (
   input  logic                                  clk,
@@ -19,16 +20,16 @@ module hrf_quad_arbiter #(
   input  logic [3*COLLECTORS-1:0][7:0]          read_address,
   input  logic [COLLECTORS-1:0][COLLECTORS-1:0] collector_older,
 
-  input  logic [7:0]                            write_request,
-  input  logic [7:0]                            write_urgent,
-  input  logic [7:0]                            write_partial,
-  input  logic [7:0][9:0]                       write_address,
-  input  logic [7:0][7:0]                       entry_older,
+  input  logic [ENTRIES-1:0]                    write_request,
+  input  logic [ENTRIES-1:0]                    write_urgent,
+  input  logic [ENTRIES-1:0]                    write_partial,
+  input  logic [ENTRIES-1:0][9:0]               write_address,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0]       entry_older,
 
   output logic [3*COLLECTORS-1:0]               read_grant,
-  output logic [7:0]                            write_grant,
-  output logic [7:0]                            merge_grant,
-  output logic [7:0]                            write_select,
+  output logic [ENTRIES-1:0]                    write_grant,
+  output logic [ENTRIES-1:0]                    merge_grant,
+  output logic [ENTRIES-1:0]                    write_select,
 
   output logic                                  chip_enable,
   output logic                                  write_enable,
@@ -71,15 +72,15 @@ module hrf_quad_arbiter #(
   end
 
   // write candidate for the next cycle
-  logic [7:0] entry_request;
-  logic [7:0] urgent_request;
-  logic [7:0] urgent_first;
-  logic [7:0] any_first;
-  logic [7:0] select_next;
-  logic [7:0] entry_next;
+  logic [ENTRIES-1:0] entry_request;
+  logic [ENTRIES-1:0] urgent_request;
+  logic [ENTRIES-1:0] urgent_first;
+  logic [ENTRIES-1:0] any_first;
+  logic [ENTRIES-1:0] select_next;
+  logic [7:0]         entry_next;
 
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_request[entry] = write_request[entry] && write_address[entry][1:0] == 2'(BANK);
     end
   end
@@ -87,10 +88,10 @@ module hrf_quad_arbiter #(
   assign urgent_request = entry_request & write_urgent;
 
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       urgent_first[entry] = urgent_request[entry];
       any_first[entry] = entry_request[entry];
-      for (int other = 0; other < 8; other++) begin
+      for (int other = 0; other < ENTRIES; other++) begin
         if (entry_older[other][entry] && urgent_request[other])
           urgent_first[entry] = 1'b0;
         if (entry_older[other][entry] && entry_request[other])
@@ -103,7 +104,7 @@ module hrf_quad_arbiter #(
 
   always_comb begin
     entry_next = '0;
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (select_next[entry])
         entry_next = entry_next | write_address[entry][9:2];
     end

@@ -8,7 +8,8 @@
 // a write in a port register clears it on a match. The issue select of the
 // oldest collector that will be ready is registered one-hot.
 module hrf_quad_collect #(
-  parameter int COLLECTORS = 4
+  parameter int COLLECTORS = 4,
+  parameter int ENTRIES = 12
 ) (
   input  logic                                  clk,
   input  logic                                  reset_n,
@@ -22,11 +23,11 @@ module hrf_quad_collect #(
   input  logic [9:0]                            lret_addr,
   input  logic                                  bist_run,
 
-  input  logic [7:0]                            entry_live,
-  input  logic [7:0][9:0]                       entry_address,
-  input  logic [7:0]                            wb_fill,
-  input  logic [7:0]                            lret_fill,
-  input  logic [7:0]                            write_grant,
+  input  logic [ENTRIES-1:0]                    entry_live,
+  input  logic [ENTRIES-1:0][9:0]               entry_address,
+  input  logic [ENTRIES-1:0]                    wb_fill,
+  input  logic [ENTRIES-1:0]                    lret_fill,
+  input  logic [ENTRIES-1:0]                    write_grant,
   input  logic [3*COLLECTORS-1:0]               read_grant,
 
   output logic [3*COLLECTORS-1:0]               request,
@@ -34,7 +35,7 @@ module hrf_quad_collect #(
   output logic [COLLECTORS-1:0][COLLECTORS-1:0] older,
   output logic [3*COLLECTORS-1:0]               wb_readers,
   output logic [3*COLLECTORS-1:0]               lret_readers,
-  output logic [7:0]                            waiting,
+  output logic [ENTRIES-1:0]                    waiting,
 
   output logic [3*COLLECTORS-1:0]               reading,
   output logic [3*COLLECTORS-1:0][3:0]          source_bank,
@@ -63,7 +64,7 @@ module hrf_quad_collect #(
   logic [SLOTS-1:0][9:0]       source;
   logic [SLOTS-1:0]            latch_valid;
   logic [SLOTS-1:0]            pending;
-  logic [SLOTS-1:0][7:0]       wait_mask;
+  logic [SLOTS-1:0][ENTRIES-1:0] wait_mask;
   logic [COLLECTORS-1:0]       allocate;
   logic [PAIRS-1:0]            age;
 
@@ -103,7 +104,7 @@ module hrf_quad_collect #(
   logic [2:0]            lret_source;
   logic [2:0]            hit;
   logic [2:0]            miss;
-  logic [2:0][7:0]       new_wait;
+  logic [2:0][ENTRIES-1:0] new_wait;
   logic [SLOTS-1:0]      latch_match;
   logic [SLOTS-1:0]      wb_match;
   logic [SLOTS-1:0]      lret_match;
@@ -133,7 +134,7 @@ module hrf_quad_collect #(
       end
       hit[slot] = hit[slot] & new_valid[slot] & ~wb_source[slot] & ~lret_source[slot];
       miss[slot] = new_valid[slot] & ~hit[slot];
-      for (int entry = 0; entry < 8; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         new_wait[slot][entry] = new_valid[slot] & ((entry_live[entry] && entry_address[entry] == new_source[slot]) | (wb_fill[entry] & wb_source[slot]) | (lret_fill[entry] & lret_source[slot]));
       end
     end
@@ -142,7 +143,7 @@ module hrf_quad_collect #(
   // next slot state
   logic [COLLECTORS-1:0]       busy_next;
   logic [SLOTS-1:0]            pending_next;
-  logic [SLOTS-1:0][7:0]       wait_next;
+  logic [SLOTS-1:0][ENTRIES-1:0] wait_next;
   logic [SLOTS-1:0]            latch_next;
   logic [SLOTS-1:0]            request_next;
 

@@ -1,4 +1,4 @@
-// Write buffer of eight entries, 0 to 3 for the ALU port and 4 to 7 for loads
+// Write buffer of twelve entries, 0 to 7 for the ALU port and 8 to 11 for loads
 //
 // An entry fills from its port register and drains into its bank through the
 // bank arbiter, once no older instruction still has to read its register
@@ -7,7 +7,10 @@
 // merges the read word by lane before its full write. We hand the arbiters next
 // cycle's requests, so that they can register their write candidates.
 module hrf_quad_wbuf #(
-  parameter int COLLECTORS = 4
+  parameter int COLLECTORS = 4,
+  parameter int WB_ENTRIES = 8,
+  parameter int LRET_ENTRIES = 4,
+  localparam int ENTRIES = WB_ENTRIES + LRET_ENTRIES
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -25,24 +28,24 @@ module hrf_quad_wbuf #(
   input  logic [3*COLLECTORS-1:0]       wb_readers,
   input  logic [3*COLLECTORS-1:0]       lret_readers,
   input  logic [3*COLLECTORS-1:0]       read_grant,
-  input  logic [7:0]                    waiting,
+  input  logic [ENTRIES-1:0]            waiting,
 
-  input  logic [7:0]                    write_grant,
-  input  logic [7:0]                    merge_grant,
-  input  logic [3:0][7:0]               write_select,
+  input  logic [ENTRIES-1:0]            write_grant,
+  input  logic [ENTRIES-1:0]            merge_grant,
+  input  logic [3:0][ENTRIES-1:0]       write_select,
   input  logic [3:0][511:0]             bank_data,
   output logic [3:0][511:0]             write_data,
 
-  output logic [7:0]                    live,
-  output logic [7:0][9:0]               address,
-  output logic [7:0]                    wb_fill,
-  output logic [7:0]                    lret_fill,
+  output logic [ENTRIES-1:0]            live,
+  output logic [ENTRIES-1:0][9:0]       address,
+  output logic [ENTRIES-1:0]            wb_fill,
+  output logic [ENTRIES-1:0]            lret_fill,
 
-  output logic [7:0]                    request,
-  output logic [7:0]                    urgent,
-  output logic [7:0]                    partial,
-  output logic [7:0][9:0]               request_address,
-  output logic [7:0][7:0]               older,
+  output logic [ENTRIES-1:0]            request,
+  output logic [ENTRIES-1:0]            urgent,
+  output logic [ENTRIES-1:0]            partial,
+  output logic [ENTRIES-1:0][9:0]       request_address,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] older,
 
   output logic                          room_one,
   output logic                          room_two,
@@ -52,48 +55,52 @@ module hrf_quad_wbuf #(
 );
 
   localparam int SLOTS = 3 * COLLECTORS;
-  localparam int PAIRS = 28;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
   function automatic int pair(int first, int second);
-    return first * 8 - (first * (first + 1)) / 2 + (second - first - 1);
+    return first * ENTRIES - (first * (first + 1)) / 2 + (second - first - 1);
   endfunction
 
-  function automatic logic [3:0] lowest4(logic [3:0] candidates);
-    return candidates & (~candidates + 4'd1);
+  function automatic logic [WB_ENTRIES-1:0] lowest_wb(logic [WB_ENTRIES-1:0] candidates);
+    return candidates & (~candidates + 1'b1);
   endfunction
 
-  logic [7:0]             valid;
-  logic [7:0][15:0]       mask;
-  logic [7:0][511:0]      data;
-  logic [7:0][SLOTS-1:0]  older_readers;
-  logic [7:0][7:0]        blocked;
-  logic [7:0]             merge_load;
-  logic [7:0]             owner;
-  logic [1:0]             merge_bank;
-  logic [PAIRS-1:0]       age;
-  logic [2:0]             owed;
+  function automatic logic [LRET_ENTRIES-1:0] lowest_lret(logic [LRET_ENTRIES-1:0] candidates);
+    return candidates & (~candidates + 1'b1);
+  endfunction
 
-  logic [7:0]             fill;
-  logic [7:0][9:0]        fill_address;
-  logic [7:0]             valid_next;
-  logic [7:0][SLOTS-1:0]  older_readers_next;
-  logic [7:0][7:0]        blocked_next;
-  logic [7:0]             partial_now;
-  logic [7:0]             partial_next;
-  logic [7:0]             eligible_now;
-  logic [7:0]             owner_next;
-  logic [PAIRS-1:0]       age_next;
-  logic [7:0][7:0]        older_now;
-  logic [511:0]           merge_data;
-  logic                   same_address;
+  logic [ENTRIES-1:0]                 valid;
+  logic [ENTRIES-1:0][15:0]           mask;
+  logic [ENTRIES-1:0][511:0]          data;
+  logic [ENTRIES-1:0][SLOTS-1:0]      older_readers;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    blocked;
+  logic [ENTRIES-1:0]                 merge_load;
+  logic [ENTRIES-1:0]                 owner;
+  logic [1:0]                         merge_bank;
+  logic [PAIRS-1:0]                   age;
+  logic [2:0]                         owed;
+
+  logic [ENTRIES-1:0]                 fill;
+  logic [ENTRIES-1:0][9:0]            fill_address;
+  logic [ENTRIES-1:0]                 valid_next;
+  logic [ENTRIES-1:0][SLOTS-1:0]      older_readers_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    blocked_next;
+  logic [ENTRIES-1:0]                 partial_now;
+  logic [ENTRIES-1:0]                 partial_next;
+  logic [ENTRIES-1:0]                 eligible_now;
+  logic [ENTRIES-1:0]                 owner_next;
+  logic [PAIRS-1:0]                   age_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    older_now;
+  logic [511:0]                       merge_data;
+  logic                               same_address;
 
   // fill selection
-  assign wb_fill = {4'b0, wb_valid ? lowest4(~valid[3:0]) : 4'b0};
-  assign lret_fill = {lret_valid ? lowest4(~valid[7:4]) : 4'b0, 4'b0};
+  assign wb_fill = {{LRET_ENTRIES{1'b0}}, wb_valid ? lowest_wb(~valid[WB_ENTRIES-1:0]) : {WB_ENTRIES{1'b0}}};
+  assign lret_fill = {lret_valid ? lowest_lret(~valid[ENTRIES-1:WB_ENTRIES]) : {LRET_ENTRIES{1'b0}}, {WB_ENTRIES{1'b0}}};
   assign fill = wb_fill | lret_fill;
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_fill_address
-    assign fill_address[entry] = (entry < 4) ? wb_addr : lret_addr;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_fill_address
+    assign fill_address[entry] = (entry < WB_ENTRIES) ? wb_addr : lret_addr;
   end
 
   assign same_address = wb_addr == lret_addr;
@@ -101,15 +108,15 @@ module hrf_quad_wbuf #(
   // payload
   assign merge_data = bank_data[merge_bank];
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     hrf_quad_entry u_entry (
       .clk          (clk),
       .reset_n      (reset_n),
       .scan_en      (scan_en),
       .fill         (fill[entry]),
       .fill_address (fill_address[entry]),
-      .fill_mask    ((entry < 4) ? wb_mask : lret_mask),
-      .fill_data    ((entry < 4) ? wb_data : lret_data),
+      .fill_mask    ((entry < WB_ENTRIES) ? wb_mask : lret_mask),
+      .fill_data    ((entry < WB_ENTRIES) ? wb_data : lret_data),
       .merge        (merge_load[entry]),
       .merge_data   (merge_data),
       .address      (address[entry]),
@@ -122,7 +129,7 @@ module hrf_quad_wbuf #(
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       write_data[bank] = '0;
-      for (int entry = 0; entry < 8; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         if (write_select[bank][entry])
           write_data[bank] = write_data[bank] | data[entry];
       end
@@ -130,8 +137,8 @@ module hrf_quad_wbuf #(
   end
 
   // age matrix, upper triangle stored
-  for (genvar first = 0; first < 8; first++) begin : g_older
-    for (genvar second = 0; second < 8; second++) begin : g_pair
+  for (genvar first = 0; first < ENTRIES; first++) begin : g_older
+    for (genvar second = 0; second < ENTRIES; second++) begin : g_pair
       if (first < second) begin : g_upper
         assign older_now[first][second] = age[pair(first, second)];
         assign older[first][second] = age_next[pair(first, second)];
@@ -147,8 +154,8 @@ module hrf_quad_wbuf #(
 
   // When both ports fill in one cycle, the ALU entry is the older one.
   always_comb begin
-    for (int first = 0; first < 8; first++) begin
-      for (int second = first + 1; second < 8; second++) begin
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
         if (fill[first] && fill[second])
           age_next[pair(first, second)] = 1'b1;
         else if (fill[first])
@@ -166,17 +173,17 @@ module hrf_quad_wbuf #(
   assign valid_next = fill | live;
 
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (fill[entry])
-        older_readers_next[entry] = (entry < 4) ? wb_readers : lret_readers;
+        older_readers_next[entry] = (entry < WB_ENTRIES) ? wb_readers : lret_readers;
       else
         older_readers_next[entry] = older_readers[entry] & ~read_grant;
 
-      for (int other = 0; other < 8; other++) begin
+      for (int other = 0; other < ENTRIES; other++) begin
         if (other == entry)
           blocked_next[entry][other] = 1'b0;
         else if (fill[entry])
-          blocked_next[entry][other] = (live[other] && address[other] == fill_address[entry]) || (entry >= 4 && wb_fill[other] && same_address);
+          blocked_next[entry][other] = (live[other] && address[other] == fill_address[entry]) || (entry >= WB_ENTRIES && wb_fill[other] && same_address);
         else
           blocked_next[entry][other] = blocked[entry][other] & live[other];
       end
@@ -185,15 +192,15 @@ module hrf_quad_wbuf #(
 
   // The merge owner is chosen from this cycle's state, so a partial entry may
   // start its merge read from the second cycle after it fills.
-  logic [7:0] owner_pool;
-  logic [7:0] owner_oldest;
+  logic [ENTRIES-1:0] owner_pool;
+  logic [ENTRIES-1:0] owner_oldest;
 
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       partial_now[entry] = ~&mask[entry];
       eligible_now[entry] = valid[entry] & ~|older_readers[entry] & ~|blocked[entry] & ~merge_load[entry];
       if (fill[entry])
-        partial_next[entry] = (entry < 4) ? ~&wb_mask : ~&lret_mask;
+        partial_next[entry] = (entry < WB_ENTRIES) ? ~&wb_mask : ~&lret_mask;
       else
         partial_next[entry] = partial_now[entry] & ~merge_load[entry];
     end
@@ -202,9 +209,9 @@ module hrf_quad_wbuf #(
   assign owner_pool = eligible_now & partial_now & ~merge_grant;
 
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       owner_oldest[entry] = owner_pool[entry];
-      for (int other = 0; other < 8; other++) begin
+      for (int other = 0; other < ENTRIES; other++) begin
         if (owner_pool[other] && older_now[other][entry])
           owner_oldest[entry] = 1'b0;
       end
@@ -215,13 +222,13 @@ module hrf_quad_wbuf #(
 
   // next cycle's requests for the arbiters
   always_comb begin
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       request[entry] = valid_next[entry] & ~|older_readers_next[entry] & ~|blocked_next[entry] & ~merge_grant[entry] & (~partial_next[entry] | owner_next[entry]);
       request_address[entry] = fill[entry] ? fill_address[entry] : address[entry];
     end
   end
 
-  assign urgent = waiting | {{4{&valid_next[7:4]}}, {4{&valid_next[3:0]}}};
+  assign urgent = waiting | {{LRET_ENTRIES{&valid_next[ENTRIES-1:WB_ENTRIES]}}, {WB_ENTRIES{&valid_next[WB_ENTRIES-1:0]}}};
   assign partial = partial_next;
 
   // registers
@@ -248,7 +255,7 @@ module hrf_quad_wbuf #(
 
   always_comb begin
     owner_bank = '0;
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (owner[entry])
         owner_bank = owner_bank | address[entry][1:0];
     end
@@ -263,7 +270,13 @@ module hrf_quad_wbuf #(
   logic [2:0] owed_total;
   logic       credit_next;
 
-  assign freed = 3'(write_grant[4]) + 3'(write_grant[5]) + 3'(write_grant[6]) + 3'(write_grant[7]);
+  always_comb begin
+    freed = '0;
+    for (int entry = WB_ENTRIES; entry < ENTRIES; entry++) begin
+      freed = freed + 3'(write_grant[entry]);
+    end
+  end
+
   assign owed_total = owed + freed;
   assign credit_next = owed_total != 3'd0;
 
@@ -278,11 +291,11 @@ module hrf_quad_wbuf #(
   end
 
   // port 0 room for the ready
-  logic [3:0] free_next;
+  logic [WB_ENTRIES-1:0] free_next;
 
-  assign free_next = ~valid_next[3:0];
+  assign free_next = ~valid_next[WB_ENTRIES-1:0];
   assign room_one = |free_next;
-  assign room_two = (free_next & (free_next - 4'd1)) != 4'd0;
+  assign room_two = (free_next & (free_next - 1'b1)) != '0;
 
   assign empty = ~|valid;
   assign credits_home = owed == 3'd0 && !lret_credit;
