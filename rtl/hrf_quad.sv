@@ -261,7 +261,7 @@ module hrf_quad #(
   logic [ENTRIES-1:0]                   lret_fill;
   logic [ENTRIES-1:0]                   write_request;
   logic [ENTRIES-1:0]                   write_urgent;
-  logic [ENTRIES-1:0]                   write_partial;
+  logic [ENTRIES-1:0]                   entry_partial;
   logic [ENTRIES-1:0][ENTRIES-1:0]      entry_older;
   logic [ENTRIES-1:0][9:0]              write_address;
   logic                                 buffer_room_one;
@@ -350,7 +350,7 @@ module hrf_quad #(
     .lret_fill       (lret_fill),
     .request         (write_request),
     .urgent          (write_urgent),
-    .partial         (write_partial),
+    .partial         (entry_partial),
     .request_address (write_address),
     .older           (entry_older),
     .room_one        (buffer_room_one),
@@ -375,9 +375,10 @@ module hrf_quad #(
       .collector_older (collector_older),
       .write_request   (write_request),
       .write_urgent    (write_urgent),
-      .write_partial   (write_partial),
       .write_address   (write_address),
       .entry_older     (entry_older),
+      .entry_address   (entry_address),
+      .entry_partial   (entry_partial),
       .read_grant      (bank_read_grant[bank]),
       .write_grant     (bank_write_grant[bank]),
       .merge_grant     (bank_merge_grant[bank]),

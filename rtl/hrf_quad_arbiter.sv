@@ -4,9 +4,10 @@
 // (lowest slot first), chosen from the collectors' registered request bits.
 // The write candidate, the oldest urgent entry of this bank or else its oldest
 // entry, is chosen a cycle ahead from the write buffer's next state and
-// registered, so the write data mux and the address see flops. Reads win over
-// writes unless the write is urgent, and a partial entry's access is its merge
-// read.
+// registered one-hot. Its address, merge phase and data are then muxed from the
+// entry's own registers, so only flops feed the write side of the macro inputs.
+// Reads win over writes unless the write is urgent, and a partial entry's
+// access is its merge read.
 module hrf_quad_arbiter #(
   parameter int COLLECTORS = 4,
   parameter int ENTRIES = 12,
@@ -22,9 +23,10 @@ module hrf_quad_arbiter #(
 
   input  logic [ENTRIES-1:0]                    write_request,
   input  logic [ENTRIES-1:0]                    write_urgent,
-  input  logic [ENTRIES-1:0]                    write_partial,
   input  logic [ENTRIES-1:0][9:0]               write_address,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]       entry_older,
+  input  logic [ENTRIES-1:0][9:0]               entry_address,
+  input  logic [ENTRIES-1:0]                    entry_partial,
 
   output logic [3*COLLECTORS-1:0]               read_grant,
   output logic [ENTRIES-1:0]                    write_grant,
@@ -77,7 +79,6 @@ module hrf_quad_arbiter #(
   logic [ENTRIES-1:0] urgent_first;
   logic [ENTRIES-1:0] any_first;
   logic [ENTRIES-1:0] select_next;
-  logic [7:0]         entry_next;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -102,32 +103,33 @@ module hrf_quad_arbiter #(
 
   assign select_next = |urgent_request ? urgent_first : any_first;
 
-  always_comb begin
-    entry_next = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (select_next[entry])
-        entry_next = entry_next | write_address[entry][9:2];
-    end
-  end
-
-  logic       write_valid;
-  logic       write_first;
-  logic       write_merge;
-  logic [7:0] write_entry;
+  logic write_valid;
+  logic write_first;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
       write_first <= 1'b0;
-      write_merge <= 1'b0;
       write_select <= '0;
-      write_entry <= '0;
     end else begin
       write_valid <= |entry_request;
       write_first <= |urgent_request;
-      write_merge <= |(select_next & write_partial);
       write_select <= select_next;
-      write_entry <= entry_next;
+    end
+  end
+
+  // candidate's entry and merge phase
+  logic       write_merge;
+  logic [7:0] write_entry;
+
+  always_comb begin
+    write_merge = 1'b0;
+    write_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (write_select[entry]) begin
+        write_merge = write_merge | entry_partial[entry];
+        write_entry = write_entry | entry_address[entry][9:2];
+      end
     end
   end
 

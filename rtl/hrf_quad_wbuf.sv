@@ -229,7 +229,7 @@ module hrf_quad_wbuf #(
   end
 
   assign urgent = waiting | {{LRET_ENTRIES{&valid_next[ENTRIES-1:WB_ENTRIES]}}, {WB_ENTRIES{&valid_next[WB_ENTRIES-1:0]}}};
-  assign partial = partial_next;
+  assign partial = partial_now;
 
   // registers
   always_ff @(posedge clk) begin
