@@ -585,6 +585,12 @@ estimate. They will be replaced by the figures of the first synthesis.
      - 15 + 200 + 130 + 200 + 15 = 560 um wide, 258 + 10 + 258 = 526 um
        high, aspect ratio 1.065
 
+The layout rounds these figures to the kit's grids, so that mirrored copies of
+the quadrant keep their rows and pins on the top's tracks. The quadrant is
+259.2 um high (960 rows of 0.27 um), the channel between two quadrants of a
+side 8.64 um and the spine 129.6 um, and widths are whole steps of 1.728 um.
+The die is then 527.04 um high.
+
 Utilization here is macro and cell area over the quadrant's area. The cells
 alone fill 34% of the area that the macros leave free, which leaves room for
 scan, hold buffers at the macro inputs (about five an input) and the growth of
