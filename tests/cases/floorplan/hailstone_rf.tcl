@@ -1,0 +1,18 @@
+# Top settings of the floorplan check's test layout, under the keys of the
+# quadrant's settings
+
+set design(top) hailstone_rf
+set design(macro_lefs) [list $kit/lef/fakeregfile_128x64.lef]
+set design(signal_layers) M2-M7
+set design(clock_layers) M4-M7
+set design(scan_chains) 8
+set design(scan_enable) scan_en
+
+set macros(halo) 1.0
+
+set pins(outer_layers) {M4 M6}
+set pins(inner_layers) {M5 M7}
+
+set scan_stitch(first_port) 64
+set scan_stitch(segment_chain) 7
+set scan_stitch(segment_clock) ring_clk
