@@ -36,7 +36,8 @@ $(BUILD)/hrf_quad/synth/hrf_quad.v: $(SYNTH_INPUTS) $(wildcard constraints/hrf_q
 	@mkdir -p $(@D)
 	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hrf_quad 2>&1 | tee $(@D)/synth.log
 
-$(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc) \
-                                          $(wildcard $(BUILD)/hrf_quad/views/hrf_quad_slow.lib)
+# The top reads the quadrant's slow view when the layout has written one, but
+# does not depend on it, so that synthesis never starts the quadrant's layout.
+$(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc)
 	@mkdir -p $(@D)
 	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log
