@@ -5,8 +5,9 @@ Hailstone-RF design review
 The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. A second review later looked at the
 ring node, the BIST drain, the load-return order and scan capture. Rows DR-1 to
-DR-12 are the first review's findings, SR-1 to SR-4 the second review's, and
-A-1 onwards are faults found while the specification was written. Each row
+DR-12 are the first review's findings, SR-1 to SR-4 the second review's, A-1
+onwards are faults found while the specification was written, and M-1 and M-2
+were found by the ordering models. Each row
 gives the failing case, its severity, the fix or the reason for none, and what
 covers it. A test that exists but has no recorded result yet is marked "not yet run".
 
@@ -139,19 +140,21 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - None in the plan. Reusing a collector in its own issue cycle would need
        a bypass from issue to allocation that the plan does not have. The
-       specification gives the corrected figures, and only the planned size of
-       four meets the workload target.
-     - a run at two collectors does not exist yet
+       specification gives the corrected figures as a difference from the
+       architecture, and ``COLLECTORS`` stays at 4.
+     - a workload run at two collectors measured 0.44, but the bench's run
+       list has no run at two collectors yet
    * - A-2
      - Writebacks into banks that the reads keep busy fill the four port-0
        entries, the oldest becomes urgent and takes its bank from a read,
        every collector is then busy one cycle longer and ``disp_ready`` drops
        for a cycle. A read of a register whose write is still buffered costs a
-       cycle the same way. Both occur in the random workload.
+       cycle the same way. Both occur in the random workload, which measured
+       ``ipc_milli`` 961.
      - high
-     - Open. The workload run decides whether the buffer depth holds one
-       instruction a cycle.
-     - bench run ``workload`` (``ipc_milli`` against 1000), not yet run
+     - Port 0 has eight entries, port 1 keeps four. Still open, since the
+       sign-off bench run on the deeper buffer printed 986 against 1000.
+     - bench run ``workload``
    * - A-3
      - After a main reset the main side could raise its publish request again
        before the ring side had seen the old one fall. The ring side would then
@@ -175,3 +178,24 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - The ring side takes the publish whenever the synchronized request is
        high and its acknowledge is low.
      - bench run ``reset_sweep`` (ring reset in each ring cycle of a publish), not yet run
+   * - M-1
+     - An entry filled in the cycle in which a slot's read of its register is
+       granted counted that slot as an older reader, and nothing cleared the
+       bit. A descriptor reading R0 in cycle 0 and a writeback to R0 in cycle
+       1 leave the write in the buffer for ever.
+     - high
+     - A slot granted in the fill cycle is not an older reader of the new
+       entry.
+     - the pipeline model (deadlock with the rule as first written); the
+       bench's directed case of this trace is not yet written
+   * - M-2
+     - A collector allocated in the cycle in which a buffered write to its
+       source drained still waited for that entry. A writeback to R0 in cycle
+       0 and a descriptor reading R0 in cycle 1 never issue, or, once the
+       entry is refilled, the read returns a younger value.
+     - high
+     - The wait mask leaves out an entry written to its bank in the
+       allocation cycle.
+     - the pipeline model (deadlock with the rule as first written); the
+       bench's directed case of this trace is not yet written
+

@@ -441,7 +441,8 @@ three counts:
   that is free in ``k`` and not allocated in ``k``, or issuing in ``k``;
 * ``soon`` is 1 if some busy collector will have no pending source at the
   start of ``k+1`` and does not issue in ``k``, since one such collector surely
-  issues in ``k+1``, and 0 otherwise;
+  issues in ``k+1``, and 0 otherwise (a collector allocated in ``k`` whose
+  sources all hit counts);
 * ``held`` is 1 if ``disp_ready`` is high in ``k``, because a transfer may
   then take place at edge ``k`` and the valid pin may feed nothing but the port
   register.
@@ -457,8 +458,10 @@ earliest. Without bank conflicts they arrive no later than cycle ``k+6``.
 ALU writeback
 -------------
 
-A writeback taken in cycle ``k`` is in the port register in ``k+1`` and enters
-a free port-0 entry of the write buffer at the end of ``k+1``. ``wb_ready`` for
+Port 0 has eight write-buffer entries and port 1 four. A writeback taken in
+cycle ``k`` is in the port register in ``k+1`` and enters a free port-0 entry
+of the write buffer at the end of ``k+1``. An entry freed at the end of a cycle
+takes a new write from the next cycle on. ``wb_ready`` for
 cycle ``k+1`` is high when the port-0 entries that will be free in ``k+1``,
 less one if ``wb_ready`` is high in ``k``, number at least one, and the
 quadrant is not holding for BIST. Reset works as for ``disp_ready``.

@@ -99,7 +99,7 @@ from the ALUs and on write port 1 from the top's load-return stage.
      - four independent 128-bit slices, each from the four macros of that
        slice to that slice's bits of the twelve slots
    * - write path
-     - port 0 (ALU) and port 1 (load return) port registers, an eight-entry
+     - port 0 (ALU) and port 1 (load return) port registers, a twelve-entry
        write buffer drained per bank, read-merge-write for partial masks
    * - issue stage
      - oldest ready collector, ``COLLECTORS``:1 mux and the 1,561-bit operand
@@ -179,13 +179,13 @@ Banks and the write buffer
 --------------------------
 
 Each bank makes one access a cycle. Reads have priority over writes that can
-wait, so writes are held in an eight-entry write buffer (entries 0 to 3 for
-port 0 and 4 to 7 for port 1) and drain into banks that no read uses in that
+wait, so writes are held in a twelve-entry write buffer (entries 0 to 7 for
+port 0 and 8 to 11 for port 1) and drain into banks that no read uses in that
 cycle. Order follows age, which is the acceptance cycle at the ports. A write
 is held while an older instruction still has to read its register, and a
 younger read of a register waits for the older write to it. A write becomes
 urgent, and takes its bank ahead of reads, when a waiting read needs it or
-when its port's four entries are all full. A write with a partial lane mask
+when all of its port's entries are full. A write with a partial lane mask
 first reads its entry, merges the new lanes in the next cycle and then writes
 the whole register in a later grant, with no other write to that register in
 between. One partial entry at a time makes its merge read, the oldest eligible
@@ -206,6 +206,16 @@ pipeline model needed each of them:
   on, which is what the ready counts.
 * A read's wait for a partial write ends when the entry is freed after its full
   write, not at its merge read.
+* The hit compare sees the latches as they were at the start of the cycle, and
+  the clear from the write port registers takes effect at its end. The cancel
+  term of the hit compare, which must cover both port registers, is what keeps
+  a descriptor from hitting a latch that the write is about to clear.
+* Merge data loads the entry in the cycle after its read, and the merged entry
+  may be granted its write from the cycle after that.
+
+Nothing bounds how long a stream of urgent writes to one bank can hold off the
+reads of that bank. It ends when the port stops filling, and the sustained
+workload never makes it last.
 
 Each bank's arbiter chooses from registered state only (the slots' request
 bits, the entries' request and urgent bits, a registered matrix of entries
@@ -266,16 +276,23 @@ issue cycle. The fixed pipeline frees it one cycle after issue, so the figures
 above hold, and at two collectors the requirement's figure of about 0.7 is not
 reached. Only the planned size meets the workload target.
 
+A workload run at two collectors and four warps measured 0.44. This is a
+difference from the architecture, which expected two thirds, and ``COLLECTORS``
+stays at 4.
+
 The table assumes that writes never take a bank from a read. The sustained
 workload makes one full-mask ALU writeback a cycle into a random bank, while
-each instruction's two reads keep two banks busy. When several writebacks in a
-row land in banks that the reads keep using, the four port-0 entries fill, the
-oldest becomes urgent and delays a read by one cycle, and the quadrant loses a
-dispatch cycle because every collector is then busy. A read of a register whose
-write is still in the buffer costs a cycle in the same way. Both cases happen
-in a random workload, so we expect the measured figure to fall somewhat below
-one instruction a cycle at the planned buffer depth. The workload run decides
-it, and the design review keeps the case open.
+each instruction's two reads keep two banks busy, so on average two banks a
+cycle are free for writes. When several writebacks in a row land in banks that
+the reads keep using, the port-0 entries fill, the oldest becomes urgent and
+delays a read by one cycle, and the quadrant loses a dispatch cycle because
+every collector is then busy. With four port-0 entries, as first planned, the
+bench's workload run measured ``ipc_milli`` 961, because the port was full in
+about 4% of the cycles. Port 0 therefore has eight entries, and port 1 keeps
+four, matching its four credits. A read of a register whose write is still in
+the buffer also costs a cycle, whatever the depth. The sign-off bench run on
+the eight-entry buffer printed 986, so the target of 1000 is not met yet, and
+the design review keeps the case open.
 
 The top
 =======
@@ -925,3 +942,75 @@ carries a word with a random mask every eighth cycle on average. The run prints
 ``FIGURE ipc_milli N``, the least over the quadrants of 1000 times the
 instructions issued divided by the cycles counted. The target is 1000, and its
 activity gives the power figure.
+
+Model checking
+==============
+
+The quadrant's ordering protocol was model-checked in Murphi before the bank
+arbiter and the collectors were written, with two models at the smallest sizes
+at which requests collide. ``make model`` builds and runs them outside CI and
+fails when either reports an error. The message model follows the transfers at
+the quadrant's ports and the credits of the load-return link, and treats a
+transfer that its receiver cannot take as an error. The pipeline model runs the
+quadrant cycle by cycle with every table that holds ordering state (collectors,
+slots, reuse latches, wait masks, write-buffer entries with their older
+readers, the arbiters and the merge) and checks each operand against the
+ordering table of *Hailstone-RF interface*. It keeps data as staleness, the
+number of writes to a register lane accepted after the stored value was
+written, so the data values it can reach stay few and the check is exact. Both
+models check ownership, data, order, credits and deadlock, and the message
+model also proves that the quadrant always drains once traffic stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 12 14
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - message
+     - 2 collectors, 2 entries a port, 2 credits, 2 load registers, 4 tags
+     - 20,580
+     - 11 s
+     - no error, drains
+   * - pipeline
+     - 2 collectors of two slots, R0 and R1 in bank 0 and R2 in bank 1,
+       2 lanes, 2 entries a port, at most 2 descriptors, 2 writebacks and
+       1 load word a run
+     - 1,769,528
+     - 211 s
+     - no error, drains
+
+Each model was seen to fail on a one-line change. Two of those changes are the
+literal readings of rules as first written, and the specification now states
+the exclusions that the model makes (see "Banks and the write buffer"):
+
+* If a new entry's older readers include a slot whose read is granted in the
+  fill cycle, the pipeline deadlocks. A descriptor reading R0 in cycle 0 and a
+  writeback to R0 in cycle 1 are enough, since the write never drains.
+* If a collector's wait mask includes an entry written to its bank in the
+  allocation cycle, the pipeline deadlocks. A writeback to R0 in cycle 0 and a
+  descriptor reading R0 in cycle 1 are enough, since the descriptor never
+  issues.
+
+The two other changes show that two rules are needed as written. Without the
+hit cancel for a write in a port register, a descriptor with reuse on R0 in
+cycle 0 and a second one reading R0 together with a writeback to R0 in cycle 4
+make the second hit the old latch. Without the older-readers hold, a descriptor
+and a load word on R0 in cycle 0 and a second descriptor and a writeback on R0
+in cycle 1 make the urgent writeback pass the first descriptor's read. The
+message model, with the held-descriptor term removed from the dispatch ready,
+lets a third descriptor in three cycles find both collectors busy. Each of
+these traces is a directed case for the testbench.
+
+The pipeline model's first cut, with the full instruction mix and no limit on
+traffic, passed 35 million states at a depth of nine cycles without finishing,
+so it was cut down to the sizes above. The models leave out the third source
+slot, reuse flags on source 1, most partial masks, runs with more writes to one
+register or more uses of one collector than the budget above, the warp field,
+starvation under traffic that never stops, MBIST, resets, the top's staging
+queues and the design's real sizes. The message model also leaves out data and
+writeback addresses.
+
