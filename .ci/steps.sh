@@ -27,8 +27,8 @@ step() {
 }
 
 # RTL, bench and the locked limits at each level
-step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench --out "$out/signoff-quad-function"
-step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench --out "$out/signoff-top-function"
+step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out "$out/signoff-quad-function"
+step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out "$out/signoff-top-function"
 
 # Full-size flow, as far as it goes
 step "synthesis" make synth THREADS="${THREADS:-8}"
