@@ -14,7 +14,6 @@ set settings_file [input SETTINGS $root/flow/$level.tcl]
 set netlist_file [input NETLIST $root/build/$level/synth/$level.v]
 set routed_file [input ROUTED_DEF]
 set rtl_dir [input RTL_DIR $root/rtl]
-set quad_lef [input QUAD_LEF $root/build/hrf_quad/views/hrf_quad.lef]
 set selected [input CHECKS {utilization keepouts pins macros chains layers}]
 
 # Violations are counted per check, and a check that stops with an error
@@ -93,6 +92,9 @@ foreach name {NETLIST SDC_DIR} {
     set ::env($name) ""
   }
 }
+if {![info exists ::env(QUAD_VIEWS)]} {
+  set ::env(QUAD_VIEWS) $root/build/hrf_quad/views
+}
 foreach file [list $def_file $settings_file] {
   if {![file exists $file]} {
     puts "FAIL input: $file does not exist"
@@ -102,21 +104,26 @@ foreach file [list $def_file $settings_file] {
 }
 source $settings_file
 
+# keep-out around macros, x and y
+set halo {}
+if {[info exists macros(halo_x)] && [info exists macros(halo_y)]} {
+  set halo [list $macros(halo_x) $macros(halo_y)]
+} elseif {[info exists macros(halo)]} {
+  set halo [list $macros(halo) $macros(halo)]
+}
+
 # layout
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach lef $design(macro_lefs) {
-  read_lef $lef
-}
-if {$level eq "hailstone_rf"} {
-  if {![file exists $quad_lef]} {
-    puts "FAIL input: quadrant LEF $quad_lef does not exist"
+  if {![file exists $lef]} {
+    puts "FAIL input: macro LEF $lef does not exist"
     puts "floorplan check of $level: FAIL"
     exit 1
   }
-  read_lef $quad_lef
+  read_lef $lef
 }
 read_def $def_file
 set block [ord::get_db_block]
@@ -133,9 +140,12 @@ proc overlap {a b} {
   lassign $b bx0 by0 bx1 by1
   return [expr {min($ax1, $bx1) - max($ax0, $bx0) > 1e-6 && min($ay1, $by1) - max($ay0, $by0) > 1e-6}]
 }
-proc grow {box by} {
+proc grow {box by_x {by_y ""}} {
+  if {$by_y eq ""} {
+    set by_y $by_x
+  }
   lassign $box x0 y0 x1 y1
-  return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
+  return [list [expr {$x0 - $by_x}] [expr {$y0 - $by_y}] [expr {$x1 + $by_x}] [expr {$y1 + $by_y}]]
 }
 proc area {box} {
   lassign $box x0 y0 x1 y1
@@ -231,7 +241,7 @@ proc netlist_area {file} {
 proc keepout_area {} {
   set total 0.0
   foreach inst $::macro_insts {
-    set box [grow [box_um [$inst getBBox]] $::macros(halo)]
+    set box [grow [box_um [$inst getBBox]] {*}$::halo]
     lassign $box x0 y0 x1 y1
     set clipped [list [expr {max($x0, $::die_x0)}] [expr {max($y0, $::die_y0)}] \
                       [expr {min($x1, $::die_x1)}] [expr {min($y1, $::die_y1)}]]
@@ -277,8 +287,8 @@ run_check utilization {
       note utilization [format "floorplan: %d cells, %.0f um2, macros %.0f um2, die %.0f um2, %.2f%% (allowed %.2f%% to %.2f%%)" \
         $netlist_count $netlist_cells $macro_area $die_area [expr {100 * $start}] [expr {100 * $lowest}] \
         [expr {100 * $limit(start_utilization)}]]
-      note utilization [format "floorplan: cells over the free area %.2f%% (%.0f um2 free of macros and %.1f um keep-outs)" \
-        [expr {100 * $netlist_cells / $free_area}] $free_area $macros(halo)]
+      note utilization [format "floorplan: cells over the free area %.2f%% (%.0f um2 free of macros and keep-outs of %s um)" \
+        [expr {100 * $netlist_cells / $free_area}] $free_area [join $halo " by "]]
       if {$start > $limit(start_utilization) + 1e-6 || $start < $lowest - 1e-6} {
         violation utilization [format "floorplan utilization %.2f%% is not the start of %.0f%%" \
           [expr {100 * $start}] [expr {100 * $limit(start_utilization)}]]
@@ -497,21 +507,21 @@ run_check macros {
 
 # Keep-outs
 run_check keepouts {
-  if {![info exists macros(halo)]} {
-    error "the flow's settings give no macros(halo)"
+  if {[llength $halo] == 0} {
+    error "the flow's settings give no macros(halo) or macros(halo_x) and macros(halo_y)"
   }
-  set halo $macros(halo)
   set keepouts {}
   foreach inst $macro_insts {
-    lappend keepouts [list $inst [grow [box_um [$inst getBBox]] $halo]]
+    lappend keepouts [list $inst [grow [box_um [$inst getBBox]] {*}$halo]]
   }
+  set halo_text [join $halo " by "]
 
   # rows and cells clear of every macro's keep-out
   foreach row [$block getRows] {
     set box [box_um [$row getBBox]]
     foreach keepout $keepouts {
       if {[overlap $box [lindex $keepout 1]]} {
-        violation keepouts "row [plain_name [$row getName]] [fmt_box $box] enters the $halo um keep-out of [plain_name [[lindex $keepout 0] getName]]"
+        violation keepouts "row [plain_name [$row getName]] [fmt_box $box] enters the $halo_text um keep-out of [plain_name [[lindex $keepout 0] getName]]"
       }
     }
   }
@@ -523,12 +533,12 @@ run_check keepouts {
     set box [box_um [$inst getBBox]]
     foreach keepout $keepouts {
       if {[overlap $box [lindex $keepout 1]]} {
-        violation keepouts "cell [plain_name [$inst getName]] [fmt_box $box] lies in the $halo um keep-out of [plain_name [[lindex $keepout 0] getName]]"
+        violation keepouts "cell [plain_name [$inst getName]] [fmt_box $box] lies in the $halo_text um keep-out of [plain_name [[lindex $keepout 0] getName]]"
         incr entered
       }
     }
   }
-  note keepouts "[llength $keepouts] macros with $halo um keep-outs, $entered cells inside them"
+  note keepouts "[llength $keepouts] macros with keep-outs of $halo_text um, $entered cells inside them"
 
   # The flow keeps each pin channel under a soft placement blockage.
   if {$level eq "hrf_quad"} {

@@ -18,7 +18,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/place/$(1).odb $(BUILD)/$(1)/synth/$(1).v
 	set -o pipefail; LEVEL=$(1) DEF=$(BUILD)/$(1)/place/$(1).def \
 	  NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  ROUTED_DEF=$(wildcard $(BUILD)/$(1)/route/$(1).def) \
-	  QUAD_LEF=$(BUILD)/hrf_quad/views/hrf_quad.lef \
+	  QUAD_VIEWS=$(QUAD_VIEWS) \
 	  $(OPENROAD) -no_init -exit $(ROOT)/scripts/check_floorplan.tcl 2>&1 \
 	  | grep -v '^\[INFO' | tee $(CHECK_DIR)/$(1).floorplan.log
 endef

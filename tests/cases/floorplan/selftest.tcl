@@ -55,7 +55,7 @@ set passed 0
 set failed 0
 foreach item $cases {
   lassign $item name level expect pattern options
-  foreach key {DEF SETTINGS NETLIST ROUTED_DEF RTL_DIR QUAD_LEF CHECKS} {
+  foreach key {DEF SETTINGS NETLIST ROUTED_DEF RTL_DIR CHECKS} {
     unset -nocomplain ::env($key)
   }
   set ::env(LEVEL) $level
@@ -66,7 +66,6 @@ foreach item $cases {
     set ::env(CHECKS) "keepouts pins macros chains layers"
   } else {
     set ::env(SETTINGS) $here/hailstone_rf.tcl
-    set ::env(QUAD_LEF) $here/hrf_quad.lef
     set ::env(RTL_DIR) $here/rtl
   }
   dict for {key value} $options {
