@@ -93,6 +93,9 @@ proc read_timing {{modes ""}} {
   }
   set_mode [lindex $modes 0]
   source $::flow(kit)/setRC.tcl
+  if {[info exists ::design(estimate_layers)]} {
+    set_wire_rc -signal -layers $::design(estimate_layers)
+  }
   set_dont_use $::design(dont_use)
   set_routing_layers -signal $::design(signal_layers) -clock $::design(clock_layers)
 }
@@ -155,9 +158,11 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 >> $file
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_worst_slack -max -digits 1
   report_wns -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1 >> $file
   report_wns -digits 1 >> $file
   report_tns -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file

@@ -26,7 +26,10 @@ set design(scan_chains) 8
 set design(scan_in) scan_in
 set design(scan_out) scan_out
 set design(scan_enable) scan_en
-set design(dont_use) {*xp33_ASAP7* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
+# Long wires of the top run on M6 and M7, the top signal layers; estimates
+# take their values, as global routing showed.
+set design(estimate_layers) {M6 M7}
+set design(dont_use) {*xp33_ASAP7* HB* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
 
 # Quadrants sit flush with the die's north and south edges. The channel
 # between two quadrants of a side is a whole step of the quadrant's own
@@ -85,3 +88,4 @@ set scan_stitch(enable_fanout) 40
 set place(setup_margin) 0
 
 set global_route(adjustment) 0.25
+set global_route(setup_margin) 40

@@ -20,9 +20,10 @@ set design(scan_in) scan_in
 set design(scan_out) scan_out
 set design(scan_enable) scan_en
 
-# Weakest drives are left out for routability, and flops without a scan
-# twin or with a reset are left out because the swap cannot map them.
-set design(dont_use) {*xp33_ASAP7* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
+# Weakest drives are left out for routability, the hold buffers for speed,
+# and flops without a scan twin or with a reset because the swap cannot
+# map them.
+set design(dont_use) {*xp33_ASAP7* HB* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
 
 # The height is fixed by the die plan (two quadrants and a channel), and
 # both sides are whole steps of a grid that keeps every routing track and
@@ -71,7 +72,9 @@ set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
 set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
+set place(output_transition) 120
 
 set global_route(adjustment) 0.25
+set global_route(setup_margin) 40
 
 set views(source) place

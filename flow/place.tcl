@@ -5,6 +5,12 @@ source $::env(FLOW_DIR)/common.tcl
 open_stage scan_stitch
 read_timing
 
+# A limit on the outputs' transition, for repair alone, so that each output
+# register drives its pin hard enough for the parent's wire beyond it.
+if {[info exists place(output_transition)]} {
+  set_max_transition $place(output_transition) [all_outputs]
+}
+
 # legal places for the stitch's new cells
 detailed_placement
 
