@@ -5,7 +5,6 @@ module hailstone_rf_tb;
 
   import hrf_ref_pkg::*;
 
-  localparam int RESET_LAG = 6;
   localparam int ALU_LATENCY = 4;
   localparam int BIST_QUIET = 2000;
   localparam int ERROR_LIMIT = 40;
@@ -250,6 +249,7 @@ module hailstone_rf_tb;
   bit gen_ret [2];
   bit gen_fill = 1'b1;
   bit conflict_quad [4];
+  bit one_bank_quad [4];
   int recent [4][$];
 
   // Sustained workload
@@ -474,6 +474,12 @@ module hailstone_rf_tb;
     $display("%s", line);
   endfunction
 
+  function automatic bit main_reset_window(int from, int to);
+    if (cyc < main_low_from + from) return 1'b0;
+    if (main_in_reset) return 1'b1;
+    return main_release_at > main_low_from && cyc <= main_release_at + to;
+  endfunction
+
   function automatic void main_sample();
     bit disp_hs [4];
     bit wb_hs [4];
@@ -506,16 +512,25 @@ module hailstone_rf_tb;
     end
     for (int c = 0; c < 2; c++) ret_hs[c] = ret_valid[c] === 1'b1 && ret_ready[c] === 1'b1;
 
-    // While the reset acts, nothing may be accepted or given out
-    if (main_in_reset && cyc - main_low_from >= RESET_LAG) begin
+    // While the reset acts nothing may be accepted or given out. With c0 the cycle whose
+    // closing edge first samples rst_n low and c1 the one that first samples it high, the
+    // top's readies are low in c0+3 to c1+2, the quadrants' readies in c0+5 to c1+4, and the
+    // quadrants' valids, loaded at the edges of their logic, in c0+6 to c1+5.
+    if (main_reset_window(3, 2)) begin
+      for (int c = 0; c < 2; c++) begin
+        if (ret_ready[c] !== 1'b0) fail($sformatf("%s_ret_ready is %b in reset", c == 0 ? "l1" : "sfu", ret_ready[c]));
+      end
+    end
+    if (main_reset_window(5, 4)) begin
       for (int q = 0; q < 4; q++) begin
         if (disp_ready[q] !== 1'b0) fail($sformatf("q%0d_disp_ready is %b in reset", q, disp_ready[q]));
         if (wb_ready[q] !== 1'b0) fail($sformatf("q%0d_wb_ready is %b in reset", q, wb_ready[q]));
+      end
+    end
+    if (main_reset_window(6, 5)) begin
+      for (int q = 0; q < 4; q++) begin
         if (opnd_valid[q] !== 1'b0) fail($sformatf("q%0d_opnd_valid is %b in reset", q, opnd_valid[q]));
         if (ldone_valid[q] !== 1'b0) fail($sformatf("q%0d_ldone_valid is %b in reset", q, ldone_valid[q]));
-      end
-      for (int c = 0; c < 2; c++) begin
-        if (ret_ready[c] !== 1'b0) fail($sformatf("%s_ret_ready is %b in reset", c == 0 ? "l1" : "sfu", ret_ready[c]));
       end
     end
 
@@ -792,12 +807,15 @@ module hailstone_rf_tb;
     int w;
     int first_bank;
     int second_bank;
+    int first;
+    int second;
     w = workload_warp[q];
     workload_warp[q] = (w + 1) % 4;
     first_bank = rng.below(4);
     second_bank = (first_bank + 1 + rng.below(3)) % 4;
-    item.desc = make_desc(workload_register(q, w), random_register_in_bank(first_bank),
-                          random_register_in_bank(second_bank), 3'b111, 3'b001, w, 0);
+    first = random_register_in_bank(first_bank);
+    second = random_register_in_bank(second_bank);
+    item.desc = make_desc(workload_register(q, w), first, second, 3'b111, 3'b001, w, 0);
     item.at = -1;
     item.exact = 1'b0;
     item.strict = 1'b0;
@@ -833,6 +851,7 @@ module hailstone_rf_tb;
     for (int s = 0; s < 3; s++) begin
       src[s] = pick_register(q);
       if (same_bank && s > 0) src[s] = (src[s] & ~3) | (src[0] & 3);
+      if (one_bank_quad[q]) src[s] = src[s] & ~3;
       valid[s] = rng.chance(mix.srcv_pct);
       reuse[s] = rng.chance(mix.reuse_pct);
     end
@@ -1007,6 +1026,15 @@ module hailstone_rf_tb;
   logic nxt_ring_valid = 1'b0;
   logic [7:0] nxt_ring_data = '0;
   bit ring_in_reset = 1'b1;
+  longint ring_pin_cycle [16];
+  bit ring_pin_low [16];
+  bit ring_pin_ambiguous [16];
+  realtime ring_rst_changed_at = 0.0;
+  realtime ring_last_sample_at = -1.0;
+  bit frame_reset_certain = 1'b0;
+  bit frame_reset_maybe = 1'b0;
+
+  always @(ring_rst_n) ring_rst_changed_at = $realtime;
   longint ring_low_from = 0;
   longint ring_release_at = -1000;
   longint ring_frames = 0;
@@ -1027,6 +1055,15 @@ module hailstone_rf_tb;
   function automatic void ring_sample();
     ring_expect_t item;
     bit have;
+    int index;
+
+    // The pin as this edge samples it; a change in the same time step is a race
+    index = int'(rcyc & 15);
+    ring_pin_cycle[index] = rcyc;
+    ring_pin_low[index] = ring_rst_n !== 1'b1;
+    ring_pin_ambiguous[index] = ring_rst_changed_at == $realtime;
+    if (ring_rst_changed_at == ring_last_sample_at && rcyc > 0) ring_pin_ambiguous[int'((rcyc - 1) & 15)] = 1'b1;
+    ring_last_sample_at = $realtime;
     if (ring_rst_n !== 1'b1) begin
       if (!ring_in_reset) begin
         ring_in_reset = 1'b1;
@@ -1077,11 +1114,15 @@ module hailstone_rf_tb;
     if (have && item.last) ring_finished[item.id] = 1'b1;
   endfunction
 
-  // Command unit state for a byte entering in this ring cycle: 0 running, 1 in reset, 2 either
-  function automatic int ring_unit_state();
-    if (ring_rst_n === 1'b1 && !ring_in_reset && rcyc - ring_release_at >= 3) return 0;
-    if (ring_rst_n !== 1'b1 && ring_in_reset && rcyc - ring_low_from >= 3) return 1;
-    return 2;
+  // The command unit's reset seen by the byte of ring cycle r is the pin as sampled at the
+  // end of cycle r - 2 (two-flop synchronizer): 0 running, 1 in reset, 2 either, when the pin
+  // moved on the sampling edge itself.
+  function automatic int command_reset_for(longint r);
+    int index;
+    if (r < 2) return 2;
+    index = int'((r - 2) & 15);
+    if (ring_pin_cycle[index] != r - 2 || ring_pin_ambiguous[index]) return 2;
+    return ring_pin_low[index] ? 1 : 0;
   endfunction
 
   function automatic void ring_plan();
@@ -1099,9 +1140,9 @@ module hailstone_rf_tb;
         ring_busy = 1'b1;
         ring_index = 0;
         ring_frames++;
-        if (ring_frame.bytes[0][7]) ring_mode = 0;
-        else if (ring_frame.bytes[0][6:0] != 0) ring_mode = 0;
-        else ring_mode = 1 + ring_unit_state();
+        ring_mode = (ring_frame.bytes[0][7] || ring_frame.bytes[0][6:0] != 0) ? 0 : 1;
+        frame_reset_certain = 1'b0;
+        frame_reset_maybe = 1'b0;
         ring_executed[ring_frame.id] = 0;
       end
     end
@@ -1127,10 +1168,10 @@ module hailstone_rf_tb;
         if (ring_index == 0 && !ring_frame.bytes[0][7]) item.value = ring_frame.bytes[0] - 8'd1;
       end
       else begin
-        // A frame taken by this node comes back as its reply
-        state = ring_unit_state();
-        if (ring_mode == 1 && state != 0) ring_mode = 3;
-        if (ring_mode == 2 && state != 1) ring_mode = 3;
+        // A frame taken by this node comes back as its reply, byte for byte, and its bytes
+        // are dropped while the command unit is in reset. After a reset byte the rest of
+        // the frame is free.
+        state = command_reset_for(rcyc);
         if (ring_index == 0) item.value = 8'h80;
         else if (ring_index == 1) item.value = ring_frame.bytes[1];
         else if (ring_index == 2) item.value = ring_frame.bytes[2];
@@ -1140,30 +1181,29 @@ module hailstone_rf_tb;
           else if (ring_ref.fixed_value(ring_frame.bytes[2], value)) item.value = value;
           else item.any_value = 1'b1;
         end
-        if (ring_index >= 4) begin
+        if (ring_index >= 4 || state == 1) begin
           item.allow_idle = 1'b1;
           item.allow_byte = 1'b0;
         end
         else if (ring_frame.length < 4) begin
           // What a short taken frame sends is free, but it is never a request
-          item.allow_idle = ring_mode != 2 || ring_index > 0;
-          item.allow_byte = ring_mode != 2;
+          item.allow_idle = 1'b1;
+          item.allow_byte = 1'b1;
           item.any_value = 1'b1;
           item.need_reply = ring_index == 0;
         end
-        else if (ring_mode == 1) begin
+        else if (state == 0 && !frame_reset_certain && !frame_reset_maybe) begin
           item.allow_idle = 1'b0;
           item.allow_byte = 1'b1;
-        end
-        else if (ring_mode == 2) begin
-          item.allow_idle = 1'b1;
-          item.allow_byte = 1'b0;
         end
         else begin
           item.allow_idle = 1'b1;
           item.allow_byte = 1'b1;
         end
-        if (ring_index == 3) ring_executed[ring_frame.id] = ring_mode == 1 ? 1 : ring_mode == 2 ? 0 : 2;
+        if (ring_index < 4 && state == 1) frame_reset_certain = 1'b1;
+        if (ring_index < 4 && state == 2) frame_reset_maybe = 1'b1;
+        if (ring_index == 3 && ring_frame.length >= 4)
+          ring_executed[ring_frame.id] = frame_reset_certain ? 0 : frame_reset_maybe ? 2 : 1;
       end
       ring_index++;
       if (ring_index == ring_frame.length) begin
@@ -1475,6 +1515,7 @@ module hailstone_rf_tb;
   endfunction
 
   // Ordering table, review cases
+  int load_path = -1;
   task automatic preload(input int first, input int count);
     for (int r = first; r < first + count; r++) begin
       for (int q = 0; q < 4; q++) put_wb(q, r, 16'hFFFF, rng.word(), -1, 0);
@@ -1510,14 +1551,21 @@ module hailstone_rf_tb;
       for (int q = 0; q < 4; q++) begin
         t = cyc + 6;
         put_ret(c, q, 48 + q, c == 0 ? 16'hFFFF : 16'h0FF0, rng.word(), t, 0);
+        ret_fifo[c][$].label = 800 + 4 * c + q;
         // The reads stall behind the load's write, so only their order is planned
         for (int k = -2; k <= 14; k++) begin
           put_disp(q, make_desc(48 + q, 120 + 4 * k + q + 1, 250 + q, 3'b011, 3'b000, k & 7, 0), t + k, 0);
           disp_fifo[q][$].exact = 1'b0;
         end
         drain(300);
+        if (label_accept.exists(800 + 4 * c + q) && ldone_seen[q].exists(48 + q)) begin
+          if (load_path < 0 || ldone_seen[q][48 + q] - label_accept[800 + 4 * c + q] < load_path)
+            load_path = int'(ldone_seen[q][48 + q] - label_accept[800 + 4 * c + q]);
+        end
       end
     end
+    note($sformatf("load path from handshake to load-done: %0d cycles", load_path));
+    if (load_path < 3) fail("load path was not measured");
   endtask
 
   // Two writes to R in age order, lane by lane, with port 0 and port 1 meeting in one cycle
@@ -1608,42 +1656,59 @@ module hailstone_rf_tb;
     end
   endtask
 
-  // DR-4: A's sources share bank 1, so its read of R5 comes late; a write to R5 just after A
-  // must not reach that read, and one just before must.
+  // DR-4: two older instructions and A's own sources keep bank 1 busy, so A's read of R5
+  // comes late. A write to R5 just after A must wait for that read even when a younger read
+  // of R5 makes it urgent; a write just before A must reach it.
   task automatic case_late_read();
     longint t;
     int addr;
     for (int k = -2; k <= 4; k++) begin
       for (int q = 0; q < 4; q++) begin
-        t = cyc + 6;
+        t = cyc + 8;
         addr = (k == 2 && q == 1) ? 5 : 205 + 16 * (k + 2) + 4 * q;
-        put_wb(q, addr, 16'hFFFF, rng.word(), t - 4, 0);
+        put_wb(q, addr, 16'hFFFF, rng.word(), t - 6, 0);
+        put_disp(q, make_desc(1 + 4 * q, 33 + 4 * q, 65 + 4 * q, 3'b111, 3'b000, 6, 0), t - 2, 0);
+        put_disp(q, make_desc(17 + 4 * q, 49 + 4 * q, 81 + 4 * q, 3'b111, 3'b000, 7, 0), t - 1, 0);
         if (k < 0) put_wb(q, addr, q[1] ? 16'h00F0 : 16'hFFFF, rng.word(), t + k, 0);
-        put_disp(q, make_desc(addr + 4, addr, addr + 8, 3'b111, 3'b000, 2, 0), t, 0);
+        put_disp(q, make_desc(addr + 4, addr + 8, addr, 3'b111, 3'b000, 2, 0), t, 0);
         if (k >= 0) put_wb(q, addr, q[1] ? 16'h00F0 : 16'hFFFF, rng.word(), t + k, 0);
-        put_disp(q, make_desc(addr, 0, 0, 3'b001, 3'b000, 2, 0), t + 12, 0);
+        put_disp(q, make_desc(addr, 0, 0, 3'b001, 3'b000, 3, 0), t + (k < 0 ? 1 : k + 1), 0);
+        put_disp(q, make_desc(addr, 0, 0, 3'b001, 3'b000, 2, 0), t + 20, 0);
+        for (int i = 0; i < disp_fifo[q].size(); i++) disp_fifo[q][i].exact = 1'b0;
       end
-      drain(200);
+      drain(300);
     end
   endtask
 
   // A read accepted before a load's handshake keeps the old value even when the load reaches
-  // the quadrant before the read is served.
+  // the quadrant before the read is served. Four older instructions keep bank 2 busy and X
+  // reads R350 last of its three bank-2 sources. Three earlier loads to other bank-2
+  // registers wait in port 1, so the load to R350 fills it and every entry turns urgent
+  // while X still waits; a younger read of R350 makes that write urgent too.
   task automatic case_load_overtakes_read();
     int label;
     int waited;
     for (int q = 0; q < 4; q++) begin
       label = 900 + q;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 4; i++) begin
         put_disp(q, make_desc(258 + 12 * i, 262 + 12 * i, 266 + 12 * i, 3'b111, 3'b000, 4 + i, 0), -1, 0);
       end
-      put_disp(q, make_desc(350, 354, 358, 3'b111, 3'b000, 12, 0), -1, label);
+      put_disp(q, make_desc(354, 358, 350, 3'b111, 3'b000, 12, 0), -1, label);
+      for (int i = 0; i < 3; i++) put_ret(q & 1, q, 374 + 4 * i, 16'hFFFF, rng.word(), -1, 0);
       waited = 0;
       while (!label_accept.exists(label) && waited < 100) begin
         wait_cycles(1);
         waited++;
       end
-      put_ret(q & 1, q, 350, 16'hFFFF, rng.word(), -1, 0);
+      put_ret(q & 1, q, 350, 16'hFFFF, rng.word(), -1, 950 + q);
+      waited = 0;
+      while (!label_accept.exists(950 + q) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+
+      // A younger read in the cycle the load reaches the quadrant, as soon as it can be
+      put_disp(q, make_desc(350, 0, 0, 3'b001, 3'b000, 14, 0), label_accept[950 + q] + load_path - 1, 960 + q);
       waited = 0;
       while (!ldone_seen[q].exists(350) && waited < 100) begin
         wait_cycles(1);
@@ -1653,10 +1718,13 @@ module hailstone_rf_tb;
       drain(300);
       if (!label_out.exists(label) || !ldone_seen[q].exists(350)) fail($sformatf("q%0d load overtaking case did not run", q));
       else if (ldone_seen[q][350] > label_out[label] - 3)
-        fail($sformatf("q%0d load reached the quadrant in cycle %0d, not baseline the read served at about %0d",
+        fail($sformatf("q%0d load reached the quadrant in cycle %0d, not before the read served at about %0d",
                        q, ldone_seen[q][350] - 1, label_out[label] - 3));
       else note($sformatf("q%0d load at the quadrant in cycle %0d, older read left in %0d", q,
                           ldone_seen[q][350] - 1, label_out[label]));
+      if (label_accept.exists(960 + q) && ldone_seen[q].exists(350) && label_accept[960 + q] != ldone_seen[q][350] - 1)
+        fail($sformatf("q%0d younger read of R350 accepted in %0d, not with the load at the quadrant in %0d",
+                       q, label_accept[960 + q], ldone_seen[q][350] - 1));
       ldone_seen[q].delete(350);
     end
   endtask
@@ -1730,10 +1798,15 @@ module hailstone_rf_tb;
       t = cyc + 6;
       for (int k = 0; k < 300; k++) begin
         int skip;
+        int entry [3];
+        int reuse;
+        int warp;
         skip = rng.below(4);
-        put_disp(q, make_desc(4 * rng.below(64) + skip, 4 * rng.below(64) + (skip + 1) % 4,
-                              4 * rng.below(64) + (skip + 2) % 4, 3'b111, 3'(rng.below(8)),
-                              rng.below(16), 0), t + k, 0);
+        for (int s = 0; s < 3; s++) entry[s] = rng.below(64);
+        reuse = rng.below(8);
+        warp = rng.below(16);
+        put_disp(q, make_desc(4 * entry[0] + skip, 4 * entry[1] + (skip + 1) % 4, 4 * entry[2] + (skip + 2) % 4,
+                              3'b111, 3'(reuse), warp, 0), t + k, 0);
         count++;
       end
     end
@@ -1761,13 +1834,20 @@ module hailstone_rf_tb;
       for (int k = 0; k < 200; k++) begin
         int w;
         int bank;
+        int other;
+        int first;
+        int second;
         w = k % 4;
         bank = rng.below(4);
+        other = (bank + 1 + rng.below(3)) % 4;
         // The first round has no latch yet, so its sources keep off source 0's bank
-        if (k < 4) bank = (w + 1) % 4;
-        put_disp(q, make_desc(4 * (60 + w) + w, 4 * rng.below(50) + bank,
-                              4 * rng.below(50) + (k < 4 ? (w + 2) % 4 : (bank + 1 + rng.below(3)) % 4),
-                              3'b111, 3'b001, w, 0), t + k, 0);
+        if (k < 4) begin
+          bank = (w + 1) % 4;
+          other = (w + 2) % 4;
+        end
+        first = rng.below(50);
+        second = rng.below(50);
+        put_disp(q, make_desc(4 * (60 + w) + w, 4 * first + bank, 4 * second + other, 3'b111, 3'b001, w, 0), t + k, 0);
       end
     end
     drain(400);
@@ -1922,17 +2002,24 @@ module hailstone_rf_tb;
   task automatic ring_mixed_frames(input int count);
     int id;
     frame_t frame;
+    int hop;
     for (int i = 0; i < count; i++) begin
       case (ring_rng.below(6))
         0: frame = request(8'h00, 8'h01, RING_ID, 8'h00);
         1: frame = request(8'h00, 8'h01, 8'(8'h0C + ring_rng.below(200)), 8'h00);
         2: frame = pass_frame(1 + ring_rng.below(127), 4);
-        3: frame = pass_frame(1 + ring_rng.below(5), 5 + ring_rng.below(4));
+        3: begin
+          hop = 1 + ring_rng.below(5);
+          frame = pass_frame(hop, 5 + ring_rng.below(4));
+        end
         4: begin
           frame = pass_frame(0, 4);
           frame.bytes[0] = 8'h80;
         end
-        default: frame = request(8'h00, 8'h02, 8'(8'h0C + ring_rng.below(100)), 8'(ring_rng.next()));
+        default: begin
+          hop = 8'h0C + ring_rng.below(100);
+          frame = request(8'h00, 8'h02, 8'(hop), 8'(ring_rng.next()));
+        end
       endcase
       ring_send(frame, id);
     end
@@ -2215,6 +2302,18 @@ module hailstone_rf_tb;
       conflict_quad[2] = 1'b1;
       generators(1'b1);
       wait_cycles(300);
+
+      // The second start finds no returns or writes in flight, so q2's conflicting reads
+      // are the last work that the drain has to wait for
+      if (run == 1) begin
+        mix.disp_pct = 100;
+        mix.srcv_pct = 100;
+        one_bank_quad[2] = 1'b1;
+        gen_ret[0] = 1'b0;
+        gen_ret[1] = 1'b0;
+        for (int q = 0; q < 4; q++) gen_wb[q] = 1'b0;
+        wait_cycles(40);
+      end
       drain_held = -1;
       bist_start();
       while (!readies_all_low()) wait_cycles(1);
@@ -2224,6 +2323,7 @@ module hailstone_rf_tb;
       generators(1'b0);
       bist_finish('0, 1'b1);
       conflict_quad[2] = 1'b0;
+      one_bank_quad[2] = 1'b0;
       drain(500);
       read_back(4'b1111, 1'b1);
     end
@@ -2295,6 +2395,7 @@ module hailstone_rf_tb;
       gen_disp[q] = 1'b0;
       gen_wb[q] = 1'b0;
       conflict_quad[q] = 1'b0;
+      one_bank_quad[q] = 1'b0;
       workload_warp[q] = 0;
       issued_in_window[q] = 0;
       opnd_held[q] = 1'b0;
@@ -2321,6 +2422,11 @@ module hailstone_rf_tb;
       stat_ret_blocked[c] = 0;
     end
     for (int i = 0; i < 10; i++) ready_seen[i] = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      ring_pin_cycle[i] = -1;
+      ring_pin_low[i] = 1'b1;
+      ring_pin_ambiguous[i] = 1'b1;
+    end
     ring_ref = new();
 
     void'($value$plusargs("test=%s", test_name));

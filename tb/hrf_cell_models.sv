@@ -1,4 +1,5 @@
-// Behavioural model of the kit's integrated clock gate, for the bench's own runs
+// Behavioural models of the kit cells that the RTL instantiates, for the bench's own runs
+
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -13,5 +14,26 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
