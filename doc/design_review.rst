@@ -95,13 +95,15 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - Every input is registered at the port, and the clear and the reuse
        compare work from the port register with the same outcome.
-     - placed timing at SS and sign-off ``slack``, not yet run
+     - quadrant layout run 004, +42.6 ps placed and +58.3 ps at global route
+       at SS. Sign-off ``slack`` not yet run
    * - DR-12
      - One clock gate for all 577 fill flops left its enable about 47 ps short
        of the 415 ps budget.
      - medium
      - Eight gates of 72 flops at the station.
-     - placed and routed timing on ``fill_in_valid`` at SS, not yet run
+     - top layout run 004 met at global route (worst path the fill exit,
+       +23.2 ps). Detailed routing not yet run
    * - SR-1
      - A ring node held in reset passed its own zero-hop START frame on, so
        the next SM ran a BIST that erased its registers.
@@ -152,9 +154,10 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        cycle the same way. Both occur in the random workload, which measured
        ``ipc_milli`` 961.
      - high
-     - Port 0 has eight entries, port 1 keeps four. Still open, since the
-       sign-off bench run on the deeper buffer printed 986 against 1000.
-     - bench run ``workload``
+     - Port 0 has eight entries, port 1 keeps four. The target stays open at
+       986 (sixteen entries gave 990 in a trial), limited by the one-cycle
+       cost of a read that waits for a buffered write.
+     - bench run ``workload``, 986 against 1000
    * - A-3
      - After a main reset the main side could raise its publish request again
        before the ring side had seen the old one fall. The ring side would then

@@ -290,9 +290,13 @@ every collector is then busy. With four port-0 entries, as first planned, the
 bench's workload run measured ``ipc_milli`` 961, because the port was full in
 about 4% of the cycles. Port 0 therefore has eight entries, and port 1 keeps
 four, matching its four credits. A read of a register whose write is still in
-the buffer also costs a cycle, whatever the depth. The sign-off bench run on
-the eight-entry buffer printed 986, so the target of 1000 is not met yet, and
-the design review keeps the case open.
+the buffer also costs a cycle, whatever the depth. The workload run on
+eight port-0 entries measures ``ipc_milli`` 986, and a trial with sixteen gave
+990. No depth reaches 1000, because each source that finds a write to its
+register still in the buffer costs one cycle (11 to 19 such sources a quadrant
+in the 2,000 counted cycles), and at four collectors and one descriptor a cycle
+no collector is spare. The target therefore stays open at 986, with that
+one-cycle cost as its limit.
 
 The top
 =======
@@ -574,8 +578,9 @@ Floorplan
 Sizes
 -----
 
-The sizes below are first estimates from the macro areas and the cell
-estimate. They will be replaced by the figures of the first synthesis.
+The sizes below were first derived from the macro areas and the cell
+estimate. The table gives the estimate and, where it exists, the figure of
+the synthesis and layout runs recorded in the project's run records.
 
 .. list-table::
    :header-rows: 1
@@ -588,19 +593,24 @@ estimate. They will be replaced by the figures of the first synthesis.
    * - quadrant macros
      - 16 x 1,404 = 22,472 um2
    * - quadrant cells
-     - about 72,000 cells at about 0.14 um2, 10,000 um2 (estimate)
+     - estimate about 72,000 cells at about 0.14 um2, 10,000 um2. Synthesis
+       of the twelve-entry buffer gave 71,684 cells and 16,295 registers
+       (layout run 002), about 9,700 um2 of cells
    * - quadrant area at 63% utilization
-     - (22,472 + 10,000) / 0.63 = 51,543 um2, drawn as 200 x 258 um
-       (51,600 um2, 62.9%)
+     - estimate (22,472 + 10,000) / 0.63 = 51,543 um2, 200 x 258 um. Drawn
+       from the synthesized area as 196.992 x 259.2 um (62.9%), 68% full
+       after scan, taps and repair
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6 um = 281 um2, 8 in the spine (2,247 um2)
    * - top cells
-     - about 25,000 cells, 3,500 um2 (estimate)
+     - estimate about 25,000 cells, 3,500 um2. Synthesis gave 15,607 cells
+       and 7,706 registers (layout run 003)
    * - spine
      - 130 um wide, full height (68,380 um2)
    * - die
-     - 15 + 200 + 130 + 200 + 15 = 560 um wide, 258 + 10 + 258 = 526 um
-       high, aspect ratio 1.065
+     - estimate 15 + 200 + 130 + 200 + 15 = 560 um wide, 258 + 10 + 258 =
+       526 um high, aspect ratio 1.065. Drawn as 554.688 x 527.04 um
+       (strips of 15.552 um), aspect ratio 1.052
 
 The layout rounds these figures to the kit's grids, so that mirrored copies of
 the quadrant keep their rows and pins on the top's tracks. The quadrant is
@@ -679,8 +689,10 @@ edge stand beside them at the same height. The south edge carries the two
 return channels (542 pins each) and the fill exit (577). The north edge carries
 the fill entry (577), the ring (18), clocks, resets and test controls (6) and
 the 144 scan pins. The inner edge carries the return link, BIST, scan, clock and
-reset pins, and the return and BIST pins sit near the die's mid-height, where
-the distribution ends. The track counts use the kit's pitches of 48 nm on M4
+reset pins. The return-link pins sit at the end of the band between the macro
+rows that is nearer the die's mid-height, where the distribution ends. Beside
+the macros their wires could leave only on M6 over the macros, which gave 136%
+routing demand in a trial placement. The track counts use the kit's pitches of 48 nm on M4
 and M5 and 64 nm on M6 and M7, so the busiest edge uses about a third of its
 tracks.
 
@@ -910,10 +922,12 @@ Scan is full. Each quadrant has 16 chains (``scan_in[i]`` to ``scan_out[i]``)
 and the top has 8, on chains 64 to 71 of the top's scan ports. Within each level
 the longest chain is at most 10% longer than the shortest. Flops are swapped
 for scan flops after the floorplan and stitched by location after the first
-global placement. From the architecture's registers we expect about 14,000
-flops in a quadrant (about 880 a chain) and 7,600 at the top (about 950 a
-chain), so one full load takes about 950 shift cycles, 9.5 us at 10 ns. These
-counts will be replaced by the synthesized netlist's.
+global placement. From the architecture's registers we expected about 14,000
+flops in a quadrant and 7,600 at the top. With the twelve-entry buffer the
+quadrant has 16,295 registers, about 1,020 a chain. The top's eight chains
+held 963 to 965 flops in layout run 003, with the 109 ring-domain flops inside
+chain 71 between two lockup latches. One full load then takes about 1,020 shift
+cycles, 10.2 us at 10 ns.
 
 The stitching keeps the two stages of each synchronizer next to each other in
 their chain, first stage then second, and no chain ends on a first stage
