@@ -865,9 +865,11 @@ SRAM paths
 The functional SRAM paths (address, enables and write data in, read data out)
 must keep at least 40 ps of setup slack at SS with the collars in place. The
 arbiter-to-macro path, which carries the collar mux, was estimated at 81 ps of
-slack in review. The macro models have only a typical view, so sign-off
-derates them by 10%, and every SRAM timing figure is an estimate until a
-characterised view exists.
+slack in review. In layout run 004 the quadrant's paths
+into the macros kept +103.8 ps and those out of them +74.7 ps at global route,
+and the top's staging macros +104.8 and +111.6 ps. The macro models have only a
+typical view, so sign-off derates them by 10%, and every SRAM timing figure is
+an estimate until a characterised view exists.
 
 Power and layers
 ================
@@ -913,7 +915,8 @@ Cell power comes from the activity of the throughput workload.
      - M1 to M7
      - grid on M7, M8 and M9, with M8 and M9 for power only
 
-SLVT cells are at most 32% of each level's cells.
+SLVT cells are at most 32% of each level's cells. The quadrant used 12.1% in
+layout run 004.
 
 Test
 ====
