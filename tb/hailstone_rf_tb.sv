@@ -1729,6 +1729,60 @@ module hailstone_rf_tb;
     end
   endtask
 
+  // The pipeline model's counterexamples, at the pins. A load word planned at the quadrant's
+  // pins in cycle k is sent on l1_ret load_path - 1 cycles earlier.
+  task automatic expect_at_quadrant(input int q, input int addr, input longint at);
+    if (!ldone_seen[q].exists(addr) || ldone_seen[q][addr] != at + 1)
+      fail($sformatf("q%0d load to R%0d was planned at the quadrant in cycle %0d, came in %0d", q, addr, at,
+                     ldone_seen[q].exists(addr) ? ldone_seen[q][addr] - 1 : -1));
+    if (ldone_seen[q].exists(addr)) ldone_seen[q].delete(addr);
+  endtask
+
+  task automatic case_model_findings();
+    longint t;
+    int r0;
+    int r1;
+    for (int q = 0; q < 4; q++) begin
+      r0 = 480 + 4 * q;
+      r1 = 496 + 4 * q;
+
+      // A: a write filled in the cycle its older reader is granted must still drain
+      t = cyc + 8;
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 1, 0), t, 0);
+      put_wb(q, r0, 16'hFFFF, rng.word(), t + 1, 0);
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 2, 0), t + 4, 0);
+      drain(200);
+
+      // B: a read allocated in the cycle its older write drains
+      t = cyc + 8;
+      put_wb(q, r0, 16'hFFFF, rng.word(), t, 0);
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 1, 0), t + 1, 0);
+      drain(200);
+
+      // C: a latch on R0 and a write to R0 in a port register at the next allocation
+      t = cyc + 8;
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b001, 3, 0), t, 0);
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 3, 0), t + 4, 0);
+      put_wb(q, r0, 16'hFFFF, rng.word(), t + 4, 0);
+      drain(200);
+      t = cyc + 10;
+      put_disp(q, make_desc(r1, 0, 0, 3'b001, 3'b001, 3, 0), t, 0);
+      put_disp(q, make_desc(r1, 0, 0, 3'b001, 3'b000, 3, 0), t + 4, 0);
+      put_ret(0, q, r1, 16'hFFFF, rng.word(), t + 4 - (load_path - 1), 0);
+      drain(200);
+      expect_at_quadrant(q, r1, t + 4);
+
+      // D: an urgent write held back by its older reader
+      t = cyc + 10;
+      put_ret(1, q, r0, 16'hFFFF, rng.word(), t - (load_path - 1), 0);
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 4, 0), t, 0);
+      put_disp(q, make_desc(r0, 0, 0, 3'b001, 3'b000, 5, 0), t + 1, 0);
+      put_wb(q, r0, 16'hFFFF, rng.word(), t + 1, 0);
+      drain(200);
+      expect_at_quadrant(q, r0, t);
+    end
+  endtask
+
   // DR-5: a return behind a full staging queue, with reads of its register all along and one
   // released by its load-done pulse as a scheduler would
   task automatic case_full_queue();
@@ -1758,6 +1812,7 @@ module hailstone_rf_tb;
     preload(0, 512);
     case_read_and_write();
     case_load_window();
+    case_model_findings();
     case_two_writes();
     case_partial();
     case_reuse_cancel();
