@@ -52,7 +52,9 @@ set grid(macro_halo) 1.0
 set pins(edge_margin) 1.0
 set pins(outer_layers) {M4 M6}
 set pins(inner_layers) {M4 M6}
-set pins(link_density) 8.4
+# The link and BIST run must end below the quadrant's mid-height, which the
+# top turns toward the die's middle: 590 pins over about 41 um of M4 and M6.
+set pins(link_density) 14.4
 
 set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -72,6 +74,10 @@ set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
 set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
+# Placed utilization band, macros, taps and buffers included, over the die:
+# we start at 63% and expect taps, scan flops and repair to add up to about
+# eight points; above 72% the band between the macro rows stops routing well.
+set place(utilization) {0.63 0.72}
 set place(output_transition) 120
 
 set global_route(adjustment) 0.25

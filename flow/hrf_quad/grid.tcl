@@ -30,6 +30,32 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# The generator also gives the supply ports shapes on the M1 and M2 rails
+# where they meet the edge; the partition's supply pins are its M6 straps
+# alone, so each pin is made again from its M6 shapes (the rails stay).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set straps {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+    if {[llength $straps] == 0} {
+      continue
+    }
+    set pin [odb::dbBPin_create $bterm]
+    foreach strap $straps {
+      odb::dbBox_create $pin {*}$strap
+    }
+    $pin setPlacementStatus FIRM
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
 }
 set link_bottom [expr {$band_bottom + $pins(edge_margin)}]
 set link_top [expr {$link_bottom + [llength $link] / $pins(link_density)}]
+if {$link_top > $height / 2 - $pins(edge_margin)} {
+  error [format "pins: the link run ends at %.1f um, above the quadrant's lower half" $link_top]
+}
 edge_pin_run $link east $link_bottom $link_top $pins(inner_layers)
 
 # One pair of scan pins a chain, at the height of the strip the chain
