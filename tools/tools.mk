@@ -41,3 +41,10 @@ $(BUILD)/hrf_quad/synth/hrf_quad.v: $(SYNTH_INPUTS) $(wildcard constraints/hrf_q
 $(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc)
 	@mkdir -p $(@D)
 	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log
+
+# Bench runs in the simulator, four-state
+# $(call sim_bench,FILE_LIST,TOP,SEED,PLUSARGS)
+sim_bench = $(SIM_TOOL) sim --threads 1 -f $(1) --top $(2) --seed $(3) $(4)
+# The same from a random two-state start of MODULE
+# $(call sim_bench_random,FILE_LIST,TOP,SEED,MODULE,PLUSARGS)
+sim_bench_random = $(SIM_TOOL) sim --threads 1 -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5)
