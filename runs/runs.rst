@@ -99,6 +99,26 @@ before hold repair. DRC counts wait for detailed routing.
      - none above the adjusted capacity with free tracks
      - not run
      - 72% of the die
+   * - place-quad-3
+     - hrf_quad
+     - eef2877 / afcd8e9
+     - place
+     - 0 (worst +70.8)
+     - 0
+     - -10.4
+     - n/a
+     - n/a
+     - 98,621 cells, 68.4%
+   * - place-top-3
+     - hailstone_rf
+     - eef2877 / afcd8e9
+     - place
+     - -3.8 (staging queue entry)
+     - -3.8
+     - -5.3
+     - n/a
+     - n/a
+     - 72% of the die
 
 Records: runs/placement.rst (the fill-bus exit and the estimate layers),
 runs/synthesis.rst (cell counts, COLLECTORS choice, worst paths),
