@@ -221,7 +221,7 @@ placed one, which the layout flow will give.
 Tool issue
 ----------
 
-gatesyn passes ``clk`` through the ring domain's test clock mux although the
+synthesis passes ``clk`` through the ring domain's test clock mux although the
 SDC holds ``test_mode`` at 0, so its first build of the top timed every ring
 register against ``clk`` as well and missed by 3,673 ps (the 4 ns ring port
 budgets against an 833 ps capture). The script therefore takes ``clk`` and

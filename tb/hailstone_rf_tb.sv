@@ -1321,7 +1321,7 @@ module hailstone_rf_tb;
     note($sformatf("BIST done after %0d polls, results %018h", polls, expect_fail));
   endtask
 
-  // Test program helpers
+  // Test program tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(cycle_done);
   endtask
