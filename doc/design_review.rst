@@ -27,48 +27,48 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - high
      - A write also clears every pending reuse flag on its register in every
        collector.
-     - bench run ``ordering`` (``case_stale_latch``) and the pipeline model, not yet run
+     - bench run ``ordering`` (``case_stale_latch``) and the pipeline model (passes, model/README.rst); the bench run passes (sign-off bench, commit 7081196)
    * - DR-2
      - Collectors bound to ``warp % COLLECTORS`` collide: with three, warps 3
        and 0 share collector 0 in consecutive cycles, and with two and four
        warps each latch is overwritten before its warp returns.
      - high
      - Any free collector, preferring the one that last served the warp.
-     - bench run ``workload`` (``ipc_milli``), not yet run. A run at two collectors does not exist yet
+     - bench run ``workload`` (``ipc_milli``): 986 against 1000, open. A run at two collectors does not exist yet
    * - DR-3
      - A warp dispatched twice in a row waited for its bound collector, so the
        second instruction reached the port in cycle 8 and blocked the others.
      - high
      - Any free collector, and a ready that promises one for the next cycle.
-     - bench run ``latency``, not yet run
+     - bench run ``latency``, passes (sign-off bench, commit 7081196)
    * - DR-4
      - A write to R5 accepted after A's dispatch drained before A's second,
        conflicted read of R5, so A read the newer value.
      - medium
      - Order by age: a write waits for older readers, and a younger read
        waits for the older write.
-     - bench run ``ordering`` (``case_late_read``) and the pipeline model, not yet run
+     - bench run ``ordering`` (``case_late_read``) and the pipeline model (passes, model/README.rst); the bench run passes (sign-off bench, commit 7081196)
    * - DR-5
      - A load return can wait about 35 cycles in staging, so an instruction
        released on the ``l1_ret`` handshake read the old value.
      - medium
      - ``qN_ldone`` pulses one cycle after port 1 takes the word, and the
        window before it is stated as free.
-     - bench runs ``ordering`` (``case_full_queue``) and ``returns``, not yet run
+     - bench runs ``ordering`` (``case_full_queue``) and ``returns``, passes (sign-off bench, commit 7081196)
    * - DR-6
      - A BIST start during traffic met accepted descriptors, buffered writes
        and staged returns, which broke March reads and lost returns.
      - high
      - BIST drains the block first, clears the reuse latches at the end and
        leaves every entry at zero.
-     - bench run ``bist_traffic``, not yet run
+     - bench run ``bist_traffic``, passes (sign-off bench, commit 7081196)
    * - DR-7
      - Stitching by location could put a synchronizer's first stage at the
        end of a chain or between unrelated flops.
      - high
      - The two stages stay consecutive, first then second, and no chain ends
        on a first stage.
-     - the floorplan and scan check in CI and the sign-off ``crossings`` check, not yet run
+     - the floorplan and scan check in CI passes on both placed levels (commit afcd8e9); the sign-off ``crossings`` check is not yet run
    * - DR-8
      - Scan links between the ring and main domains had no hold repair, since
        they are asynchronous in ``func`` and span two trees in ``shift``.
@@ -82,13 +82,13 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - No reset in the fill station or the ring forwarding stage, and parsing
        starts only after an idle cycle.
-     - bench runs ``reset_main`` and ``reset_ring``, not yet run
+     - bench runs ``reset_main`` and ``reset_ring``, passes (sign-off bench, commit 7081196)
    * - DR-10
      - From an all-ones start, a staging queue whose gate opened only on push
        or pop kept its pointers through reset and showed 32 phantom entries.
      - medium
      - Every clock gate is enabled while its domain's reset is asserted.
-     - bench runs from random start states (``bench-random-start``), sign-off ``gatesim`` from all ones and the four-state reset simulation, not yet run
+     - bench runs from random start states (``bench-random-start``) pass in the RTL; sign-off ``gatesim`` from all ones and the four-state reset simulation, not yet run
    * - DR-11
      - The same-cycle writeback compare from ``qN_wb_addr`` through 95 um of
        wire and fifteen compares closed at about -56 ps at SS.
@@ -111,13 +111,13 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - Frame starts, hop decrement and taking of zero-hop frames sit in the
        unreset forwarding stage, whose state clears on an idle cycle, and a
        frame taken while the command unit is in reset is discarded.
-     - bench run ``reset_ring``, not yet run
+     - bench run ``reset_ring``, passes (sign-off bench, commit 7081196)
    * - SR-2
      - The BIST controller had no way to tell when a quadrant had drained.
      - high
      - A registered ``bist_idle`` from each quadrant, and the March starts
        only when all four are high.
-     - bench run ``bist_traffic``, not yet run
+     - bench run ``bist_traffic``, passes (sign-off bench, commit 7081196)
    * - SR-3
      - The load-return rule allowed a read accepted before the return's
        handshake to get the new value.
@@ -125,7 +125,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - Port-1 writes are ordered by age like port 0, so such a read gets the
        old value, and only the window from the handshake to ``qN_ldone`` is
        free.
-     - bench run ``ordering`` (``case_load_overtakes_read``) and the pipeline model, not yet run
+     - bench run ``ordering`` (``case_load_overtakes_read``) and the pipeline model (passes, model/README.rst); the bench run passes (sign-off bench, commit 7081196)
    * - SR-4
      - Capture paths between the main and ring domains were untimed in every
        mode.
@@ -165,14 +165,14 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - The main side raises a request only with its synchronized acknowledge
        low, and waits 63 cycles after a main reset before the first publish.
-     - bench run ``reset_sweep`` (main reset in each cycle of a publish), not yet run
+     - bench run ``reset_sweep`` (main reset in each cycle of a publish), passes (sign-off bench, commit 7081196)
    * - A-4
      - With one reset register for readies and logic alike, a ready loaded
        before the reset is still high at the edge at which the logic loads its
        reset values, so a port takes a transfer while its logic is in reset.
      - medium
      - The readies reset one register ahead of the logic at both levels.
-     - bench run ``reset_main`` (resets at 16 cycles in mid-traffic, first access after release), not yet run
+     - bench run ``reset_main`` (resets at 16 cycles in mid-traffic, first access after release), passes (sign-off bench, commit 7081196)
    * - A-5
      - If the ring side took a publish only on a rising synchronized request,
        a ring reset during a publish would leave it waiting for a rise that
@@ -180,7 +180,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - The ring side takes the publish whenever the synchronized request is
        high and its acknowledge is low.
-     - bench run ``reset_sweep`` (ring reset in each ring cycle of a publish), not yet run
+     - bench run ``reset_sweep`` (ring reset in each ring cycle of a publish), passes (sign-off bench, commit 7081196)
    * - M-1
      - An entry filled in the cycle in which a slot's read of its register is
        granted counted that slot as an older reader, and nothing cleared the
