@@ -13,9 +13,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Rails and the top straps would hide the cells.
-set hidden {}
-foreach layer {M1 M2 M8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -width $::env(WIDTH) {*}$hidden $::env(PNG)
+# Cells are too small to draw at this scale, so their density is shown as
+# a heat map, and the supply grid, which would hide it, is left out.
+save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} -display_option [list "Heat Maps/Placement Density" true] \
+  $::env(PNG)
