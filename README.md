@@ -38,6 +38,7 @@ hold repair. Run names refer to runs/runs.rst.
 | static IR drop | 1.0% quadrant, 2.0% top | not measured | | open |
 | ordering protocol | model-checked | both Murphi models pass | model/README.rst | met at the reduced size stated there |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | CI | met |
+| coverage | 90% of lines and branches | quadrant 100% and 100%, top 99.8% and 99.6% | sign-off coverage at commit b2b412b | met, not yet in CI |
 
 ## What is closed and what is open
 
@@ -51,8 +52,8 @@ levels at full size; the early sign-off checks (constraints, exceptions, taps)
 on both placed levels; the floorplan and scan check.
 
 Open: clock trees, hold repair, detailed routing, GDS and the whole sign-off
-run at both levels; flat timing across the levels; coverage (it comes into CI
-at RTL freeze); the scan shift simulation through every chain; the IR-drop
+run at both levels; flat timing across the levels; coverage in CI (it passes, and
+joins CI at RTL freeze); the scan shift simulation through every chain; the IR-drop
 split; the equivalence check of the last netlist; and the throughput goal,
 which measures 986 against 1000. Each open sign-off item is a row in
 signoff/pending with its figure and cause.
