@@ -98,7 +98,7 @@ $(LAYOUT_DOC)/$(1).png: $(BUILD)/$(1)/place/$(1).odb $(FLOW_DIR)/picture.tcl
 	  MACRO_LEFS="$(2)" PNG=$$@ WIDTH=$(3) \
 	  $(PICTURE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
 endef
-$(eval $(call picture_rule,$(QUAD),$(QUAD_MACRO_LEFS),600))
+$(eval $(call picture_rule,$(QUAD),$(QUAD_MACRO_LEFS),800))
 $(eval $(call picture_rule,$(TOP),$(TOP_MACRO_LEFS),800))
 
 .PHONY: layout-pictures

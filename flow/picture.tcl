@@ -13,8 +13,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Cells are too small to draw at this scale, so their density is shown as
-# a heat map, and the supply grid, which would hide it, is left out.
+# The supply grid would hide the cells. Cells are drawn only where a pixel
+# covers under about a quarter of a micron, so the top shows its blocks alone.
 save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} -display_option [list "Heat Maps/Placement Density" true] \
+  -display_option {Misc/Instances/Names false} \
   $::env(PNG)
