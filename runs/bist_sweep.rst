@@ -1,28 +1,67 @@
-BIST fault sweep
-================
+=====================================
+BIST sweep: one faulted macro at a time
+=====================================
 
-``make bist-sweep`` runs the bench's ``bist_fault`` test once for each of the
-72 macros, in the simulator (four-state), with a single stuck-at bit placed in
-that macro's model through ``hrf_fault_pkg``: a random entry and bit, stuck at
-a random value, chosen by the seed. Each run starts BIST over the ring, polls
-STATUS until done, reads the nine RESULT registers and checks that exactly
-the faulted macro's bit is set.
+The memory test must catch a single-bit fault in any of the 72 macros and name
+the macro by its index. ``make bist-sweep`` runs the bench once for each index
+``m`` from 0 to 71 with ``+test=bist_fault +faults=m +seed=m``. At time 0 the
+bench sets ``hrf_fault_pkg`` so that the macro model with index ``m`` reads one
+bit of one entry as a constant (a stuck-at fault on read). The seed draws the
+entry (0 to 255 for a quadrant macro, 0 to 127 for a staging macro), the bit (0
+to 127, or 0 to 63) and the stuck value. The bench then starts BIST over the
+ring, polls STATUS until the run has been busy and is done, and reads RESULT0 to
+RESULT8. The run fails unless the 72 result bits are exactly bit ``m`` and
+STATUS reads 0x0A (done, any fail). It then clears the fault, runs BIST once
+more and expects all 72 bits clear, which shows that the sticky bits are
+cleared at the start of a run. Last, it reads every register of every quadrant
+and expects zero.
 
-Run at commit 26dbe76 (RTL of eef2877): 72 of 72 runs pass, every fault is
-caught and named by its index, and no other macro reports a fail. BIST took
-32 status polls in each run. Lines of build/tb/bist-sweep/summary.txt::
+Result
+======
+
+The sweep ran on the RTL of commit 28975ee in the simulator, two runs at a time,
+in 72 s. Every run ended with BENCH PASS. 33 faults were stuck at 0 and 39 at
+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - macros
+     - runs
+     - outcome
+   * - quadrant 0, indices 0 to 15
+     - 16
+     - each caught, RESULT shows only its own bit
+   * - quadrant 1, indices 16 to 31
+     - 16
+     - each caught, RESULT shows only its own bit
+   * - quadrant 2, indices 32 to 47
+     - 16
+     - each caught, RESULT shows only its own bit
+   * - quadrant 3, indices 48 to 63
+     - 16
+     - each caught, RESULT shows only its own bit
+   * - staging macros, indices 64 to 71
+     - 8
+     - each caught, RESULT shows only its own bit
+
+Lines from build/tb/bist-sweep/summary.txt (fault, the results as a 72-bit
+hexadecimal number, last line of the run)::
 
    macro 0: fault in macro 0: entry 139 bit 54 reads 0 | BIST done after 32 polls, results 000000000000000001 | BENCH PASS
-   macro 1: fault in macro 1: entry 183 bit 103 reads 0 | BIST done after 32 polls, results 000000000000000002 | BENCH PASS
-   macro 15: fault in macro 15: entry 231 bit 55 reads 1 | BIST done after 32 polls, results 000000000000008000 | BENCH PASS
-   macro 16: fault in macro 16: entry 238 bit 25 reads 0 | BIST done after 32 polls, results 000000000000010000 | BENCH PASS
-   macro 62: fault in macro 62: entry 27 bit 94 reads 1 | BIST done after 32 polls, results 004000000000000000 | BENCH PASS
+   macro 21: fault in macro 21: entry 20 bit 94 reads 1 | BIST done after 32 polls, results 000000000000200000 | BENCH PASS
    macro 63: fault in macro 63: entry 37 bit 25 reads 0 | BIST done after 32 polls, results 008000000000000000 | BENCH PASS
    macro 64: fault in macro 64: entry 51 bit 60 reads 1 | BIST done after 32 polls, results 010000000000000000 | BENCH PASS
-   macro 65: fault in macro 65: entry 29 bit 37 reads 1 | BIST done after 32 polls, results 020000000000000000 | BENCH PASS
-   macro 70: fault in macro 70: entry 109 bit 3 reads 1 | BIST done after 32 polls, results 400000000000000000 | BENCH PASS
    macro 71: fault in macro 71: entry 85 bit 19 reads 1 | BIST done after 32 polls, results 800000000000000000 | BENCH PASS
 
-Not covered: faults in more than one macro at once (the ``bist_fault`` run of
-the regular bench places three), coupling and address-decoder faults (the
-models only take a stuck-at bit), and the sweep on a netlist.
+What was not checked
+====================
+
+The sweep used the RTL and the project's macro models, not a netlist. It tried
+one fault a macro, at one drawn entry and bit, and only stuck-at faults on read.
+Faults that March C- is known to catch in other ways (transition and coupling
+faults, address decoder faults) were not injected, since the models offer no
+way to inject them. Two faults in one run are not tried by the sweep. The
+bench's ``bist_fault`` run, one of the twelve sign-off runs, faults macros 5, 38
+and 70 in turn within one run.
