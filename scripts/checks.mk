@@ -36,3 +36,24 @@ check-floorplan-selftest:
 floorplan-cases:
 	tclsh $(FLOORPLAN_CASES)/selftest.tcl generate $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl \
 	  $(CHECK_DIR)/floorplan-cases
+
+# Four-state run of the top from reset
+#
+# The simulator's command line comes from tools/tools.mk.
+
+FOUR_STATE_LIST := tests/four_state/rtl.f
+FOUR_STATE_TOP  := four_state_tb
+FOUR_STATE_CASES := $(ROOT)/tests/cases/four_state
+four_state_command = $(if $(value sim_bench),$(call sim_bench,$(FOUR_STATE_LIST),$(FOUR_STATE_TOP),1,),\
+                       $(error tools/tools.mk defines no sim_bench))
+
+.PHONY: four-state four-state-selftest
+four-state:
+	$(ROOT)/scripts/four_state_sim $(CHECK_DIR)/four_state/rtl -- $(four_state_command)
+
+# Each patch breaks a reset, and the run must catch it.
+four-state-selftest:
+	@grep -Ev '^(#|$$)' $(FOUR_STATE_CASES)/cases.txt | while read -r patch pattern; do \
+	  $(ROOT)/scripts/four_state_sim --patch $(FOUR_STATE_CASES)/$$patch --expect-fail "$$pattern" \
+	    $(CHECK_DIR)/four_state/$${patch%.patch} -- $(four_state_command) || exit 1; \
+	done

@@ -1,0 +1,7 @@
+tb/hrf_fault_pkg.sv
+tb/hrf_cell_models.sv
+models/fakeram_256x128.sv
+models/fakeregfile_128x64.sv
+-f rtl/hrf_quad.f
+-f rtl/hailstone_rf.f
+tests/four_state/four_state_tb.sv
