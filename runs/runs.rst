@@ -49,78 +49,81 @@ before hold repair. DRC counts wait for detailed routing.
      - n/a
      - n/a
      - 15,702 cells, SLVT 6.2%
-   * - place-top-1
-     - hailstone_rf
-     - 186fc7d
-     - place
-     - -136 (fill_out_data)
-     - -32,861
-     - n/a
-     - n/a
-     - n/a
-     - 72% of the die
-   * - place-quad-2
+   * - `001 <001-quad-first-netlist.rst>`_
      - hrf_quad
-     - eef2877 / d5bbb90
+     - working tree of a834514
      - place
-     - 0 (worst +42.6)
+     - 0.0 (arbiter untimed)
      - 0
-     - -9.7
-     - n/a
-     - n/a
-     - 87,455 cells, 68%
-   * - place-quad-2
+     - -10.6
+     - not run
+     - not routed
+     - 57,540 cells; 186.624 x 259.2 um, 62.7 %
+   * - `002 <002-quad-full-netlist.rst>`_
+     - hrf_quad
+     - eef2877 / 186fc7d
+     - groute
+     - 0.0 / 0.0 (worst +16.1 routed)
+     - 0 / 0
+     - -9.6
+     - 0
+     - not routed
+     - 71,684 cells; 196.992 x 259.2 um, 68 %
+   * - `003 <003-top-first.rst>`_
+     - hailstone_rf
+     - eef2877 / 186fc7d
+     - groute
+     - -135.8 / -91.5 (fill_out_data)
+     - -32,861 / -6,804
+     - -8.9
+     - 0
+     - not routed
+     - 554.688 x 527.04 um, 72 %
+   * - `004 <004-repair-on-routes.rst>`_
      - hrf_quad
      - eef2877 / d5bbb90
      - groute
-     - 0 (worst +58.3)
-     - 0
+     - +42.6 / +58.3
+     - 0 / 0
      - -9.9
-     - none above the adjusted capacity with free tracks
-     - not run
-     - 68%
-   * - place-top-2
-     - hailstone_rf
-     - eef2877 / d5bbb90
-     - place
-     - 0 (worst +41.0)
      - 0
-     - -5.4
-     - n/a
-     - n/a
-     - 22,650 cells, 72% of the die
-   * - place-top-2
+     - not routed
+     - 68 %
+   * - `004 <004-repair-on-routes.rst>`_
      - hailstone_rf
      - eef2877 / d5bbb90
      - groute
-     - 0 (worst +23.2; -14 before repair on routed wires)
-     - 0
+     - +41.0 / +23.2 (-14.0 before repair)
+     - 0 / 0
      - -5.4
-     - none above the adjusted capacity with free tracks
-     - not run
-     - 72% of the die
-   * - place-quad-3
-     - hrf_quad
-     - eef2877 / afcd8e9
-     - place
-     - 0 (worst +70.8)
      - 0
-     - -10.4
-     - n/a
-     - n/a
-     - 98,621 cells, 68.4%
-   * - place-top-3
+     - not routed
+     - 72 %
+   * - `005 <005-link-pins-lower-half.rst>`_
+     - hrf_quad
+     - eef2877 / 2ad1213
+     - groute
+     - +70.8 / +31.4 (-84.3 before repair)
+     - 0 / 0 (-3,146 before repair)
+     - -10.5
+     - 0
+     - not routed
+     - 68.4 %
+   * - `005 <005-link-pins-lower-half.rst>`_
      - hailstone_rf
-     - eef2877 / afcd8e9
-     - place
-     - -3.8 (staging queue entry)
-     - -3.8
+     - eef2877 / 2ad1213
+     - groute
+     - -3.8 / -108.7 (lret_data into u_quad0)
+     - -83.5 / -583.3
      - -5.3
-     - n/a
-     - n/a
-     - 72% of the die
+     - 0
+     - not routed
+     - 72 %
 
-Records: runs/placement.rst (the fill-bus exit and the estimate layers),
+Layout runs give WNS at placement / at global route after the repair on
+routed wires, with ideal clocks; overflow counts gcell edges over their
+full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
+fill-bus exit and the estimate layers),
 runs/synthesis.rst (cell counts, COLLECTORS choice, worst paths),
 model/README.rst (the ordering models' runs), runs/bist_sweep.rst where it
 exists.
