@@ -34,7 +34,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        warps each latch is overwritten before its warp returns.
      - high
      - Any free collector, preferring the one that last served the warp.
-     - bench run ``workload`` (``ipc_milli``): 986 against 1000, open. A run at two collectors does not exist yet
+     - bench run ``workload`` (``ipc_milli``): 985 against 1000 (986 before the bench fixed its random draw order), open. A run at two collectors does not exist yet
    * - DR-3
      - A warp dispatched twice in a row waited for its bound collector, so the
        second instruction reached the port in cycle 8 and blocked the others.
@@ -157,7 +157,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - Port 0 has eight entries, port 1 keeps four. The target stays open at
        986 (sixteen entries gave 990 in a trial), limited by the one-cycle
        cost of a read that waits for a buffered write.
-     - bench run ``workload``, 986 against 1000
+     - bench run ``workload``, 985 against 1000
    * - A-3
      - After a main reset the main side could raise its publish request again
        before the ring side had seen the old one fall. The ring side would then

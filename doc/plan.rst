@@ -291,11 +291,12 @@ bench's workload run measured ``ipc_milli`` 961, because the port was full in
 about 4% of the cycles. Port 0 therefore has eight entries, and port 1 keeps
 four, matching its four credits. A read of a register whose write is still in
 the buffer also costs a cycle, whatever the depth. The workload run on
-eight port-0 entries measures ``ipc_milli`` 986, and a trial with sixteen gave
-990. No depth reaches 1000, because each source that finds a write to its
+eight port-0 entries measured ``ipc_milli`` 986, and a trial with sixteen gave
+990. Once the bench drew its random numbers in a fixed order the same run
+measures 985. No depth reaches 1000, because each source that finds a write to its
 register still in the buffer costs one cycle (11 to 19 such sources a quadrant
 in the 2,000 counted cycles), and at four collectors and one descriptor a cycle
-no collector is spare. The target therefore stays open at 986, with that
+no collector is spare. The target therefore stays open at 985, with that
 one-cycle cost as its limit.
 
 The top

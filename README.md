@@ -27,7 +27,7 @@ hold repair. Run names refer to runs/runs.rst.
 | setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant WNS 0 (worst +70.8 ps) at placement; top WNS -3.8 ps at placement, 0 (worst +23.2 ps) after repair at global route | place-quad-3, place-top-3, place-top-2 | open: no clock tree or extraction yet |
 | hold at SS and FF | 8 ps uncertainty | -10.4 ps (quadrant), -5.3 ps (top), ideal clocks, before hold repair | place-quad-3, place-top-3 | open |
 | functional SRAM paths | at least +40 ps at SS with collars | +103.8 ps into the macros, +74.7 ps out of them (global route, ideal clocks) | place-quad-2 | met at global route, not yet signed |
-| throughput | `bench_ipc_milli` at least 1000 | 986 | sign-off bench, workload run | **open**, listed in signoff/pending |
+| throughput | `bench_ipc_milli` at least 1000 | 985 (986 before the bench fixed its random draw order) | workload run at commit 28975ee | **open**, listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,684 synthesized at COLLECTORS = 4; 98,621 placed (place-quad-3) | synthesis eef2877 | met |
 | top size | about 25,000 cells, at most 50,000 | 15,702 synthesized | synthesis a834514 | met |
 | SLVT share | at most 32% of cells | 12.1% (quadrant), 8.6% (top) at global route | place-quad-2, place-top-2 | met |
@@ -55,7 +55,7 @@ Open: clock trees, hold repair, detailed routing, GDS and the whole sign-off
 run at both levels; flat timing across the levels; coverage in CI (it passes, and
 joins CI at RTL freeze); the scan shift simulation through every chain; the IR-drop
 split; the equivalence check of the last netlist; and the throughput goal,
-which measures 986 against 1000. Each open sign-off item is a row in
+which measures 985 against 1000. Each open sign-off item is a row in
 signoff/pending with its figure and cause.
 
 ## Building and testing
