@@ -14,7 +14,7 @@ set settings_file [input SETTINGS $root/flow/$level.tcl]
 set netlist_file [input NETLIST $root/build/$level/synth/$level.v]
 set routed_file [input ROUTED_DEF]
 set rtl_dir [input RTL_DIR $root/rtl]
-set selected [input CHECKS {utilization keepouts pins macros chains layers}]
+set selected [input CHECKS {utilization keepouts pins macros chains layers vt}]
 
 # Violations are counted per check, and a check that stops with an error
 # counts as failed, so nothing that cannot be judged passes.
@@ -61,6 +61,7 @@ switch $level {
     set limit(supply_pin_layers) {M6}
     set limit(row_slices) {{0 1} {2 3}}
     set limit(macro_count) 16
+    set limit(slvt_share) 0.32
   }
   hailstone_rf {
     set limit(chains) 8
@@ -76,6 +77,7 @@ switch $level {
     set limit(staging_count) 8
     set limit(partition) hrf_quad
     set limit(partitions) {u_quad0 NW R0 u_quad1 NE MY u_quad2 SW MX u_quad3 SE R180}
+    set limit(slvt_share) 0.32
   }
   default {
     error "unknown level $level"
@@ -1303,6 +1305,37 @@ run_check layers {
     }
   }
   note layers "$net_count routed nets in $routed_file, nets by layer: [join $summary {, }]"
+}
+
+# Threshold mix
+# Taps, fillers and decaps are physical cells with no logic and are left
+# out of the count.
+run_check vt {
+  set counts [dict create RVT 0 LVT 0 SLVT 0]
+  set physical 0
+  foreach inst $cell_insts {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      incr physical
+      continue
+    }
+    switch -regexp -- $master {
+      {_ASAP7_75t_R$} { dict incr counts RVT }
+      {_ASAP7_75t_L$} { dict incr counts LVT }
+      {_ASAP7_75t_SL$} { dict incr counts SLVT }
+      default { violation vt "cell [plain_name [$inst getName]] ($master) has no known threshold" }
+    }
+  }
+  set total [::tcl::mathop::+ {*}[dict values $counts]]
+  if {$total == 0} {
+    error "no logic cells"
+  }
+  set share [expr {double([dict get $counts SLVT]) / $total}]
+  note vt [format "%d logic cells: RVT %d, LVT %d, SLVT %d (%.1f%%), %d physical cells left out" \
+    $total [dict get $counts RVT] [dict get $counts LVT] [dict get $counts SLVT] [expr {100 * $share}] $physical]
+  if {$share > $limit(slvt_share) + 1e-9} {
+    violation vt [format "SLVT cells are %.1f%% of the logic cells, over %.0f%%" [expr {100 * $share}] [expr {100 * $limit(slvt_share)}]]
+  }
 }
 
 # verdict

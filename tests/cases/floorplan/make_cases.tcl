@@ -15,6 +15,7 @@ regexp {^(quad|top)_(.*)$} $case -> level fault
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $kit/lef/fakeram_256x128.lef
 read_lef $kit/lef/fakeregfile_128x64.lef
 
@@ -159,7 +160,7 @@ if {$level eq "quad"} {
     set net "scan_in\[$chain\]"
     for {set j 0} {$j < $length} {incr j} {
       set name "u_core.chain_q\[$chain\]\[$j\]\$_DFF_P_ "
-      set master SDFHx1_ASAP7_75t_R
+      set master [expr {$fault eq "slvt" ? "SDFHx1_ASAP7_75t_SL" : "SDFHx1_ASAP7_75t_R"}]
       set enable scan_enable_0_0
       set scan_input $net
       if {$fault eq "chain_break" && $chain == 3 && $j == 2} {

@@ -63,7 +63,7 @@ foreach item $cases {
   set ::env(DEF) $here/$layout.def.gz
   if {$level eq "hrf_quad"} {
     set ::env(NETLIST) $here/quad_netlist.v.gz
-    set ::env(CHECKS) "keepouts pins macros chains layers"
+    set ::env(CHECKS) "keepouts pins macros chains layers vt"
   } else {
     set ::env(SETTINGS) $here/hailstone_rf.tcl
     set ::env(RTL_DIR) $here/rtl
