@@ -53,8 +53,8 @@ set pins(edge_margin) 1.0
 set pins(outer_layers) {M4 M6}
 set pins(inner_layers) {M4 M6}
 # The link and BIST run must end below the quadrant's mid-height, which the
-# top turns toward the die's middle: 590 pins over about 41 um of M4 and M6.
-set pins(link_density) 14.4
+# top turns toward the die's middle: 590 pins over about 70 um of M4 and M6.
+set pins(link_density) 8.4
 
 set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
     set band_bottom [expr {max($band_bottom, [um [$box yMax]])}]
   }
 }
-set link_bottom [expr {$band_bottom + $pins(edge_margin)}]
-set link_top [expr {$link_bottom + [llength $link] / $pins(link_density)}]
+# The run starts at the band's south end, or lower, beside the south
+# macros' top rows, where it would otherwise reach past the lower half.
+set link_length [expr {[llength $link] / $pins(link_density)}]
+set link_bottom [expr {min($band_bottom + $pins(edge_margin), $height / 2 - $pins(edge_margin) - $link_length)}]
+set link_top [expr {$link_bottom + $link_length}]
 if {$link_top > $height / 2 - $pins(edge_margin)} {
   error [format "pins: the link run ends at %.1f um, above the quadrant's lower half" $link_top]
 }
