@@ -11,7 +11,7 @@ ports keep only their M6 straps as pins.
 Figure                                         run 004      run 005
 ============================================  ===========  ===========
 quadrant, worst setup placed                   +42.6 ps     +70.8 ps
-quadrant, worst setup routed, before repair     +0 ps       -84.3 ps
+quadrant, worst setup routed, before repair     met         -84.3 ps
 quadrant, worst setup routed, after repair     +58.3 ps     +31.4 ps
 quadrant, into / out of the macros (routed)   +103.8/+74.7  +87.5/+81.9
 quadrant, gcell edges over derated capacity     2,160        3,316

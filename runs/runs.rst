@@ -120,6 +120,27 @@ before hold repair. DRC counts wait for detailed routing.
      - not routed
      - 72 %
 
+   * - `006 <006-link-run-lowered.rst>`_
+     - hrf_quad
+     - eef2877 / 6a7dab4
+     - groute
+     - +61.5 / +60.7
+     - 0 / 0
+     - -9.3
+     - 0
+     - not routed
+     - 196.992 x 259.2 um, 68 %
+   * - `006 <006-link-run-lowered.rst>`_
+     - hailstone_rf
+     - eef2877 / 6a7dab4
+     - groute
+     - +18.7 / +49.9
+     - 0 / 0
+     - -5.4
+     - 0
+     - not routed
+     - 554.688 x 527.04 um, 72 %
+
 Layout runs give WNS at placement / at global route after the repair on
 routed wires, with ideal clocks; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
