@@ -27,7 +27,11 @@ with no overflow (1,312 and 1 gcell edges over the capacity derated by
 25 %, all with free tracks). Before the repair on routes the quadrant's read
 data into the collar's compare flop of macro 4 had +6.2 ps, so the 40 ps of
 the functional SRAM paths rest on that repair. The floorplan check passes at
-both levels.
+both levels, and the early sign-off run on each placed DEF gives its best
+verdict::
+
+  SIGNOFF PARTIAL hrf_quad (not signed off): 5 passed
+  SIGNOFF PARTIAL hailstone_rf (not signed off): 5 passed
 
 Not checked in this run: hold (worst -9.3 ps at the quadrant and -5.4 ps at
 the top with ideal clocks, no repair yet), clock tree, detailed routing and
