@@ -18,20 +18,20 @@ are still open (see below).
 
 ## Targets and measured results
 
-Figures are from commit afcd8e9 (RTL of eef2877) unless the run says
-otherwise. Timing before the clock tree uses ideal clocks, so hold is before
+Figures are from layout run 006 (commit 6a7dab4, RTL of eef2877) unless the
+run says otherwise. Timing before the clock tree uses ideal clocks, so hold is before
 hold repair. Run names refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant WNS 0 (worst +70.8 ps) at placement; top WNS -3.8 ps at placement, 0 (worst +23.2 ps) after repair at global route | place-quad-3, place-top-3, place-top-2 | open: no clock tree or extraction yet |
-| hold at SS and FF | 8 ps uncertainty | -10.4 ps (quadrant), -5.3 ps (top), ideal clocks, before hold repair | place-quad-3, place-top-3 | open |
-| functional SRAM paths | at least +40 ps at SS with collars | +103.8 ps into the macros, +74.7 ps out of them (global route, ideal clocks) | place-quad-2 | met at global route, not yet signed |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant worst +61.5 ps placed, +60.7 ps at global route; top +18.7 ps placed, +49.9 ps at global route; TNS 0 | run 006 | open: no clock tree or extraction yet |
+| hold at SS and FF | 8 ps uncertainty | -9.3 ps (quadrant), -5.4 ps (top), ideal clocks, before hold repair | run 006 | open |
+| functional SRAM paths | at least +40 ps at SS with collars | quadrant +111.6 ps in, +98.2 ps out; staging macros +86.4 ps in, +107.5 ps out (global route, ideal clocks) | run 006 | met at global route, not yet signed |
 | throughput | `bench_ipc_milli` at least 1000 | 985 (986 before the bench fixed its random draw order) | workload run at commit 28975ee | **open**, listed in signoff/pending |
-| quadrant size | about 72,000 cells, at most 144,000 | 71,684 synthesized at COLLECTORS = 4; 98,621 placed (place-quad-3) | synthesis eef2877 | met |
-| top size | about 25,000 cells, at most 50,000 | 15,702 synthesized | synthesis a834514 | met |
-| SLVT share | at most 32% of cells | 12.1% (quadrant), 8.6% (top) at global route | place-quad-2, place-top-2 | met |
-| utilization | partitions start at 63% | 62.9% at the floorplan, 68.4% placed | place-quad-3 | met |
+| quadrant size | about 72,000 cells, at most 144,000 | 71,684 synthesized at COLLECTORS = 4 | synthesis eef2877 | met |
+| top size | about 25,000 cells, at most 50,000 | 15,607 synthesized | run 006 | met |
+| SLVT share | at most 32% of cells | 10.5% (quadrant), 10.2% (top) | run 006 | met |
+| utilization | partitions start at 63% | 62.9% at the floorplan, 68% placed | run 006 | met |
 | outline | near-square, channels at most 10 um | die 554.688 x 527.040 um, quadrants 196.992 x 259.200 um, channels 8.64 um | floorplan | met |
 | scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 flops (0.7%), 963 to 965 flops (0.2%) | make check-floorplan | met |
 | memory test | every fault caught and named by index | 72 of 72 | runs/bist_sweep.rst | met in RTL simulation |
