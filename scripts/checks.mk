@@ -57,3 +57,73 @@ four-state-selftest:
 	  $(ROOT)/scripts/four_state_sim --patch $(FOUR_STATE_CASES)/$$patch --expect-fail "$$pattern" \
 	    $(CHECK_DIR)/four_state/$${patch%.patch} -- $(four_state_command) || exit 1; \
 	done
+
+# Scan shift through every chain
+#
+# The netlists are written from each level's latest layout, and the kit's
+# combinational cell models are copied into the build with their LVT and
+# SLVT names (their primitives once only). The sequential cells take the behavioural models of
+# tests/scan, since the simulator does not read the kit's primitives.
+
+SCAN_DIR    := $(CHECK_DIR)/scan
+SCAN_STAGE  ?= place
+KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
+SCAN_CELLS  := $(foreach group,$(SCAN_GROUPS),$(foreach vt,RVT LVT SLVT,\
+                 $(SCAN_DIR)/cells/asap7sc7p5t_$(subst RVT,$(vt),$(group)).v))
+
+$(SCAN_DIR)/cells/asap7sc7p5t_%.v:
+	@mkdir -p $(@D)
+	group=$$(echo $* | sed -E 's/_(L|SL)VT_/_RVT_/'); vt=$$(echo $* | sed -E 's/^[A-Z]+_(R|L|SL)VT_.*/\1/'); \
+	  if [ $$vt = R ]; then cp $(KIT_MODELS)/asap7sc7p5t_$$group.v $@; else \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g; /^primitive/,/^endprimitive/d" $(KIT_MODELS)/asap7sc7p5t_$$group.v > $@; fi
+
+define scan_netlist
+$(SCAN_DIR)/$(1).v: $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).odb $(ROOT)/scripts/scan_netlist.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/$(SCAN_STAGE)/$(1).def OUT=$$@ QUAD_VIEWS=$(QUAD_VIEWS) \
+	  $(OPENROAD) -no_init -exit $(ROOT)/scripts/scan_netlist.tcl > $(SCAN_DIR)/$(1).netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/$(1).netlist.log; exit 1; }
+endef
+$(eval $(call scan_netlist,hrf_quad))
+$(eval $(call scan_netlist,hailstone_rf))
+
+scan_list = printf '%s\n' $(SCAN_CELLS) $(ROOT)/tests/scan/scan_cells.sv $(ROOT)/tb/hrf_fault_pkg.sv \
+              $(ROOT)/models/fakeram_256x128.sv $(ROOT)/models/fakeregfile_128x64.sv \
+              $(1) $(SCAN_DIR)/hailstone_rf.v $(ROOT)/tests/scan/scan_shift_tb.sv > $(2)
+
+$(SCAN_DIR)/netlist.f: $(SCAN_CELLS) $(SCAN_DIR)/hrf_quad.v $(SCAN_DIR)/hailstone_rf.v
+	@$(call scan_list,$(SCAN_DIR)/hrf_quad.v,$@)
+
+# The same run on a quadrant with one chain opened must fail on the four
+# chains that pass through it.
+$(SCAN_DIR)/selftest/hrf_quad.v: $(BUILD)/hrf_quad/$(SCAN_STAGE)/hrf_quad.odb $(ROOT)/scripts/scan_netlist.tcl \
+                                 $(ROOT)/tests/cases/scan/broken_chain.tcl
+	@mkdir -p $(@D)
+	LEVEL=hrf_quad DEF=$(BUILD)/hrf_quad/$(SCAN_STAGE)/hrf_quad.def OUT=$@ ECO=$(ROOT)/tests/cases/scan/broken_chain.tcl \
+	  $(OPENROAD) -no_init -exit $(ROOT)/scripts/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+$(SCAN_DIR)/selftest/netlist.f: $(SCAN_CELLS) $(SCAN_DIR)/selftest/hrf_quad.v $(SCAN_DIR)/hailstone_rf.v
+	@$(call scan_list,$(SCAN_DIR)/selftest/hrf_quad.v,$@)
+
+.PHONY: scan-shift-selftest
+scan-shift-selftest: $(SCAN_DIR)/selftest/netlist.f
+	@status=0; $(call scan_command,$<) > $(SCAN_DIR)/selftest/run.log 2>&1 || status=$$?; \
+	  grep '^ERROR' $(SCAN_DIR)/selftest/run.log; \
+	  if [ "$$(grep -c '^ERROR chain' $(SCAN_DIR)/selftest/run.log)" -eq 4 ] && \
+	     grep -q '^SCAN SHIFT FAIL$$' $(SCAN_DIR)/selftest/run.log; then \
+	    echo "scan shift on a broken chain: fails on four chains, as it must"; \
+	  else echo "scan shift on a broken chain: WRONG ($(SCAN_DIR)/selftest/run.log)"; exit 1; fi
+
+scan_command = $(if $(value sim_bench),$(call sim_bench,$(1),scan_shift_tb,1,),\
+                 $(error tools/tools.mk defines no sim_bench))
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/netlist.f
+	@status=0; $(call scan_command,$<) > $(SCAN_DIR)/run.log 2>&1 || status=$$?; \
+	  grep -E '^(ERROR|chain|[0-9]+ chains)' $(SCAN_DIR)/run.log; \
+	  if [ $$status -eq 0 ] && ! grep -q '^ERROR' $(SCAN_DIR)/run.log && \
+	     [ "$$(grep -E '^SCAN SHIFT (PASS|FAIL)$$' $(SCAN_DIR)/run.log | tail -n 1)" = "SCAN SHIFT PASS" ]; then \
+	    echo "scan shift: PASS ($(SCAN_DIR)/run.log)"; \
+	  else echo "scan shift: FAIL, exit status $$status ($(SCAN_DIR)/run.log)"; exit 1; fi
