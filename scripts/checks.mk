@@ -127,3 +127,31 @@ scan-shift: $(SCAN_DIR)/netlist.f
 	     [ "$$(grep -E '^SCAN SHIFT (PASS|FAIL)$$' $(SCAN_DIR)/run.log | tail -n 1)" = "SCAN SHIFT PASS" ]; then \
 	    echo "scan shift: PASS ($(SCAN_DIR)/run.log)"; \
 	  else echo "scan shift: FAIL, exit status $$status ($(SCAN_DIR)/run.log)"; exit 1; fi
+
+# Functional SRAM paths at SS
+#
+# Placement estimates until the layout is extracted; SRAM_SPEF_<level>
+# names the extracted parasitics once they exist.
+
+.PHONY: check-sram check-sram-hrf_quad check-sram-hailstone_rf check-sram-selftest
+check-sram: check-sram-hrf_quad check-sram-hailstone_rf
+
+define sram_check
+check-sram-$(1): $(BUILD)/$(1)/place/$(1).odb
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; LEVEL=$(1) QUAD_VIEWS=$(QUAD_VIEWS) SPEF=$(SRAM_SPEF_$(1)) THREADS=2 \
+	  $(OPENROAD) -no_init -exit $(ROOT)/scripts/check_sram_paths.tcl 2>&1 \
+	  | grep -Ev '^\[(INFO|WARNING)' | tee $(CHECK_DIR)/$(1).sram.log
+endef
+$(eval $(call sram_check,hrf_quad))
+$(eval $(call sram_check,hailstone_rf))
+
+# With 95 ps more setup uncertainty the quadrant's SRAM paths must fail.
+check-sram-selftest: $(BUILD)/hrf_quad/place/hrf_quad.odb
+	@mkdir -p $(CHECK_DIR)
+	@LEVEL=hrf_quad SDC_DIR=$(ROOT)/tests/cases/sram THREADS=2 \
+	  $(OPENROAD) -no_init -exit $(ROOT)/scripts/check_sram_paths.tcl > $(CHECK_DIR)/sram-selftest.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|sram)' $(CHECK_DIR)/sram-selftest.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL sram: .* slack .* is under 40 ps' $(CHECK_DIR)/sram-selftest.log; then \
+	    echo "SRAM path check with 95 ps less margin: fails, as it must"; \
+	  else echo "SRAM path check with 95 ps less margin: WRONG"; exit 1; fi
