@@ -116,6 +116,18 @@ scan-shift-selftest: $(SCAN_DIR)/selftest/netlist.f
 	    echo "scan shift on a broken chain: fails on four chains, as it must"; \
 	  else echo "scan shift on a broken chain: WRONG ($(SCAN_DIR)/selftest/run.log)"; exit 1; fi
 
+$(SCAN_DIR)/four_state.f: $(SCAN_CELLS) $(SCAN_DIR)/hrf_quad.v $(SCAN_DIR)/hailstone_rf.v
+	@$(call scan_list,$(SCAN_DIR)/hrf_quad.v,$@.part)
+	@sed 's#$(ROOT)/tests/scan/scan_shift_tb.sv#$(ROOT)/tests/four_state/four_state_tb.sv#' $@.part > $@ && rm $@.part
+
+# The four-state run of the top on the same netlists
+four_state_netlist_command = $(if $(value sim_bench),$(call sim_bench,$(SCAN_DIR)/four_state.f,$(FOUR_STATE_TOP),1,),\
+                               $(error tools/tools.mk defines no sim_bench))
+
+.PHONY: four-state-netlist
+four-state-netlist: $(SCAN_DIR)/four_state.f
+	$(ROOT)/scripts/four_state_sim $(CHECK_DIR)/four_state/netlist -- $(four_state_netlist_command)
+
 scan_command = $(if $(value sim_bench),$(call sim_bench,$(1),scan_shift_tb,1,),\
                  $(error tools/tools.mk defines no sim_bench))
 
