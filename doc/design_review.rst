@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. A second review later looked at the
 ring node, the BIST drain, the load-return order and scan capture. Rows DR-1 to
 DR-12 are the first review's findings, SR-1 to SR-4 the second review's, A-1
-onwards are faults found while the specification was written, and M-1 and M-2
-were found by the ordering models. Each row
+onwards are faults found while the specification was written, M-1 and M-2
+were found by the ordering models, and V-1 by the four-state simulation of the
+placed netlists. Each row
 gives the failing case, its severity, the fix or the reason for none, and what
 covers it. A test that exists but has no recorded result yet is marked "not yet run".
 
@@ -201,4 +202,17 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        allocation cycle.
      - the pipeline model (deadlock with the rule as first written); the
        bench's directed case of this trace is not yet written
-
+   * - V-1
+     - Both resets start together at their minimum lengths. The main logic
+       leaves reset at about 16 ns, but the ring reset reaches the command
+       handshake's request flop only at the third ring edge (25 ns), so the
+       main half samples its power-up value. In silicon that is a spurious
+       START or REFRESH, and in the netlist the BIST controller's state, every
+       ready, ``bist_idle`` and the BIST status stay unknown. The RTL run hid
+       it, since an ``if`` takes the unknown start as false.
+     - high
+     - The main half neither acknowledges nor executes for 63 cycles after
+       its reset, as the publish half already waits.
+     - four-state run on the netlists (fails on the placed top without the fix,
+       passes on a synthesized top with the fix); the RTL run now checks
+       the ring commands themselves and fails with the wait removed

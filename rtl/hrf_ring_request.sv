@@ -23,6 +23,8 @@ module hrf_ring_request (
   logic acknowledge_sync;
   logic request_sync;
   logic acknowledge;
+  logic [5:0] settle;
+  logic settled;
   logic execute;
 
   // ring half
@@ -55,17 +57,26 @@ module hrf_ring_request (
     .q   (request_sync)
   );
 
-  assign execute = request_sync & ~acknowledge;
+  // When both resets start together, the main reset can end before the ring
+  // reset has reached request (three ring clocks), and request holds its
+  // power-up value until then. The main half therefore neither acknowledges
+  // nor executes for 63 cycles after its reset, and a request still high
+  // after that is taken as usual.
+  assign settled = &settle;
+  assign execute = request_sync & settled & ~acknowledge;
 
   always_ff @(posedge clk) begin
     if (!main_reset_n) begin
       acknowledge <= 1'b0;
       start <= 1'b0;
       refresh <= 1'b0;
+      settle <= 6'd0;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= request_sync & settled;
       start <= execute & opcode_start;
       refresh <= execute & ~opcode_start;
+      if (!settled)
+        settle <= settle + 6'd1;
     end
   end
 
