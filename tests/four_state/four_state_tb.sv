@@ -196,6 +196,18 @@ module four_state_tb;
     if (ring_checked && $isunknown(ring_out_valid)) error_line("ring_out_valid is unknown");
   end
 
+`ifdef FOUR_STATE_RTL
+  // An RTL if statement takes an unknown condition as false, so an unknown
+  // command from the ring domain would leave the BIST controller idle here and
+  // unknown in the netlist. The RTL run checks the commands themselves.
+  always @(negedge clk) begin
+    if (main_checked) begin
+      if ($isunknown(u_dut.u_ring.bist_start)) error_line("u_ring.bist_start is unknown");
+      if ($isunknown(u_dut.u_ring.bist_refresh)) error_line("u_ring.bist_refresh is unknown");
+    end
+  end
+`endif
+
   // ring output bytes
   logic [7:0] ring_bytes [$];
   always @(posedge ring_clk) begin

@@ -1,3 +1,4 @@
++define+FOUR_STATE_RTL
 tb/hrf_fault_pkg.sv
 tb/hrf_cell_models.sv
 models/fakeram_256x128.sv
