@@ -48,3 +48,6 @@ sim_bench = $(SIM_TOOL) sim --threads 1 -f $(1) --top $(2) --seed $(3) $(4)
 # The same from a random two-state start of MODULE
 # $(call sim_bench_random,FILE_LIST,TOP,SEED,MODULE,PLUSARGS)
 sim_bench_random = $(SIM_TOOL) sim --threads 1 -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5)
+
+# Equivalence checks
+include tools/equiv.mk
