@@ -13,8 +13,14 @@ foreach {name value} [list NETLIST "" QUAD_VIEWS $root/build/hrf_quad/views THRE
   }
 }
 set limit_ps 40.0
-set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$root/build/$level/place/$level.def"}]
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "place"}]
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$root/build/$level/$stage/$level.def"}]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+
+# From the clock tree on, the constraints take the clocks as propagated.
+if {$stage ni {floorplan macros grid pins scan_swap global_place scan_stitch place}} {
+  set ::clock_tree_built 1
+}
 
 source $::env(FLOW_DIR)/common.tcl
 if {![file exists $def_file]} {
@@ -29,10 +35,15 @@ read_timing func
 # Extracted parasitics where the layout has them, else placement estimates.
 if {$spef_file ne ""} {
   read_spef $spef_file
-  set source "extracted parasitics $spef_file"
+  set source "$stage stage, extracted parasitics $spef_file"
 } else {
   estimate_parasitics -placement
-  set source "placement estimates, ideal clocks (estimate)"
+  set source "$stage stage, placement estimates (estimate)"
+}
+if {[info exists ::clock_tree_built]} {
+  append source ", propagated clocks"
+} else {
+  append source ", ideal clocks"
 }
 
 # Address, enables and write data in, read data out; clocks left out.

@@ -27,5 +27,12 @@ if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
   source $::env(ECO)
 }
 
-# Taps have no function and no model.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(OUT)
+# Taps, fillers and decaps have no function and no model.
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] && $master ni $physical} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $::env(OUT)
