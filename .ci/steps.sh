@@ -27,15 +27,18 @@ step() {
 }
 
 # RTL, bench and the locked limits at each level
-step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out "$out/signoff-quad-function"
-step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out "$out/signoff-top-function"
+step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants,coverage -j "${THREADS:-8}" --out "$out/signoff-quad-function"
+step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants,coverage -j "${THREADS:-8}" --out "$out/signoff-top-function"
 
-# Full-size flow, as far as it goes
+# Full-size flow through detailed routing and the GDS of each level
 step "synthesis" make synth THREADS="${THREADS:-8}"
 step "quad layout" make quad THREADS="${THREADS:-8}"
 step "quad early" signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out "$out/signoff-quad-early"
+step "quad routed" scripts/check_routed.py hrf_quad
 step "top layout" make top THREADS="${THREADS:-8}"
 step "top early" signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out "$out/signoff-top-early"
+step "top routed" scripts/check_routed.py hailstone_rf
+step "routed check selftest" make check-routed-selftest
 
 # Floorplan and scan targets of the placed design
 step "floorplan check" make check-floorplan

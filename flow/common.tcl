@@ -126,7 +126,7 @@ proc report_vt_mix {name} {
   set counts [dict create RVT 0 LVT 0 SLVT 0 other 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
       continue
     }
     switch -glob $master {

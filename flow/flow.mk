@@ -19,8 +19,8 @@ QUAD_VIEWS  := $(BUILD)/$(QUAD)/views
 # Each stage after the first names the stage that it reads.
 STAGES      := floorplan macros:floorplan grid:macros pins:grid scan_swap:pins \
                global_place:scan_swap scan_stitch:global_place place:scan_stitch \
-               global_route:place
-TIMED       := global_place scan_stitch place global_route
+               cts:place cts_repair:cts global_route:cts_repair route:global_route final:route
+TIMED       := global_place scan_stitch place cts cts_repair global_route route final
 
 # Shared scripts come first in a stage's checksum.  A stage script of the
 # level's own folder wins over a shared one of the same name.  Of the level's
@@ -65,15 +65,15 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(QUAD),$(call stage_name,$(
 # Views of the partition for the top, each written in a session of its own
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(QUAD).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(QUAD)_$(corner).lib)
 
-$(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/place/inputs.sha256
+$(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/final/inputs.sha256
 	@mkdir -p $(@D)
 	@{ $(call settings,$(QUAD),views); cat $(flow_common) $(FLOW_DIR)/$(QUAD)/views.tcl \
-	  $(BUILD)/$(QUAD)/place/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new
+	  $(BUILD)/$(QUAD)/final/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 view_name = $(if $(filter %.lef,$(1)),lef,$(patsubst $(QUAD)_%.lib,%,$(notdir $(1))))
 
-$(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/place/$(QUAD).odb
+$(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).odb
 	@echo "layout: $(QUAD) view $(call view_name,$@)"
 	@cd $(@D) && set -o pipefail && \
 	  KIT=$(KIT) LEVEL=$(QUAD) STAGE=views BUILD_DIR=$(BUILD)/$(QUAD) FLOW_DIR=$(FLOW_DIR) \
@@ -91,10 +91,10 @@ QUAD_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef
 TOP_MACRO_LEFS  := $(KIT)/lef/fakeregfile_128x64.lef $(QUAD_VIEWS)/$(QUAD).lef
 
 define picture_rule
-$(LAYOUT_DOC)/$(1).png: $(BUILD)/$(1)/place/$(1).odb $(FLOW_DIR)/picture.tcl
+$(LAYOUT_DOC)/$(1).png: $(BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/picture.tcl
 	@mkdir -p $$(@D)
 	@echo "picture: $(1)"
-	@cd $(BUILD)/$(1)/place && QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(BUILD)/$(1)/place/$(1).def \
+	@cd $(BUILD)/$(1)/final && QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(BUILD)/$(1)/final/$(1).def \
 	  MACRO_LEFS="$(2)" PNG=$$@ WIDTH=$(3) \
 	  $(PICTURE_TOOL) -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
 endef
@@ -104,9 +104,27 @@ $(eval $(call picture_rule,$(TOP),$(TOP_MACRO_LEFS),800))
 .PHONY: layout-pictures
 layout-pictures: $(LAYOUT_DOC)/$(QUAD).png $(LAYOUT_DOC)/$(TOP).png
 
+# GDS of each level, streamed by the open layout tool with the cells' own
+# layouts merged in. The SRAM stand-ins have no layout of their own.
+STREAM_TOOL ?= klayout
+KIT_LEFS    := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS     := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) level, $(2) macro LEFs, $(3) further layouts
+define stream_rule
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/stream.py $(3)
+	@echo "layout: $(1) stream"
+	@cd $(BUILD)/$(1)/final && $(STREAM_TOOL) -zz -r $(FLOW_DIR)/stream.py \
+	  -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out=$$@.part -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(2)" -rd gds="$(KIT_GDS) $(3)" -rd empty="fake(ram|regfile)_.*" \
+	  -rd top=$(1) > stream.log 2>&1 && mv $$@.part $$@ || { tail -n 20 stream.log; exit 1; }
+endef
+$(eval $(call stream_rule,$(QUAD),$(QUAD_MACRO_LEFS),))
+$(eval $(call stream_rule,$(TOP),$(TOP_MACRO_LEFS),$(BUILD)/$(QUAD)/final/$(QUAD).gds))
+
 .PHONY: quad quad-views top FORCE
-quad: $(BUILD)/$(QUAD)/place/$(QUAD).odb quad-views
+quad: $(BUILD)/$(QUAD)/final/$(QUAD).gds quad-views
 quad-views: $(QUAD_VIEW_FILES)
-top: $(BUILD)/$(TOP)/place/$(TOP).odb
+top: $(BUILD)/$(TOP)/final/$(TOP).gds
 
 FORCE:

@@ -2,7 +2,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage place
+set ::clock_tree_built 1
+
+open_stage cts_repair
 read_timing
 
 set_global_routing_layer_adjustment $design(signal_layers) $global_route(adjustment)
@@ -16,9 +18,12 @@ report_tns -digits 1
 report_sram_paths global_route.placed
 
 # repair on routed wires
+unset_dont_use $global_route(gate_cells)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $global_route(setup_margin)
+unset_dont_use $global_route(hold_cells)
+repair_timing -hold -hold_margin $global_route(hold_margin)
 detailed_placement
 global_route -end_incremental
 

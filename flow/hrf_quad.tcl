@@ -42,8 +42,9 @@ set macros(pin_track_offset) 0.024
 
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
-set grid(m5_pitch) 5.4
-set grid(m5_offset) 1.35
+set grid(m5_pitch) 5.472
+set grid(m5_spacing) 2.616
+set grid(m5_offset) 1.368
 set grid(m6_width) 0.288
 set grid(m6_pitch) 5.4
 set grid(m6_offset) 2.7
@@ -80,7 +81,38 @@ set place(setup_margin) 0
 set place(utilization) {0.63 0.72}
 set place(output_transition) 120
 
+set cts(detached_masters) {fakeram_256x128}
+set cts(detached_pins) {clk}
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(tree_cell_pattern) {^(BUF|INV|HB|CKINV)}
+set cts(cluster_size) 24
+set cts(cluster_diameter) 30
+set cts(max_skew) 25
+set cts(gate_masters) {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+
+set cts_repair(setup_margin) 20
+set cts_repair(hold_margin) 10
+set cts_repair(gate_cells) {ICGx*_ASAP7_75t_*}
+set cts_repair(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 set global_route(adjustment) 0.25
 set global_route(setup_margin) 40
+set global_route(hold_margin) 10
+set global_route(gate_cells) {ICGx*_ASAP7_75t_*}
+set global_route(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-set views(source) place
+set views(source) final
+
+set route(end_iteration) 64
+set route(seed) 1
+set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+set final(setup_target) 0
+set final(hold_target) 0
+set final(setup_margin) 5
+set final(hold_margin) 5
+set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set final(gate_cells) {ICGx*_ASAP7_75t_*}

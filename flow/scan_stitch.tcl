@@ -264,7 +264,7 @@ while {[llength $loads] > $scan_stitch(enable_fanout)} {
   set group_index 0
   foreach group [load_groups $loads $scan_stitch(enable_fanout)] {
     set name scan_enable_${depth}_$group_index
-    set buffer [odb::dbInst_create $block $tree_master $name]
+    set buffer [odb::dbInst_create $block $tree_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set x 0.0
     set y 0.0

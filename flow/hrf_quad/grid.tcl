@@ -16,8 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+# M5 straps go on the track grid by their own pitch and spacing: with
+# -snap_to_grid the generator adds one more VSS strap 6 nm from the last VDD
+# strap at the east edge, which the router reports as a spacing violation.
 add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) \
-  -offset $grid(m5_offset) -snap_to_grid
+  -spacing $grid(m5_spacing) -offset $grid(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) \
   -offset $grid(m6_offset) -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}

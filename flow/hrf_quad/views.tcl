@@ -22,8 +22,9 @@ set design(corners) [list $view]
 read_kit_liberty
 read_db [stage_db $source_stage]
 set ::hrf_no_port_drivers 1
+set ::clock_tree_built 1
 read_sdc $design(sdc_dir)/func.sdc
 source $flow(kit)/setRC.tcl
-estimate_parasitics -placement
+read_spef $flow(build)/$source_stage/$design(top).spef
 write_timing_model -library_name $design(top)_$view -cell_name $design(top) \
   $flow(build)/views/$design(top)_$view.lib
