@@ -86,6 +86,8 @@ set scan_stitch(enable_buffer) BUFx4_ASAP7_75t_R
 set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
+set place(port_buffer) BUFx4_ASAP7_75t_R
+set place(buffered_inputs) {}
 
 set cts(detached_masters) {fakeregfile_128x64}
 set cts(detached_pins) {wclk rclk}

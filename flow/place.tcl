@@ -11,6 +11,15 @@ if {[info exists place(output_transition)]} {
   set_max_transition $place(output_transition) [all_outputs]
 }
 
+# Port buffers on the inputs that sign-off found meeting logic with no
+# buffer between (synthesis buffers the rest). The repairs would take a
+# buffer out again unless it is kept.
+foreach port $place(buffered_inputs) {
+  set buffer [insert_buffer -buffer_cell $place(port_buffer) -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # legal places for the stitch's new cells
 detailed_placement
 
