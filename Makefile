@@ -17,6 +17,7 @@ all: quad top
 -include tb/bench.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/levels.mk
 -include scripts/routed.mk
 
 # Checks of every landing
