@@ -213,6 +213,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - high
      - The main half neither acknowledges nor executes for 63 cycles after
        its reset, as the publish half already waits.
-     - four-state run on the netlists (fails on the placed top without the fix,
-       passes on a synthesized top with the fix); the RTL run now checks
-       the ring commands themselves and fails with the wait removed
+     - four-state run on the netlists, which failed on the placed top without
+       the fix and passes on the top placed from the fixed RTL with the final
+       quadrant. The RTL run now checks the ring commands themselves and fails
+       with the wait removed
