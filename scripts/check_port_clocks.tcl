@@ -40,7 +40,7 @@ proc flop_clock_pin {cell} {
 }
 
 # The registers at one end of a port path: the startpoints ahead of a pin or
-# the endpoints behind it. Ports, macros and clock gates are counted apart.
+# the endpoints behind it. Ports, macros and clock gates are left out.
 proc path_ends {pin side} {
   if {$side eq "launch"} {
     set ends [get_fanin -to $pin -startpoints_only -flat]
@@ -48,20 +48,16 @@ proc path_ends {pin side} {
     set ends [get_fanout -from $pin -endpoints_only -flat]
   }
   set flops {}
-  set other 0
   foreach end $ends {
     if {[get_property $end is_port]} {
-      incr other
       continue
     }
     set cell [get_cells -of_objects $end]
     if {[is_flop $cell]} {
       lappend flops [get_full_name [flop_clock_pin $cell]]
-    } else {
-      incr other
     }
   }
-  return [list [lsort -unique $flops] $other]
+  return [lsort -unique $flops]
 }
 
 if {!$::clock_tree_built} {
@@ -107,7 +103,8 @@ set mean [expr {$sum / $count}]
 # Port paths, grouped by interface
 # Links between the top and each quadrant come first, then the top's own
 # ports. An index is dropped from a name to give its interface. The ring
-# ports belong to ring_clk and are left out.
+# ports belong to ring_clk, and scan_en and test_mode load every scan flop
+# or the clock mux, so these are left out.
 set groups [dict create]
 proc add_pin {group pin} {
   dict lappend ::groups $group $pin
@@ -115,7 +112,7 @@ proc add_pin {group pin} {
 foreach quad $quads {
   foreach pin [get_pins $quad/*] {
     set name [get_property $pin lib_pin_name]
-    if {$name eq "clk"} {
+    if {$name in {clk scan_en test_mode}} {
       continue
     }
     add_pin "$quad [regsub {\[\d+\]$} $name {}] ([get_property $pin direction])" $pin
@@ -123,7 +120,7 @@ foreach quad $quads {
 }
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {[regexp {^(clk|ring_.*|q\d_.*|scan_in.*|scan_out.*)$} $name]} {
+  if {[regexp {^(clk|ring_.*|q\d_.*|scan_.*|test_mode)$} $name]} {
     continue
   }
   add_pin "top [regsub {\[\d+\]$} $name {}] ([get_property $port direction])" $port
@@ -132,30 +129,26 @@ foreach port [get_ports *] {
 set report [open $out/port_clocks.rpt w]
 puts $report [format "clk at %s: period %.1f ps, mean arrival %.1f ps over %d registers, limit %.1f ps (the looser reading %.1f ps)" \
   $label $period $mean $count $limit $looser]
-puts $report [format "%-40s %-7s %6s %9s %9s %9s" group side flops earliest latest offset]
+puts $report [format "%-40s %-14s %6s %9s %9s %9s %9s" group side flops earliest latest offset spread]
 set worst_offset 0.0
 set worst_group ""
 set beyond_looser 0
-set unknown 0
 dict for {group pins} $groups {
-  set sides [dict create launch {} capture {}]
-  set others 0
+  set sides [dict create]
   foreach pin $pins {
-    foreach side {launch capture} {
-      lassign [path_ends $pin $side] flops other
-      dict set sides $side [concat [dict get $sides $side] $flops]
-      incr others $other
+    foreach end {launch capture} {
+      foreach flop [path_ends $pin $end] {
+        set side [expr {[regexp {^(u_quad\d)/} $flop -> quad] ? "$quad side" : "top side"}]
+        dict lappend sides $side $flop
+      }
     }
   }
-  foreach side {launch capture} {
-    set flops [lsort -unique [dict get $sides $side]]
-    if {[llength $flops] == 0} {
-      continue
-    }
+  set group_times {}
+  set lines {}
+  dict for {side flops} $sides {
     set times {}
-    foreach flop $flops {
+    foreach flop [lsort -unique $flops] {
       if {![dict exists $arrival $flop]} {
-        incr unknown
         port_clock_fail "$flop on $group has no arrival of clk"
         continue
       }
@@ -164,21 +157,30 @@ dict for {group pins} $groups {
     if {[llength $times] == 0} {
       continue
     }
+    set group_times [concat $group_times $times]
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set offset [expr {max($latest - $mean, $mean - $earliest)}]
-    puts $report [format "%-40s %-7s %6d %9.1f %9.1f %9.1f" $group $side [llength $times] $earliest $latest $offset]
+    lappend lines [list $side [llength $times] $earliest $latest $offset]
     if {$offset > $worst_offset} {
       set worst_offset $offset
-      set worst_group "$group, $side side"
+      set worst_group "$group, $side"
     }
     if {$offset > $limit} {
-      port_clock_fail [format "%s, %s side: arrivals %.1f to %.1f ps lie up to %.1f ps from the mean %.1f ps, over %.1f ps" \
+      port_clock_fail [format "%s, %s: arrivals %.1f to %.1f ps lie up to %.1f ps from the mean %.1f ps, over %.1f ps" \
         $group $side $earliest $latest $offset $mean $limit]
       if {$offset > $looser} {
         incr beyond_looser
       }
     }
+  }
+  if {[llength $group_times] == 0} {
+    continue
+  }
+  # spread between the two ends of the link, for the record
+  set spread [expr {[tcl::mathfunc::max {*}$group_times] - [tcl::mathfunc::min {*}$group_times]}]
+  foreach line $lines {
+    puts $report [format "%-40s %-14s %6d %9.1f %9.1f %9.1f %9.1f" $group {*}$line $spread]
   }
 }
 close $report

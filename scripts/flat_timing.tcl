@@ -175,8 +175,11 @@ foreach line [split $annotation \n] {
 set file [open $out/unannotated.txt w]
 puts $file [join [concat $missing $partial] \n]
 close $file
-if {[llength $missing] + [llength $partial] > 0} {
-  fail "[llength $missing] loaded drivers have no parasitics (such as [lrange $missing 0 2]) and [llength $partial] have only part of theirs (such as [lrange $partial 0 2])"
+if {[llength $missing] > 0} {
+  fail "[llength $missing] loaded drivers have no parasitics, such as [join [lrange $missing 0 2] {, }] ($out/unannotated.txt)"
+}
+if {[llength $partial] > 0} {
+  fail "[llength $partial] drivers have only part of their parasitics, such as [join [lrange $partial 0 2] {, }] ($out/unannotated.txt)"
 }
 puts "flat timing $label: parasitics read, [elapsed]"
 

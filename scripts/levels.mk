@@ -130,7 +130,7 @@ port-clocks-selftest: $(LEVELS_DIR)/inputs.txt
 	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(call level_spef,hrf_quad) \
 	  $(STA_TOOL) -no_init -exit $(ROOT)/scripts/flat_timing.tcl > late_branch.log 2>&1 || status=$$?; \
 	  grep -E '^(late branch|port clocks)' late_branch.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL port clocks .*u_quad0 lret_.*capture side' late_branch.log && \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL port clocks .*u_quad0 lret_.*u_quad0 side' late_branch.log && \
 	     grep -q '^FAIL' late_branch/port_clocks.result; then echo "port clocks with a slow branch in u_quad0: fails, as it must"; \
 	  else echo "port clocks with a slow branch in u_quad0: WRONG ($(LEVELS_DIR)/selftest/late_branch.log)"; exit 1; fi
 
