@@ -5,6 +5,9 @@
 
 SYNTH_TOOL  ?= gatesyn
 PNR_TOOL    ?= laypnr
+# Steps that use the layout tool's own commands, sourced by the stage of the
+# same name
+PNR_HOOKS   ?= $(ROOT)/tools/hooks
 SIM_TOOL    ?= poppy
 EQUIV_TOOL  ?= eqcheck
 
