@@ -18,44 +18,49 @@ PRE_TREE_STAGES := floorplan macros grid pins scan_swap global_place scan_stitch
 # The final stage writes each level's netlist and extracted SPEF. Earlier
 # stages get both from their database, with placement estimates. No layout
 # file is a prerequisite here, so these checks never start the flow: a
-# stamp of each file's size and time stands in for it.
+# stamp of each source file's size and time stands in for it.
 stamp_files = for file in $(1); do \
 	  if [ -f $$file ]; then stat -c '%n %s %Y' $$file; else echo "$$file missing"; fi; \
 	done > $(2).new; \
 	if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
 
-ifeq ($(LEVELS_STAGE),final)
-level_netlist = $(BUILD)/$(1)/final/$(1).v
-level_spef    = $(BUILD)/$(1)/final/$(1).spef
-LEVELS_BUILT  :=
-else
 level_netlist = $(LEVELS_DIR)/$(1).v
 level_spef    = $(LEVELS_DIR)/$(1).spef
-level_db      = $(BUILD)/$(1)/$(LEVELS_STAGE)/$(1).odb
 
-define level_estimate
-$(LEVELS_DIR)/$(1).db.txt: FORCE
-	@mkdir -p $$(@D)
-	@$$(call stamp_files,$(call level_db,$(1)),$$@)
-
-$(call level_netlist,$(1)) $(call level_spef,$(1)) &: $(LEVELS_DIR)/$(1).db.txt $(ROOT)/scripts/flat_timing.tcl
-	@test -f $(call level_db,$(1)) || { echo "FAIL flat timing: $(call level_db,$(1)) does not exist"; exit 1; }
-	cd $(LEVELS_DIR) && PREPARE_LEVEL=$(1) DB=$(call level_db,$(1)) \
+# The final stage's files are copied, so that all six sessions read the same
+# layout even if the flow writes a new one meanwhile.
+ifeq ($(LEVELS_STAGE),final)
+level_sources = $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef
+level_prepare = for file in $(level_sources); do \
+	  test -f $$$$file || { echo "FAIL flat timing: $$$$file does not exist"; exit 1; }; done; \
+	  cp $(BUILD)/$(1)/final/$(1).v $(call level_netlist,$(1)) && cp $(BUILD)/$(1)/final/$(1).spef $(call level_spef,$(1))
+else
+level_sources = $(BUILD)/$(1)/$(LEVELS_STAGE)/$(1).odb
+level_prepare = test -f $(level_sources) || { echo "FAIL flat timing: $(level_sources) does not exist"; exit 1; }; \
+	  cd $(LEVELS_DIR) && PREPARE_LEVEL=$(1) DB=$(level_sources) \
 	  NETLIST_OUT=$(call level_netlist,$(1)) SPEF_OUT=$(call level_spef,$(1)) QUAD_VIEWS=$(QUAD_VIEWS) \
 	  $(PNR_TOOL) -exit $(ROOT)/scripts/flat_timing.tcl > estimate_$(1).log 2>&1 \
 	  || { tail -n 20 estimate_$(1).log; exit 1; }
-endef
-$(foreach level,$(LEVELS),$(eval $(call level_estimate,$(level))))
-LEVELS_BUILT   = $(LEVELS_INPUTS)
 endif
+
+define level_inputs
+$(LEVELS_DIR)/$(1).source.txt: FORCE
+	@mkdir -p $$(@D)
+	@$$(call stamp_files,$(level_sources),$$@)
+
+$(call level_netlist,$(1)) $(call level_spef,$(1)) &: $(LEVELS_DIR)/$(1).source.txt $(ROOT)/scripts/flat_timing.tcl
+	@echo "flat timing: $(1) from the $(LEVELS_STAGE) stage"
+	@$(level_prepare)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
 LEVELS_INPUTS := $(foreach level,$(LEVELS),$(call level_netlist,$(level)) $(call level_spef,$(level)))
 LEVELS_TREE   := $(if $(filter $(LEVELS_STAGE),$(PRE_TREE_STAGES)),0,1)
 LEVELS_SCRIPTS := $(ROOT)/scripts/flat_timing.tcl $(ROOT)/scripts/check_port_clocks.tcl \
                   $(wildcard $(ROOT)/constraints/hailstone_rf/*.sdc)
 
-# A session reruns when an input appears, changes or goes away.
-$(LEVELS_DIR)/inputs.txt: FORCE $(LEVELS_BUILT)
+# A session reruns when an input changes.
+$(LEVELS_DIR)/inputs.txt: FORCE $(LEVELS_INPUTS)
 	@mkdir -p $(@D)
 	@$(call stamp_files,$(LEVELS_INPUTS),$@)
 
