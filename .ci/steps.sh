@@ -39,9 +39,17 @@ step "top layout" make top THREADS="${THREADS:-8}"
 step "top early" signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out "$out/signoff-top-early"
 step "top routed" scripts/check_routed.py hailstone_rf
 step "routed check selftest" make check-routed-selftest
+step "equivalence" make equiv equiv-selftest
 
 # Floorplan and scan targets of the placed design
 step "floorplan check" make check-floorplan
+
+# Own checks of the final netlists: four-state runs, scan shift, SRAM paths
+step "four-state" make four-state four-state-selftest
+step "four-state netlist" make four-state-netlist
+step "scan shift" make scan-shift scan-shift-selftest
+step "sram paths" make -k check-sram
+step "sram paths selftest" make check-sram-selftest
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

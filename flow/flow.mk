@@ -37,7 +37,7 @@ define run_stage
 	@echo "layout: $(1) $(2)"
 	@cd $(@D) && set -o pipefail && \
 	  KIT=$(KIT) LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
-	  THREADS=$(THREADS) NETLIST=$(3) SDC_DIR=$(4) QUAD_VIEWS=$(QUAD_VIEWS) \
+	  THREADS=$(THREADS) NETLIST=$(3) SDC_DIR=$(4) QUAD_VIEWS=$(QUAD_VIEWS) HOOKS=$(PNR_HOOKS) \
 	  $(PNR_TOOL) -exit $(call stage_script,$(1),$(2)) > $(2).log 2>&1 \
 	  || { tail -n 30 $(2).log; exit 1; }
 endef
@@ -48,7 +48,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256)
 	@mkdir -p $$(@D)
 	@{ $(settings); cat $(flow_common) $$(call stage_script,$(1),$(2)) \
-	  $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6) \
+	  $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6) $(wildcard $(PNR_HOOKS)/$(1)/$(2).tcl) \
 	  $(if $(filter $(2),$(TIMED)),$(wildcard $(5)/*.sdc)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
