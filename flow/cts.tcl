@@ -124,11 +124,6 @@ foreach entry $detached {
     [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
 }
 
-# level's own step in the layout tool's commands, where the tools have one
-if {[info exists ::env(HOOKS)] && [file exists $::env(HOOKS)/$flow(level)/cts.tcl]} {
-  source $::env(HOOKS)/$flow(level)/cts.tcl
-}
-
 # clock wires of the detached pins get their estimate too
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -12,6 +12,12 @@ if {[info exists place(output_transition)]} {
   set_max_transition $place(output_transition) [all_outputs]
 }
 
+# level's own step in the layout tool's commands, where the tools have one
+if {[info exists ::env(HOOKS)] && [file exists $::env(HOOKS)/$flow(level)/cts_repair.tcl]} {
+  estimate_parasitics -placement
+  source $::env(HOOKS)/$flow(level)/cts_repair.tcl
+}
+
 estimate_parasitics -placement
 puts "behind the tree, before repair:"
 report_wns -digits 1
