@@ -14,7 +14,8 @@ proc port_clock_verdict {} {
     puts $file "PASS"
     puts "port clocks $::label: PASS"
   } else {
-    puts $file "FAIL [join $::port_clock_failures {; }]"
+    puts $file "FAIL [llength $::port_clock_failures] misses, such as [lindex $::port_clock_failures 0]"
+    puts $file [join $::port_clock_failures \n]
     puts "port clocks $::label: FAIL"
   }
   close $file

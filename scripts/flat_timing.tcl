@@ -101,7 +101,7 @@ if {[llength $failures] > 0} {
 read_corner [dict get {slow SS fast FF} $corner]
 read_verilog $top_netlist
 read_verilog $quad_netlist
-if {[catch {link_design hailstone_rf} message]} {
+if {[catch {link_design -hier hailstone_rf} message]} {
   fail "the netlists do not link: $message"
   verdict
   exit 1
@@ -114,6 +114,8 @@ foreach quad $quads {
 }
 
 # Parasitics, the quadrant's once for each instance
+# Nets are read whole: reduced as they are read, the top's and the
+# quadrant's halves of each net at the partition pins no longer join.
 set spef_log $out/spef.log
 log_begin $spef_log
 read_spef $top_spef
@@ -122,7 +124,7 @@ foreach quad $quads {
 }
 log_end
 set channel [open $spef_log]
-set spef_messages [regexp -all -line {^(Warning|Error)} [read $channel]]
+set spef_messages [regexp -all -line {^(Warning|Error|\[WARNING|\[ERROR)} [read $channel]]
 close $channel
 if {$spef_messages > 0} {
   fail "$spef_messages warnings or errors while reading the parasitics ($spef_log)"
@@ -171,6 +173,9 @@ foreach line [split $annotation \n] {
       lappend missing $name
     }
   }
+}
+if {![regexp {Found \d+ unannotated} $annotation] || ![regexp {Found \d+ partially unannotated} $annotation]} {
+  fail "the annotation report could not be read"
 }
 set file [open $out/unannotated.txt w]
 puts $file [join [concat $missing $partial] \n]

@@ -4,8 +4,11 @@
 # the targets of the final databases. LEVELS_STAGE names the layout stage
 # that they read; only "final" gives extracted parasitics and built trees.
 
-STA_TOOL       ?= sta
 OPENROAD       ?= openroad
+# The flat sessions run in the router's timer, which reads both levels in
+# about half a minute and 2 GB. sta took ten minutes and over 7 GB a
+# session, and its reduced reading lost the nets at the partition pins.
+LEVELS_TIMER   ?= $(PNR_TOOL) -exit
 LEVELS_STAGE   ?= final
 LEVELS_DIR     := $(BUILD)/levels/$(LEVELS_STAGE)
 LEVELS_CASES   := $(ROOT)/tests/cases/levels
@@ -76,7 +79,7 @@ $(LEVELS_DIR)/$(1)_$(2)/session.log: $(LEVELS_DIR)/inputs.txt $(LEVELS_SCRIPTS)
 	-@cd $$(@D) && MODE=$(1) CORNER=$(2) OUT=$$(@D) CLOCK_TREE=$(LEVELS_TREE) \
 	  TOP_NETLIST=$(call level_netlist,hailstone_rf) TOP_SPEF=$(call level_spef,hailstone_rf) \
 	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(call level_spef,hrf_quad) \
-	  $(STA_TOOL) -no_init -exit $(ROOT)/scripts/flat_timing.tcl > $$@.part 2>&1; \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/flat_timing.tcl > $$@.part 2>&1; \
 	  mv $$@.part $$@
 endef
 $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
@@ -111,7 +114,7 @@ flat-timing-selftest: $(LEVELS_DIR)/inputs.txt
 	@status=0; cd $(LEVELS_DIR)/selftest && MODE=func CORNER=slow OUT=$(LEVELS_DIR)/selftest/missing \
 	  CLOCK_TREE=$(LEVELS_TREE) TOP_NETLIST=$(call level_netlist,hailstone_rf) TOP_SPEF=$(call level_spef,hailstone_rf) \
 	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(LEVELS_DIR)/selftest/absent.spef \
-	  $(STA_TOOL) -no_init -exit $(ROOT)/scripts/flat_timing.tcl > missing.log 2>&1 || status=$$?; \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/flat_timing.tcl > missing.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL flat timing .*absent.spef does not exist' missing.log && \
 	     grep -q '^FAIL' missing/flat_timing.result; then echo "flat timing without a SPEF: fails, as it must"; \
 	  else echo "flat timing without a SPEF: WRONG ($(LEVELS_DIR)/selftest/missing.log)"; exit 1; fi
@@ -119,7 +122,7 @@ flat-timing-selftest: $(LEVELS_DIR)/inputs.txt
 	  CLOCK_TREE=$(LEVELS_TREE) CASE=$(LEVELS_CASES)/setup_uncertainty.tcl \
 	  TOP_NETLIST=$(call level_netlist,hailstone_rf) TOP_SPEF=$(call level_spef,hailstone_rf) \
 	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(call level_spef,hrf_quad) \
-	  $(STA_TOOL) -no_init -exit $(ROOT)/scripts/flat_timing.tcl > uncertainty.log 2>&1 || status=$$?; \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/flat_timing.tcl > uncertainty.log 2>&1 || status=$$?; \
 	  grep '^flat timing .*setup WNS' uncertainty.log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL flat timing .*: setup WNS' uncertainty.log && \
 	     grep -q '^FAIL' uncertainty/flat_timing.result; then echo "flat timing with 300 ps of setup uncertainty: fails, as it must"; \
@@ -133,7 +136,7 @@ port-clocks-selftest: $(LEVELS_DIR)/inputs.txt
 	  CLOCK_TREE=$(LEVELS_TREE) CASE=$(LEVELS_CASES)/late_clock_branch.tcl \
 	  TOP_NETLIST=$(call level_netlist,hailstone_rf) TOP_SPEF=$(call level_spef,hailstone_rf) \
 	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(call level_spef,hrf_quad) \
-	  $(STA_TOOL) -no_init -exit $(ROOT)/scripts/flat_timing.tcl > late_branch.log 2>&1 || status=$$?; \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/flat_timing.tcl > late_branch.log 2>&1 || status=$$?; \
 	  grep -E '^(late branch|port clocks)' late_branch.log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL port clocks .*u_quad0 lret_.*u_quad0 side' late_branch.log && \
 	     grep -q '^FAIL' late_branch/port_clocks.result; then echo "port clocks with a slow branch in u_quad0: fails, as it must"; \
