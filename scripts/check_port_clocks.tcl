@@ -67,14 +67,12 @@ if {!$::clock_tree_built} {
   return
 }
 
-# Limits
+# Limit
 # Port registers must lie within 5% of the period or 30 ps of the mean
-# arrival. The rule does not say which of the two binds, so the tighter one
-# is judged and the looser one is printed beside it.
+# arrival, whichever is wider, as the sign-off clocks check reports its bound.
 set clock [get_clocks clk]
 set period [get_property $clock period]
-set limit [expr {min(0.05 * $period, 30.0)}]
-set looser [expr {max(0.05 * $period, 30.0)}]
+set limit [expr {max(0.05 * $period, 30.0)}]
 
 # Mean over every rising-edge register of the main clock, macros and clock
 # gates left out, as for the port budgets
@@ -128,12 +126,11 @@ foreach port [get_ports *] {
 }
 
 set report [open $out/port_clocks.rpt w]
-puts $report [format "clk at %s: period %.1f ps, mean arrival %.1f ps over %d registers, limit %.1f ps (the looser reading %.1f ps)" \
-  $label $period $mean $count $limit $looser]
+puts $report [format "clk at %s: period %.1f ps, mean arrival %.1f ps over %d registers, limit %.1f ps" \
+  $label $period $mean $count $limit]
 puts $report [format "%-40s %-14s %6s %9s %9s %9s %9s" group side flops earliest latest offset spread]
 set worst_offset 0.0
 set worst_group ""
-set beyond_looser 0
 dict for {group pins} $groups {
   set sides [dict create]
   foreach pin $pins {
@@ -170,9 +167,6 @@ dict for {group pins} $groups {
     if {$offset > $limit} {
       port_clock_fail [format "%s, %s: arrivals %.1f to %.1f ps lie up to %.1f ps from the mean %.1f ps, over %.1f ps" \
         $group $side $earliest $latest $offset $mean $limit]
-      if {$offset > $looser} {
-        incr beyond_looser
-      }
     }
   }
   if {[llength $group_times] == 0} {
@@ -186,6 +180,6 @@ dict for {group pins} $groups {
 }
 close $report
 
-puts [format "port clocks %s: mean arrival %.1f ps, worst offset %.1f ps (%s), limit %.1f ps, %d groups also over %.1f ps" \
-  $label $mean $worst_offset $worst_group $limit $beyond_looser $looser]
+puts [format "port clocks %s: mean arrival %.1f ps, worst offset %.1f ps (%s), limit %.1f ps" \
+  $label $mean $worst_offset $worst_group $limit]
 port_clock_verdict
