@@ -1,6 +1,4 @@
 # Static IR drop of each level against its share of the block's 3%
-#
-# Usage: tclsh check_ir_split.tcl QUAD_RUN_DIR TOP_RUN_DIR
 
 package require json
 

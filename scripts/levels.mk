@@ -1,14 +1,12 @@
 # Checks across both levels
-#
-# Flat timing, clock arrival at the port registers, the IR-drop split and
-# the targets of the final databases. LEVELS_STAGE names the layout stage
-# that they read; only "final" gives extracted parasitics and built trees.
 
 OPENROAD       ?= openroad
 # The flat sessions run in the router's timer, which reads both levels in
 # about half a minute and 2 GB. sta took ten minutes and over 7 GB a
 # session, and its reduced reading lost the nets at the partition pins.
 LEVELS_TIMER   ?= $(PNR_TOOL) -exit
+# Stage of the layout that is read. Only the final stage has extracted
+# parasitics, and stages before the tree have ideal clocks.
 LEVELS_STAGE   ?= final
 LEVELS_DIR     := $(BUILD)/levels/$(LEVELS_STAGE)
 LEVELS_CASES   := $(ROOT)/tests/cases/levels
