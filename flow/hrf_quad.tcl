@@ -76,7 +76,7 @@ set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
 set place(port_buffer) BUFx4_ASAP7_75t_R
-set place(buffered_inputs) {bist_clear bist_run}
+set place(buffered_inputs) {bist_clear bist_run bist_hold}
 # Placed utilization band, macros, taps and buffers included, over the die:
 # we start at 63% and expect taps, scan flops and repair to add up to about
 # eight points; above 72% the band between the macro rows stops routing well.

@@ -20,6 +20,22 @@ foreach port $place(buffered_inputs) {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
+# Synthesis's own buffers at the input ports are kept too: a repair that
+# took a port buffer out would leave that port meeting logic directly.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 # legal places for the stitch's new cells
 detailed_placement
 
