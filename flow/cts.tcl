@@ -120,9 +120,17 @@ foreach entry $detached {
     }
   }
   $iterm connect $best
-  puts [format "  %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+
+  # A buffer of its own at each SRAM clock pin: the pin's load on a shared
+  # leaf slowed that leaf's edge to 110 ps at TT and made its flops late.
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set buffer [insert_buffer -buffer_cell $cts(macro_clock_buffer) -load_pins [get_pins $pin_name] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net \
+    -location [list [expr {[um $x] - $cts(macro_clock_offset)}] [um $y]]]
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "  %s on %s, %.1f um from its driver" $pin_name [$best getName] [um $best_distance]]
 }
+detailed_placement
 
 # clock wires of the detached pins get their estimate too
 estimate_parasitics -placement

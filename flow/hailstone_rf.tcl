@@ -67,6 +67,7 @@ set pins(edge_margin) 1.0
 set pins(return_layer) M5
 set pins(fill_layer) M7
 set pins(fill_pitch) 0.128
+set pins(control_half_width) 8.0
 
 set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -95,9 +96,11 @@ set cts(wire_layer) M5
 set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(tree_cell_pattern) {^(BUF|INV|HB|CKINV)}
-set cts(cluster_size) 24
-set cts(cluster_diameter) 30
+set cts(cluster_size) 12
+set cts(cluster_diameter) 20
 set cts(max_skew) 25
+set cts(macro_clock_buffer) BUFx8_ASAP7_75t_SL
+set cts(macro_clock_offset) 2.0
 set cts(gate_masters) {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 
 set cts_repair(setup_margin) 20

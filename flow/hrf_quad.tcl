@@ -92,6 +92,8 @@ set cts(tree_cell_pattern) {^(BUF|INV|HB|CKINV)}
 set cts(cluster_size) 24
 set cts(cluster_diameter) 30
 set cts(max_skew) 25
+set cts(macro_clock_buffer) BUFx8_ASAP7_75t_SL
+set cts(macro_clock_offset) 2.0
 set cts(gate_masters) {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 
 set cts_repair(setup_margin) 20

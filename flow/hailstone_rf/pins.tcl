@@ -77,11 +77,14 @@ edge_pin_run $fill_out south [expr {$spine_middle - $fill_width / 2}] \
   [expr {$spine_middle + $fill_width / 2}] $pins(fill_layer)
 
 # Return control at the centre, between the data groups of macros 3 and 4.
+# Packed into 6 um beside the fill pins, its last pins left a short and a
+# cut-spacing error at the edge, so the run is spread wider.
 set control {}
 foreach channel {l1_ret sfu_ret} {
   lappend control ${channel}_valid ${channel}_ready {*}[bus ${channel}_quad 0 1] {*}[bus ${channel}_addr 0 9]
 }
-edge_pin_run $control south [expr {$spine_middle - 3}] [expr {$spine_middle + 3}] {M7}
+edge_pin_run $control south [expr {$spine_middle - $pins(control_half_width)}] \
+  [expr {$spine_middle + $pins(control_half_width)}] {M7}
 
 # north edge
 edge_pin_run [concat fill_in_valid [bus fill_in_data 0 575]] north \
