@@ -37,7 +37,11 @@ proc worst_drop {folder} {
     set status [expr {[dict exists $check status] ? [dict get $check status] : "unknown"}]
     error "the ir check of $file gives no ir_drop_pct (status $status)"
   }
-  set value [dict get $check figures ir_drop_pct]
+  # A figure is an object whose value is the number.
+  set figure [dict get $check figures ir_drop_pct]
+  if {[catch {dict get $figure value} value]} {
+    error "the ir_drop_pct of $file has no value: $figure"
+  }
   if {![string is double -strict $value] || $value < 0} {
     error "the ir_drop_pct of $file is not a drop: $value"
   }
