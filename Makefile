@@ -24,3 +24,15 @@ all: quad top
 .PHONY: ci
 ci:
 	bash .ci/steps.sh
+
+# Whole sign-off of each level, the quadrant first, and the project's own
+# checks; outside CI. Every part runs, and the target fails if any fails.
+SIGNOFF ?= signoff
+.PHONY: signoff
+signoff: quad top
+	@status=0; \
+	$(SIGNOFF) run signoff/hrf_quad.toml -j 4 --out $(BUILD)/signoff/hrf_quad || status=1; \
+	$(SIGNOFF) run signoff/hailstone_rf.toml -j 3 --out $(BUILD)/signoff/hailstone_rf || status=1; \
+	$(MAKE) -k check-floorplan check-routed four-state four-state-netlist scan-shift check-sram \
+	  equiv flat-timing check-port-clocks check-ir-split check-targets || status=1; \
+	exit $$status
