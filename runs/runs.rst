@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Stages: synthesis, placement
-(place), global route (groute). Timing is at SS with 5% OCV, 25 ps setup and
-8 ps hold uncertainty, and ideal clocks (no tree yet), so hold figures are
-before hold repair. DRC counts wait for detailed routing.
+(place), global route (groute), and the final stage with its GDS. Timing is
+at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty. Runs 001 to 006
+have ideal clocks, so their hold is before hold repair and they have no DRC
+count; runs 007 and 008 are timed on the extracted layout with the clock
+trees, and their DRC column is the router's count on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +143,50 @@ before hold repair. DRC counts wait for detailed routing.
      - not routed
      - 554.688 x 527.04 um, 72 %
 
-Layout runs give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; overflow counts gcell edges over their
+   * - `007 <007-first-full-pass.rst>`_
+     - hrf_quad
+     - 271ae18 / 61a2fa6
+     - final (GDS)
+     - +20.9 (routed, extracted)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 70 %, SLVT 17.0 %
+   * - `007 <007-first-full-pass.rst>`_
+     - hailstone_rf
+     - 271ae18 / 61a2fa6
+     - final (GDS)
+     - -7.1 (after the ECO stage)
+     - -8.5
+     - +10.9
+     - 0
+     - 1
+     - 73 %, SLVT 20.2 %
+   * - `008 <008-clock-pins-and-pins.rst>`_
+     - hrf_quad
+     - 271ae18 / a908fd8
+     - final (GDS)
+     - +28.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 70 %
+   * - `008 <008-clock-pins-and-pins.rst>`_
+     - hailstone_rf
+     - 271ae18 / a908fd8
+     - final (GDS)
+     - +5.9 (after the ECO stage)
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 73 %
+
+Runs 001 to 006 give WNS at placement / at global route after the repair on
+routed wires, with ideal clocks; runs 007 and 008 give it on the extracted
+final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
 runs/synthesis.rst (cell counts, COLLECTORS choice, worst paths),
