@@ -134,7 +134,9 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - The ``shift`` constraints leave ``scan_en`` free and apply no
        clock-domain exception, so those paths are timed at 10 ns and their
        hold is repaired at both corners.
-     - sign-off ``slack`` in ``shift`` at SS and FF, not yet run
+     - sign-off ``slack`` in ``shift`` at SS and FF: passes at the quadrant
+       (whole run on layout run 007); the ring domain is the top's, whose
+       whole run on layout run 008 was under way at this writing
    * - A-1
      - The figures of two thirds (two collectors, two warps) and 0.57 (two
        collectors, four warps) count three cycles of occupancy, but a
