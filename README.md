@@ -32,8 +32,8 @@ whole runs named in the row. Run names refer to runs/runs.rst.
 |---|---|---|---|---|
 | setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +28.3 ps, top +5.9 ps, TNS 0, on the extracted final layouts; sign-off slack passed at the quadrant (+14.3 ps) | run 008; quadrant whole run on run 007 | met in the flow, quadrant signed for slack |
 | hold at SS and FF, every mode | 8 ps uncertainty | quadrant +8.8 ps, top +12.4 ps (flow); sign-off +4.4 ps at the quadrant | run 008; quadrant whole run on run 007 | met |
-| flat timing across both levels | every mode and corner | -18.4 ps setup at SS on operand outputs, -3.7 ps hold at FF | runs/flat_timing.rst, on run 007 | **open**, not yet rerun on run 008 |
-| port register skew | within 5% of the period or 30 ps of the mean | one quadrant register at 44.3 ps (fixed in run 008); flat, up to 58.5 ps between the north and south quadrants | quadrant whole run and flat check on run 007 | **open** |
+| flat timing across both levels | every mode and corner | -25.6 ps setup at SS out of the quadrants, -6.2 ps hold at FF into them; shift passes | make flat-timing on run 008 | **open** |
+| port register skew | within 5% of the period or 30 ps of the mean | one quadrant register at 44.3 ps in its whole run (cause fixed in run 008); flat, 4 groups up to 45.0 ps against 41.7 ps | quadrant whole run on run 007, make check-port-clocks on run 008 | **open** |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant met; staging macros +8.7 ps in, +63.8 ps out | own check on run 008 | **open** at the top |
 | static IR drop | 1.0% quadrant, 2.0% top | quadrant 0.579%; top 5.95% (VDD), 4.76% (VSS) | whole runs on run 007 | **open** at the top |
 | router DRC | none | 0 at both levels | run 008 | met in the flow |
