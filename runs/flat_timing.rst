@@ -142,3 +142,14 @@ Not covered here: the ring clock's port registers (the ring ports run at
 100 MHz, asynchronous to ``clk``), the scan enable and ``test_mode``, which
 reach every scan flop, and the TT corner. The quadrant's SRAMs have a
 single typical view, so their paths are estimates.
+
+Layout run 008
+--------------
+
+The same sessions on the final layouts of layout run 008 (flow of commit
+a908fd8) give, in func and mbist, -25.6 ps of setup at SS on 78 paths out of
+the quadrants (TNS -366.8 ps) and -6.2 ps of hold at FF on 24 paths into
+them; setup into the quadrants keeps +47.0 ps at SS, and shift passes at
+both corners. The port clock check finds 4 groups over 41.7 ps at SS, the
+worst the top side of ``u_quad0`` ``lret_data`` at 45.0 ps from the mean of
+470.6 ps.
