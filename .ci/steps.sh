@@ -31,7 +31,9 @@ step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,
 step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants,coverage -j "${THREADS:-8}" --out "$out/signoff-top-function"
 
 # Full-size flow through detailed routing and the GDS of each level
-step "synthesis" make synth THREADS="${THREADS:-8}"
+# The top is synthesized inside its layout, once the quadrant's slow view
+# exists, as make builds it from a clean tree.
+step "quad synthesis" make synth-hrf_quad THREADS="${THREADS:-8}"
 step "quad layout" make quad THREADS="${THREADS:-8}"
 step "quad early" signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out "$out/signoff-quad-early"
 step "quad routed" scripts/check_routed.py hrf_quad
