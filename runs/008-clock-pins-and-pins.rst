@@ -41,3 +41,8 @@ return buffers.
 Not run on this layout yet when this was written: the quadrant's whole
 sign-off run (run 007's is the recorded one), flat timing and the port
 clock check.
+
+The top of this run was laid out from a netlist that synthesis had made
+against run 007's quadrant views. The clean rebuild of CI at commit 23f8fef
+synthesizes the top against run 008's views, and its final top keeps
++0.4 ps of setup and +9.3 ps of hold with no router violation.

@@ -25,13 +25,16 @@ The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 ## Targets and measured results
 
 Layout figures are from layout run 008 (flow of commit a908fd8, RTL of
-271ae18) unless the row names another run. Sign-off figures come from the
+271ae18) unless the row names another run. Run 008's top was laid out from a
+netlist synthesized against run 007's quadrant views; a clean rebuild at
+commit 23f8fef, as CI makes it, synthesizes the top against run 008's views
+and gives the figures in brackets. Sign-off figures come from the
 whole runs named in the row. Run names refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +28.3 ps, top +5.9 ps, TNS 0, on the extracted final layouts; sign-off slack passed at the quadrant (+14.3 ps) | run 008; quadrant whole run on run 007 | met in the flow, quadrant signed for slack |
-| hold at SS and FF, every mode | 8 ps uncertainty | quadrant +8.8 ps, top +12.4 ps (flow); sign-off +4.4 ps at the quadrant | run 008; quadrant whole run on run 007 | met |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +28.3 ps, top +5.9 ps (+0.4 ps in the clean rebuild of CI at 23f8fef), TNS 0, on the extracted final layouts; sign-off slack passed at the quadrant (+14.3 ps) | run 008; quadrant whole run on run 007 | met in the flow, quadrant signed for slack |
+| hold at SS and FF, every mode | 8 ps uncertainty | quadrant +8.8 ps, top +12.4 ps (+9.3 ps in the clean rebuild) (flow); sign-off +4.4 ps at the quadrant | run 008; quadrant whole run on run 007 | met |
 | flat timing across both levels | every mode and corner | -25.6 ps setup at SS out of the quadrants, -6.2 ps hold at FF into them; shift passes | make flat-timing on run 008 | **open** |
 | port register skew | within 5% of the period or 30 ps of the mean | one quadrant register at 44.3 ps in its whole run (cause fixed in run 008); flat, 4 groups up to 45.0 ps against 41.7 ps | quadrant whole run on run 007, make check-port-clocks on run 008 | **open** |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant met; staging macros +8.7 ps in, +63.8 ps out | own check on run 008 | **open** at the top |
