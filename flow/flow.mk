@@ -45,7 +45,7 @@ endef
 # $(1) level, $(2) stage, $(3) stage before, $(4) netlist, $(5) constraints,
 # $(6) further inputs
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256)
+$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6)
 	@mkdir -p $$(@D)
 	@{ $(settings); cat $(flow_common) $$(call stage_script,$(1),$(2)) \
 	  $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6) $(wildcard $(PNR_HOOKS)/$(1)/$(2).tcl) \
