@@ -4,14 +4,15 @@ set level [lindex $argv 0]
 if {$level ni {hrf_quad hailstone_rf}} {
     error "level must be hrf_quad or hailstone_rf, not '$level'"
 }
-set out build/$level/synth
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+set out $build/$level/synth
 file mkdir $out/reports
 
 set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 
 # Standard cells at SS, every threshold. The first file sets ps and fF.
 set kit $env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set unzipped build/lib/asap7
+set unzipped $build/lib/asap7
 set thresholds [expr {[info exists env(SYNTH_VT)] ? $env(SYNTH_VT) : {LVT RVT SLVT}}]
 foreach vt $thresholds {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -67,7 +68,7 @@ foreach dir $includes { lappend options -include $dir }
 
 # The top takes the quadrant as a black box, timed by its slow view once the
 # quadrant's layout has written one.
-set views build/hrf_quad/views
+set views $build/hrf_quad/views
 if {$level eq "hailstone_rf"} {
     if {[file exists $views/hrf_quad_slow.lib]} {
         read_liberty $views/hrf_quad_slow.lib

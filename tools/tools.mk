@@ -37,13 +37,13 @@ synth-hailstone_rf: $(BUILD)/hailstone_rf/synth/hailstone_rf.v
 
 $(BUILD)/hrf_quad/synth/hrf_quad.v: $(SYNTH_INPUTS) $(wildcard constraints/hrf_quad/*.sdc)
 	@mkdir -p $(@D)
-	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hrf_quad 2>&1 | tee $(@D)/synth.log
+	set -o pipefail; BUILD=$(BUILD) $(SYNTH_TOOL) tools/synth.tcl hrf_quad 2>&1 | tee $(@D)/synth.log
 
 # The top reads the quadrant's slow view when the layout has written one, but
 # does not depend on it, so that synthesis never starts the quadrant's layout.
 $(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc)
 	@mkdir -p $(@D)
-	set -o pipefail; $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log
+	set -o pipefail; BUILD=$(BUILD) $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log
 
 # Bench runs in the simulator, four-state
 # $(call sim_bench,FILE_LIST,TOP,SEED,PLUSARGS)
