@@ -9,8 +9,8 @@
 // g_macro[i] (i = 4 x bank + slice), and the quadrant instance is u_quad<N>, so
 // the macro index is 16N + i. A path with g_macro but no u_quad (a quadrant
 // simulated alone) takes index i, and any other path -1, which is never faulted.
-// When hrf_fault_pkg::fault_macro equals the index, bit fault_bit of entry
-// fault_entry reads as fault_value.
+// While hrf_fault_pkg::fault_mask has the index's bit set, bit fault_bit of
+// entry fault_entry (both taken at that index) reads as fault_value.
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -67,8 +67,8 @@ module fakeram_256x128 (
   function automatic logic [127:0] read_word(logic [7:0] entry);
     logic [127:0] word;
     word = memory[entry];
-    if (macro_index >= 0 && hrf_fault_pkg::fault_macro == macro_index && hrf_fault_pkg::fault_entry == int'(entry))
-      word[hrf_fault_pkg::fault_bit] = hrf_fault_pkg::fault_value;
+    if (hrf_fault_pkg::faulted_read(macro_index, int'(entry)))
+      word[hrf_fault_pkg::fault_bit[macro_index]] = hrf_fault_pkg::fault_value[macro_index];
     return word;
   endfunction
 

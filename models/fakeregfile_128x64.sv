@@ -8,8 +8,8 @@
 //
 // Fault injection: a staging macro stands in the top's generate loop g_stage[k]
 // and has macro index 64 + k; any other path has index -1 and is never faulted.
-// When hrf_fault_pkg::fault_macro equals the index, bit fault_bit of entry
-// fault_entry reads as fault_value.
+// While hrf_fault_pkg::fault_mask has the index's bit set, bit fault_bit of
+// entry fault_entry (both taken at that index) reads as fault_value.
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -57,8 +57,8 @@ module fakeregfile_128x64 (
   function automatic logic [63:0] read_word(logic [6:0] address);
     logic [63:0] word;
     word = memory[address];
-    if (hrf_fault_pkg::fault_macro == macro_index && macro_index >= 0 && hrf_fault_pkg::fault_entry == int'(address))
-      word[hrf_fault_pkg::fault_bit] = hrf_fault_pkg::fault_value;
+    if (hrf_fault_pkg::faulted_read(macro_index, int'(address)))
+      word[hrf_fault_pkg::fault_bit[macro_index]] = hrf_fault_pkg::fault_value[macro_index];
     return word;
   endfunction
 

@@ -62,6 +62,12 @@ The sweep used the RTL and the project's macro models, not a netlist. It tried
 one fault a macro, at one drawn entry and bit, and only stuck-at faults on read.
 Faults that March C- is known to catch in other ways (transition and coupling
 faults, address decoder faults) were not injected, since the models offer no
-way to inject them. Two faults in one run are not tried by the sweep. The
-bench's ``bist_fault`` run, one of the twelve sign-off runs, faults macros 5, 38
-and 70 in turn within one run.
+way to inject them. Two faults in one run are not tried by the sweep.
+
+The bench's ``bist_fault`` run, one of the twelve sign-off runs, faults macros
+5, 38 and 70 in turn and then every macro over two more BIST runs: a half of the
+macros drawn from the seed, each with its own fault, and then the other half.
+Each run expects exactly its faulted macros in RESULT0 to RESULT8, so a fail bit
+stuck at 0 or 1 in any of the 72 collars fails the run. With seed 1 the halves
+are 36 macros each (results ``4f30eb54d382d8c4fc`` and ``b0cf14ab2c7d273b03``).
+The sweep's runs name their macro with ``+faults=m`` and skip the two halves.

@@ -31,7 +31,7 @@ RUN_reset_ring   := +test=reset_ring +seed=5
 RUN_reset_sweep  := +test=reset_sweep +seed=6
 RUN_bist         := +test=bist
 RUN_bist_traffic := +test=bist_traffic +seed=7
-RUN_bist_fault   := +test=bist_fault +faults=5,38,70
+RUN_bist_fault   := +test=bist_fault
 
 # Reset runs from random start states, seeds of the start state
 RANDOM_START_RUNS  := reset_main reset_sweep

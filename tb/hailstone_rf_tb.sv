@@ -757,11 +757,10 @@ module hailstone_rf_tb;
     if (bist_expect == 0) fail("every ready stayed low for a BIST run that nobody started");
     for (int q = 0; q < 4; q++) quad_ref[q].drop_all();
     for (int q = 0; q < 4; q++) quad_ref[q].rf.zero();
-    if (hrf_fault_pkg::fault_macro >= 0 && hrf_fault_pkg::fault_macro < 64) begin
-      int m;
-      m = hrf_fault_pkg::fault_macro;
-      quad_ref[macro_quad(m)].rf.forget_lane(hrf_fault_pkg::fault_entry * 4 + macro_bank(m),
-                                             macro_slice(m) * 4 + hrf_fault_pkg::fault_bit / 32);
+    for (int m = 0; m < 64; m++) begin
+      if (hrf_fault_pkg::fault_mask[m])
+        quad_ref[macro_quad(m)].rf.forget_lane(hrf_fault_pkg::fault_entry[m] * 4 + macro_bank(m),
+                                               macro_slice(m) * 4 + hrf_fault_pkg::fault_bit[m] / 32);
     end
     bist_expect = 0;
     note($sformatf("BIST boundary: readies back after %0d cycles low", all_low_run));
@@ -1470,26 +1469,32 @@ module hailstone_rf_tb;
     wait_cycles(20);
   endtask
 
-  // Faults named by +faults=M,M,... go into the macro models, the first at time 0
+  // Faults named by +faults=M,M,... go into the macro models one at a time, the first at time 0
   int fault_list [$];
 
+  function automatic void add_fault(int macro);
+    if (macro < 0 || macro >= MACROS) begin
+      fail($sformatf("no macro %0d to fault", macro));
+      return;
+    end
+    hrf_fault_pkg::fault_mask[macro] = 1'b1;
+    hrf_fault_pkg::fault_entry[macro] = macro < 64 ? rng.below(256) : rng.below(128);
+    hrf_fault_pkg::fault_bit[macro] = macro < 64 ? rng.below(128) : rng.below(64);
+    hrf_fault_pkg::fault_value[macro] = 1'(rng.below(2));
+    note($sformatf("fault in macro %0d: entry %0d bit %0d reads %0d", macro, hrf_fault_pkg::fault_entry[macro],
+                   hrf_fault_pkg::fault_bit[macro], hrf_fault_pkg::fault_value[macro]));
+  endfunction
+
   function automatic void set_fault(int macro);
-    hrf_fault_pkg::fault_macro = macro;
-    hrf_fault_pkg::fault_entry = macro < 64 ? rng.below(256) : rng.below(128);
-    hrf_fault_pkg::fault_bit = macro < 64 ? rng.below(128) : rng.below(64);
-    hrf_fault_pkg::fault_value = 1'(rng.below(2));
-    note($sformatf("fault in macro %0d: entry %0d bit %0d reads %0d", macro, hrf_fault_pkg::fault_entry,
-                   hrf_fault_pkg::fault_bit, hrf_fault_pkg::fault_value));
+    hrf_fault_pkg::clear_faults();
+    add_fault(macro);
   endfunction
 
   function automatic void fault_setup();
     string text;
     int value;
     bit digits;
-    hrf_fault_pkg::fault_macro = -1;
-    hrf_fault_pkg::fault_entry = 0;
-    hrf_fault_pkg::fault_bit = 0;
-    hrf_fault_pkg::fault_value = 1'b0;
+    hrf_fault_pkg::clear_faults();
     if (!$value$plusargs("faults=%s", text)) return;
     value = 0;
     digits = 1'b0;
@@ -2263,7 +2268,7 @@ module hailstone_rf_tb;
     set_fault(66);
     bist_start();
     bist_finish(fault_bits(66), 1'b1);
-    hrf_fault_pkg::fault_macro = -1;
+    hrf_fault_pkg::clear_faults();
     init_registers(4'b0100);
     generators(1'b1);
     wait_cycles(300);
@@ -2390,8 +2395,12 @@ module hailstone_rf_tb;
 
   task automatic test_bist_fault();
     string text;
+    bit every_macro;
+    logic [71:0] half;
+    logic [71:0] faulted;
     if ($value$plusargs("sweep_ring=%s", text)) sweep_ring = text.atoi() != 0;
-    if (fault_list.size() == 0) begin
+    every_macro = fault_list.size() == 0;
+    if (every_macro) begin
       fault_list = '{5, 38, 70};
       set_fault(fault_list[0]);
     end
@@ -2401,7 +2410,24 @@ module hailstone_rf_tb;
       bist_finish(fault_bits(fault_list[i]), 1'b1);
       if (i == 0 && sweep_ring) ring_reset_sweep(ring_ref.status_value());
     end
-    hrf_fault_pkg::fault_macro = -1;
+
+    // A seeded half of the macros and then the other half, one fault in each. Every
+    // collar must raise its result bit once and keep it low once while others fail.
+    if (every_macro) begin
+      for (int m = 0; m < MACROS; m++) half[m] = 1'(rng.below(2));
+      for (int run = 0; run < 2; run++) begin
+        faulted = run == 0 ? half : ~half;
+        hrf_fault_pkg::clear_faults();
+        for (int m = 0; m < MACROS; m++) begin
+          if (faulted[m]) add_fault(m);
+        end
+        note($sformatf("%0d macros faulted at once", $countones(faulted)));
+        bist_start();
+        bist_finish(faulted, 1'b1);
+      end
+    end
+
+    hrf_fault_pkg::clear_faults();
     bist_start();
     bist_finish('0, 1'b1);
     read_back(4'b1111, 1'b1);
