@@ -55,11 +55,13 @@ set grid(m7_width) 0.544
 set grid(m7_pitch) 10.8
 set grid(m7_offset) 2.7
 set grid(m8_width) 1.6
-set grid(m8_pitch) 21.6
+set grid(m8_pitch) 10.8
 set grid(m8_offset) 5.4
 set grid(m9_width) 1.6
-set grid(m9_pitch) 43.2
-set grid(m9_offset) 10.8
+set grid(m9_pitch) 10.8
+set grid(m9_offset) 5.4
+set grid(stage_m7_pitch) 2.7
+set grid(stage_m7_offset) 0.4
 set grid(m6_m7_cut_pitch) 0.078
 set grid(m8_m9_cut_pitch) 0.114
 

@@ -4,6 +4,10 @@
 # The quadrants' M6 straps are their supply pins, joined from the M7 straps
 # above them. Cut pitches on the M6 to M7 and M8 to M9 vias keep the cuts
 # apart as the kit's spacing rules want.
+#
+# The staging SRAMs draw about 7.4 mW each in the workload, eight of them in
+# one row, so they get M7 straps of their own at a quarter of the core pitch.
+# M8 and M9 carry no signals and run at the M7 pitch.
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -34,7 +38,10 @@ add_pdn_connect -grid quadrants -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch
 
 define_pdn_grid -name staging -macro -cells $design(stage_sram) -voltage_domains CORE \
   -halo [list $macros(halo_x) $macros(halo_y) $macros(halo_x) $macros(halo_y)]
+add_pdn_stripe -grid staging -layer M7 -width $grid(m7_width) -pitch $grid(stage_m7_pitch) \
+  -offset $grid(stage_m7_offset)
 add_pdn_connect -grid staging -layers {M4 M7}
+add_pdn_connect -grid staging -layers {M7 M8}
 
 pdngen
 
