@@ -110,6 +110,48 @@ proc save_stage {} {
   write_db [stage_db $::flow(stage)]
 }
 
+# Hold on the wires from the top's ports into a partition
+# repair_timing -hold leaves these where the wire runs straight from the
+# port to the partition's pin, so each pin that misses gets a delay cell in
+# front of it, round after round, where its setup can spare the cell.
+proc repair_block_input_hold {cell margin setup_reserve rounds {estimate -placement}} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::design(quad)"] -filter "direction == input"]
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set misses [find_timing_paths -path_delay min -from [all_inputs] -to $pins \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set ends {}
+    foreach path $misses {
+      lappend ends [get_property $path endpoint]
+    }
+    set setup [dict create]
+    if {[llength $ends]} {
+      foreach path [find_timing_paths -path_delay max -to $ends -group_path_count 100000 -endpoint_path_count 1] {
+        dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+      }
+    }
+    set added 0
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      if {![dict exists $setup $name] || [dict get $setup $name] < $setup_reserve} {
+        continue
+      }
+      set box [[$block findITerm $name] getBBox]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold -net_name port_hold_net \
+        -location [list [um [$box xMin]] [um [$box yMin]]]
+      incr added
+    }
+    puts "partition input hold, round $round: [llength $ends] pins under $margin ps, $added delay cells"
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+  }
+}
+
 # Address, enables and write data into the SRAMs, read data out of them.
 proc report_sram_paths {name} {
   set file $::flow(build)/$::flow(stage)/$name.sram.rpt

@@ -35,6 +35,9 @@ if {$setup_miss || $hold_miss} {
     repair_timing -setup -setup_margin $final(setup_margin)
   }
   repair_timing -hold -hold_margin $final(hold_margin)
+  if {[info exists design(block_input_hold)]} {
+    repair_block_input_hold {*}$design(block_input_hold) {}
+  }
   detailed_placement
 
   # wires of every net whose cells changed, moved or are new

@@ -24,6 +24,9 @@ repair_design
 repair_timing -setup -setup_margin $global_route(setup_margin)
 unset_dont_use $global_route(hold_cells)
 repair_timing -hold -hold_margin $global_route(hold_margin)
+if {[info exists design(block_input_hold)]} {
+  repair_block_input_hold {*}$design(block_input_hold)
+}
 detailed_placement
 global_route -end_incremental
 

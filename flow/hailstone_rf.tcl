@@ -30,6 +30,9 @@ set design(scan_enable) scan_en
 # take their values, as global routing showed.
 set design(estimate_layers) {M6 M7}
 set design(dont_use) {*xp33_ASAP7* HB* DFFHQx4_* DFFL* DFFASRH* DHL* DLL* SDF* ICG*}
+# Delay cell, hold margin, setup kept in hand and rounds for the wires from
+# the top's ports into the quadrants
+set design(block_input_hold) {BUFx2_ASAP7_75t_R 10 60 4}
 
 # Quadrants sit flush with the die's north and south edges. The channel
 # between two quadrants of a side is a whole step of the quadrant's own
@@ -107,6 +110,8 @@ set cts(gate_masters) {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 
 set cts_repair(setup_margin) 20
 set cts_repair(hold_margin) 10
+set cts_repair(block_buffer) BUFx4_ASAP7_75t_SL
+set cts_repair(block_max_buffers) 12
 set cts_repair(gate_cells) {ICGx*_ASAP7_75t_*}
 set cts_repair(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
