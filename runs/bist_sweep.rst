@@ -55,6 +55,15 @@ hexadecimal number, last line of the run)::
    macro 64: fault in macro 64: entry 51 bit 60 reads 1 | BIST done after 32 polls, results 010000000000000000 | BENCH PASS
    macro 71: fault in macro 71: entry 85 bit 19 reads 1 | BIST done after 32 polls, results 800000000000000000 | BENCH PASS
 
+After commit 835b7eb the sweep ran again with the same draws, and all 72 runs
+passed. We also ran ``bist_fault`` in the simulator against copies of both
+collars, kept outside the repository, in which the fail bit of one chosen
+instance never sets. The run failed for each of the 72 instances, and its first
+error named that macro's bit in RESULT0 to RESULT8. The bench before 835b7eb
+caught only instances 5, 38 and 70. In the quadrant's sign-off mutants check
+the fail flag of ``u_banks.g_macro[8]`` stuck at 0, a survivor before, is now
+caught by ``test=bist_fault``.
+
 What was not checked
 ====================
 
