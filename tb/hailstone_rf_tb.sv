@@ -1734,6 +1734,87 @@ module hailstone_rf_tb;
     end
   endtask
 
+  // Four stalled instructions of warps 8 to 11 leave each collector with one of those warps,
+  // so that an instruction of warp 8 + i later goes to the same collector whenever it is free.
+  task automatic steer_collectors(input int q);
+    for (int i = 0; i < 4; i++)
+      put_disp(q, make_desc(1 + 12 * i, 5 + 12 * i, 9 + 12 * i, 3'b111, 3'b000, 8 + i, 0), -1, 0);
+    drain(200);
+  endtask
+
+  // A load that fills the last port 1 entry must wait for an older read of its register,
+  // here from every collector and source slot. Three older collectors keep bank 2 busy, and
+  // the read's other sources wait for writes that then go first as urgent, so the read of
+  // R446 comes after the load has filled. The loads to R450 to R458 wait behind older writes
+  // to their registers, so port 1 stays full and the load to R446 is urgent once it fills.
+  task automatic case_reader_holds_last_entry();
+    int q;
+    int label;
+    int other;
+    longint t;
+    logic [63:0] desc;
+    q = 0;
+    steer_collectors(q);
+    for (int source = 0; source < 3; source++) begin
+      for (int i = 0; i < 4; i++) begin
+        label = 1100 + 4 * source + i;
+        t = cyc + 6;
+        for (int k = 1; k < 4; k++) begin
+          put_disp(q, make_desc(454 + 12 * k, 458 + 12 * k, 462 + 12 * k, 3'b111, 3'b000, 8 + (i + k) % 4, 0),
+                   t + k - 1, 0);
+          disp_fifo[q][$].exact = 1'b0;
+        end
+        desc = make_desc(0, 0, 0, 3'b111, 3'b000, 8 + i, 0);
+        other = 0;
+        for (int s = 0; s < 3; s++) begin
+          desc[10 * s +: 10] = s == source ? 10'd446 : 10'(502 + 4 * other);
+          if (s != source) other++;
+        end
+        put_disp(q, desc, t + 3, label);
+        put_wb(q, 502, 16'hFFFF, rng.word(), t, 0);
+        put_wb(q, 506, 16'hFFFF, rng.word(), t + 1, 0);
+        for (int k = 0; k < 3; k++) begin
+          put_wb(q, 450 + 4 * k, 16'hFFFF, rng.word(), t + 2 + k, 0);
+          put_ret(1, q, 450 + 4 * k, 16'hFFFF, rng.word(), t + 1 + k, 0);
+        end
+        put_ret(0, q, 446, 16'hFFFF, rng.word(), t + 4, label + 100);
+        drain(300);
+        if (!label_out.exists(label) || !ldone_seen[q].exists(446))
+          fail($sformatf("q%0d read of R446 in source %0d before a load did not run", q, source));
+        else if (ldone_seen[q][446] - 1 > label_out[label] - 6)
+          fail($sformatf("q%0d load to R446 reached the quadrant in cycle %0d, too late to meet the read that left in %0d",
+                         q, ldone_seen[q][446] - 1, label_out[label]));
+        else
+          note($sformatf("q%0d source %0d warp %0d: load at the quadrant in cycle %0d, older read left in %0d", q, source,
+                         8 + i, ldone_seen[q][446] - 1, label_out[label]));
+        ldone_seen[q].delete(446);
+      end
+    end
+  endtask
+
+  // A full write to R that is younger than a partial load to R in the last port 1 entry
+  // waits for the load's merge and write, here from entry 1. The older write in entry 0 and
+  // the loads in entries 8 to 10 wait behind three collectors' reads of bank 3.
+  task automatic case_write_behind_merge();
+    longint t;
+    longint pins;
+    int gap;
+    for (int q = 0; q < 4; q++) begin
+      gap = 1 + (q & 1);
+      t = cyc + 8;
+      for (int k = 0; k < 3; k++)
+        put_disp(q, make_desc(3 + 12 * k, 7 + 12 * k, 11 + 12 * k, 3'b111, 3'b000, 8 + k, 0), t + k, 0);
+      put_wb(q, 39, 16'hFFFF, rng.word(), t + 3, 0);
+      for (int k = 0; k < 3; k++) put_ret(1, q, 43 + 4 * k, 16'hFFFF, rng.word(), t + k - (load_path - 4), 0);
+      pins = t + 6;
+      put_ret(0, q, 462, 16'h0FF0, rng.word(), pins - (load_path - 1), 0);
+      put_wb(q, 462, 16'hFFFF, rng.word(), pins + gap, 0);
+      put_disp(q, make_desc(462, 0, 0, 3'b001, 3'b000, 11, 0), pins + 30, 0);
+      drain(300);
+      expect_at_quadrant(q, 462, pins);
+    end
+  endtask
+
   // The pipeline model's counterexamples, at the pins. A load word planned at the quadrant's
   // pins in cycle k is sent on l1_ret load_path - 1 cycles earlier.
   task automatic expect_at_quadrant(input int q, input int addr, input longint at);
@@ -1824,6 +1905,8 @@ module hailstone_rf_tb;
     case_stale_latch();
     case_late_read();
     case_load_overtakes_read();
+    case_reader_holds_last_entry();
+    case_write_behind_merge();
     case_full_queue();
     read_back_range(4'b1111, 0, 512, 1'b1);
   endtask
