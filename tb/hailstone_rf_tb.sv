@@ -275,6 +275,7 @@ module hailstone_rf_tb;
   longint bist_boundary_at = -1;
   int drain_held = -1;
   int drain_pending_writes = 0;
+  longint last_output_at = -1;
 
   // Operand hold check
   bit opnd_held [4];
@@ -554,6 +555,10 @@ module hailstone_rf_tb;
       drain_pending_writes = quad_ref[2].rf.pending.size();
     end
 
+    for (int q = 0; q < 4; q++) begin
+      if (opnd_valid[q] === 1'b1 || ldone_valid[q] === 1'b1) last_output_at = cyc;
+    end
+
     // A BIST run shows as every ready low for the length of the March
     if (!main_in_reset && main_armed) begin
       if (readies_all_low()) begin
@@ -752,9 +757,14 @@ module hailstone_rf_tb;
       outstanding += quad_ref[q].instr.size();
       loads += quad_ref[q].loads_in_flight;
     end
-    if (outstanding != 0) fail($sformatf("%0d accepted instructions never left baseline BIST", outstanding));
-    if (loads != 0) fail($sformatf("%0d accepted load returns never reached their quadrant baseline BIST", loads));
+    if (outstanding != 0) fail($sformatf("%0d accepted instructions never left before BIST", outstanding));
+    if (loads != 0) fail($sformatf("%0d accepted load returns never reached their quadrant before BIST", loads));
     if (bist_expect == 0) fail("every ready stayed low for a BIST run that nobody started");
+
+    // The readies come back after the March's 2,560 cycles, and all work drains before it
+    if (last_output_at > cyc - 2560)
+      fail($sformatf("operands or a load-done left in cycle %0d, inside the March before the readies came back in %0d",
+                     last_output_at, cyc));
     for (int q = 0; q < 4; q++) quad_ref[q].drop_all();
     for (int q = 0; q < 4; q++) quad_ref[q].rf.zero();
     for (int m = 0; m < 64; m++) begin
@@ -2299,7 +2309,9 @@ module hailstone_rf_tb;
   task automatic test_reset_sweep();
     int id;
     int executed;
+    bit valid;
     logic [7:0] status;
+    logic [7:0] finished;
 
     // Main reset in each clk cycle of a REFRESH and its publish, now and then with the ring reset
     for (int k = 0; k < 48; k++) begin
@@ -2352,6 +2364,23 @@ module hailstone_rf_tb;
     bist_start();
     bist_finish(fault_bits(66), 1'b1);
     hrf_fault_pkg::clear_faults();
+
+    // The zeros publish leaves 63 cycles after a main reset ends, so a STATUS read looked up
+    // about 50 ns after rst_n rises still gets the finished run's value
+    finished = ring_ref.status_value();
+    wait_ring_cycles(4);
+    fork
+      main_reset(16);
+      begin
+        @(posedge rst_n);
+        #12.0;
+        ring_read(RING_STATUS, status, valid);
+      end
+    join
+    if (!valid || status !== finished)
+      fail($sformatf("STATUS reads %02h just after a main reset, before its zeros publish can arrive; expected %02h",
+                     status, finished));
+    poll_status_for(8'h00, 10);
     init_registers(4'b0100);
     generators(1'b1);
     wait_cycles(300);
@@ -2470,7 +2499,19 @@ module hailstone_rf_tb;
       drain(500);
       read_back(4'b1111, 1'b1);
     end
-    if (bist_boundaries != 2) fail($sformatf("%0d BIST runs seen at the readies, expected 2", bist_boundaries));
+
+    // The third start finds only returns for q1 queued at the top, so the quadrants are
+    // drained between credits long before the staging queue is. Returns still waiting at
+    // the pins when the readies fall go in after the run.
+    for (int i = 0; i < 200; i++) put_ret(i & 1, 1, 300 + i, 16'hFFFF, rng.word(), -1, 0);
+    bist_start();
+    while (!readies_all_low()) wait_cycles(1);
+    note($sformatf("drain began with %0d returns for q1 not yet at the quadrant", quad_ref[1].loads_in_flight));
+    if (quad_ref[1].loads_in_flight < 24) fail("the staging queue held too few returns when the drain began");
+    bist_finish('0, 1'b1);
+    drain(1000);
+    read_back_range(4'b0010, 300, 200, 1'b1);
+    if (bist_boundaries != 3) fail($sformatf("%0d BIST runs seen at the readies, expected 3", bist_boundaries));
   endtask
 
   // Single-bit faults, each caught and named
