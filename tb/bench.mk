@@ -1,8 +1,9 @@
 # Bench runs
 #
 # Every run of the bench goes through the simulator and through Verilator, the
-# reset runs once more from random start states, and bist-sweep faults each of
-# the 72 macros in turn.  Logs go to build/tb/.
+# reset runs once more from random start states, the quadrant's own bench checks
+# its BIST ports, and bist-sweep faults each of the 72 macros in turn.  Logs go to
+# build/tb/.
 
 TB_BUILD     := $(BUILD)/tb
 BENCH_TOP    := hailstone_rf_tb
@@ -46,9 +47,9 @@ bench_verdict = if [ $$status -eq 0 ] && ! grep -q '^ERROR' $(1) && \
                   [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]; then \
                   echo "pass $(2)"; else echo "FAIL $(2) (see $(1))"; exit 1; fi
 
-.PHONY: bench bench-sim bench-verilator bench-random-start bist-sweep
+.PHONY: bench bench-sim bench-verilator bench-random-start bench-quad bist-sweep
 
-bench: bench-sim bench-verilator bench-random-start
+bench: bench-sim bench-verilator bench-random-start bench-quad
 
 # The simulator compiles and runs each run by itself
 bench-sim: $(addprefix $(TB_BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
@@ -101,6 +102,30 @@ $(TB_BUILD)/random-start/verilator-%.log: $(VERILATOR_X_BIN)
 	  case $$run in reset_main) args="$(RUN_reset_main)";; *) args="$(RUN_reset_sweep)";; esac; \
 	  status=0; $(BENCH_PIN) $(VERILATOR_X_BIN) $$args $(BENCH_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed \
 	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,random start verilator $*)
+
+# The quadrant's own bench, at its BIST ports
+QUAD_TOP   := hrf_quad_tb
+QUAD_LIST  := tb/quad_bench.f
+QUAD_INPUTS := $(QUAD_LIST) tb/hrf_quad_tb.sv tb/hrf_fault_pkg.sv tb/hrf_cell_models.sv models/fakeram_256x128.sv \
+               rtl/hrf_quad.f $(wildcard rtl/hrf_quad*.sv) rtl/hrf_clock_gate.sv rtl/hrf_sram_256x128.sv
+QUAD_BIN   := $(TB_BUILD)/quad/verilator/$(QUAD_TOP)
+
+bench-quad: $(TB_BUILD)/quad/sim.log $(TB_BUILD)/quad/verilator.log
+
+$(TB_BUILD)/quad/sim.log: $(QUAD_INPUTS)
+	@mkdir -p $(@D)
+	$(sim_check)
+	@status=0; $(BENCH_PIN) $(call sim_bench,$(QUAD_LIST),$(QUAD_TOP),1,$(BENCH_PERIOD)) \
+	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,sim quadrant)
+
+$(QUAD_BIN): $(QUAD_INPUTS)
+	@mkdir -p $(@D)
+	$(BENCH_PIN) $(VERILATOR) $(VERILATOR_FLAGS) $(VERILATOR_X) --top-module $(QUAD_TOP) -f $(QUAD_LIST) \
+	  --Mdir $(@D) -o $(QUAD_TOP) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+$(TB_BUILD)/quad/verilator.log: $(QUAD_BIN)
+	@status=0; $(BENCH_PIN) $(QUAD_BIN) $(BENCH_PERIOD) +verilator+rand+reset+2 > $@.part 2>&1 || status=$$?; \
+	  mv $@.part $@; $(call bench_verdict,$@,verilator quadrant)
 
 # BIST with a single-bit fault in each macro in turn, each caught and named by index
 SWEEP_MACROS := $(shell seq 0 71)
