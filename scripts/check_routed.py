@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Fail on a router DRC violation or a negative slack that the pending list doesn't name."""
+"""Fail on a router DRC violation or a negative slack that the pending list doesn't name.
+
+The figures are the flow's own final report, so their rows carry keys of
+this check (routed-slack-LEVEL, routed-drc-LEVEL), apart from sign-off's
+LEVEL:slack and LEVEL:routing.
+"""
 
 import argparse
 import re
@@ -64,9 +69,9 @@ def main():
     print(f"routed check {args.level}: setup {figures['setup']:+.1f} ps, hold {figures['hold']:+.1f} ps, "
           f"router DRC violations {violations} ({drc_reports[0]})")
     if figures["setup"] < 0 or figures["hold"] < 0:
-        if f"{args.level}:slack" not in pending:
+        if f"routed-slack-{args.level}" not in pending:
             failures.append("negative slack, and the pending list has no row for it")
-    if violations and f"{args.level}:routing" not in pending:
+    if violations and f"routed-drc-{args.level}" not in pending:
         failures.append(f"{violations} router DRC violations, and the pending list has no row for them")
 
     for failure in failures:
