@@ -106,3 +106,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# The quadrant's own bench: bist_idle through the quadrant's resets, which
+# the top's bench cannot reach since START waits 63 cycles after a reset
+[[extra_bench]]
+top = "hrf_quad_tb"
+files = ["tb/hrf_fault_pkg.sv", "tb/hrf_quad_tb.sv"]
+plusargs = ["+seed=1"]
