@@ -1462,19 +1462,30 @@ module hailstone_rf_tb;
   endtask
 
   // Both resets at their minimum length, together
+  // The two counts share one loop rather than a fork: Verilator's coverage
+  // build mis-splits a fork inlined into the long initial process.
   task automatic reset_both();
-    fork
-      begin
-        rst_n = 1'b0;
-        repeat (16) @(negedge clk);
-        rst_n = 1'b1;
+    int main_edges;
+    int ring_edges;
+    logic clk_before;
+    logic ring_clk_before;
+    main_edges = 0;
+    ring_edges = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    while (!rst_n || !ring_rst_n) begin
+      clk_before = clk;
+      ring_clk_before = ring_clk;
+      @(negedge clk or negedge ring_clk);
+      if (clk_before && !clk && !rst_n) begin
+        main_edges++;
+        if (main_edges == 16) rst_n = 1'b1;
       end
-      begin
-        ring_rst_n = 1'b0;
-        repeat (4) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
+      if (ring_clk_before && !ring_clk && !ring_rst_n) begin
+        ring_edges++;
+        if (ring_edges == 4) ring_rst_n = 1'b1;
       end
-    join
+    end
     wait_ring_cycles(4);
     wait_cycles(20);
   endtask
@@ -2369,14 +2380,9 @@ module hailstone_rf_tb;
     // about 50 ns after rst_n rises still gets the finished run's value
     finished = ring_ref.status_value();
     wait_ring_cycles(4);
-    fork
-      main_reset(16);
-      begin
-        @(posedge rst_n);
-        #12.0;
-        ring_read(RING_STATUS, status, valid);
-      end
-    join
+    main_reset(16);
+    #12.0;
+    ring_read(RING_STATUS, status, valid);
     if (!valid || status !== finished)
       fail($sformatf("STATUS reads %02h just after a main reset, before its zeros publish can arrive; expected %02h",
                      status, finished));
