@@ -219,3 +219,78 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        the fix and passes on the top placed from the fixed RTL with the final
        quadrant. The RTL run now checks the ring commands themselves and fails
        with the wait removed
+   * - L-1
+     - The top's static drop read 5.94% on VDD and 4.76% on VSS against its
+       2.0% share. The eight staging macros, about 7.4 mW each in the
+       workload, sit in one row with one M7 strap of each net over each
+       macro and M8 at 21.6 um.
+     - high
+     - M8 and M9 at 10.8 um, and M7 straps of the staging macros' own at
+       2.7 um.
+     - top whole run on layout run 009: ir passes, 1.52% and 1.67%
+   * - L-2
+     - The tree builder balanced each quadrant's clock pin against the
+       longest path of the quadrant's view, so the quadrants' registers were
+       clocked about 90 ps before the top's, and ``q*_wb_valid`` missed setup
+       by 20.4 ps at the top.
+     - medium
+     - Delay cells in front of each quadrant's clock pin while the port
+       paths' setup improves, and a delay cell on each port wire into a
+       quadrant that then misses hold.
+     - layout run 009 (flow's final report -0.5 ps, sign-off slack passes);
+       flat timing still misses, listed in signoff/pending
+   * - L-3
+     - 3,736 top ports are wired straight to a quadrant pin. The quadrant
+       buffers its own pins, but the top has no buffer of its own at those
+       ports.
+     - medium
+     - open: a trial that buffered every port at a quadrant pin passed this
+       and left -19.3 ps of setup on the south quadrants' operand outputs
+     - top whole run on layout run 009, electrical fails; listed in
+       signoff/pending
+   * - MT-1
+     - The bench's ``bist_fault`` run faulted only macros 5, 38 and 70, so a
+       collar whose fail flag never sets in any other macro passed.
+     - medium (test gap, RTL correct)
+     - The run also faults a seeded half of the macros and then the rest,
+       each BIST run expecting exactly those RESULT bits.
+     - bench run ``bist_fault``, fails for a stuck-low flag in each of the 72
+       collars; sign-off mutants of hrf_quad catch it
+   * - MT-2
+     - A full write to R younger than a partial load to R in the last port-1
+       entry could drain from entry 1 during the load's merge, and a load in
+       that entry must wait for an older read from each of the 12 collector
+       slots. The bench covered neither.
+     - medium (test gap, RTL correct)
+     - Two directed cases.
+     - bench run ``ordering`` (``case_write_behind_merge``,
+       ``case_reader_holds_last_entry``), kills quadrant mutants 13 and 14
+   * - MT-3
+     - The bench did not check that work finishes before the March, so a
+       START while returns wait in staging went unnoticed, and a STATUS read
+       inside the 63 cycles after a main reset was never made.
+     - high for the bench, RTL correct
+     - A check for operands or load-done pulses inside the March, a third
+       ``bist_traffic`` start with q1's staging queue full, and an early
+       STATUS read in ``reset_sweep``.
+     - bench runs ``bist_traffic`` and ``reset_sweep``, kill top mutants 19
+       and 13
+   * - MT-4
+     - ``bist_idle`` high during a quadrant's reset breaks the quadrant's port
+       rule, but the top cannot see it, since START waits 63 cycles after a
+       main reset.
+     - low
+     - none in the RTL
+     - quadrant bench ``hrf_quad_tb`` (``make bench-quad``) fails with the
+       mutant; sign-off counts it only once it is listed as an extra bench
+   * - MT-5
+     - Quadrant mutant 105 and top mutants 103, 106 and 108 change only
+       data or enables that no output reads without a valid, a fill or a
+       compare.
+     - none
+     - taken as equivalent
+     - sby proofs on cut-down models, run outside the repository and not
+       kept, each seen to fail with its property weakened. For 105 only a
+       lemma was proved (entry 7 is selected or live only after a fill since
+       reset); the full two-copy comparison did not finish in 17 minutes, and
+       the rest of that argument is by reading the RTL

@@ -153,3 +153,35 @@ them; setup into the quadrants keeps +47.0 ps at SS, and shift passes at
 both corners. The port clock check finds 4 groups over 41.7 ps at SS, the
 worst the top side of ``u_quad0`` ``lret_data`` at 45.0 ps from the mean of
 470.6 ps.
+
+Layout run 009
+--------------
+
+On the final layouts of layout run 009 (flow of commit d064897), with the
+quadrants' clock pins delayed to the top's mean, the picture turns round.
+The quadrants' port registers now sit within 15 ps of the mean of 561.5 ps
+at SS, and the misses move to the top's own registers.
+
+==========================  =====================================  ============================
+session                     result                                 worst endpoints
+==========================  =====================================  ============================
+func and mbist, SS, setup   -20.4 ps, 1,523 endpoints, TNS         ``l1_ret_data`` and
+                            -16,537.6 ps                           ``sfu_ret_data`` into the
+                                                                   return buffers
+func and mbist, FF, hold    -8.3 ps, 2 endpoints                   ``l1_ret_ready`` and
+                                                                   ``sfu_ret_ready`` outputs
+shift, SS                   passes
+shift, FF, hold             -6.5 ps, 2 endpoints                   the same outputs
+into / out of quadrants     setup -16.0 / +17.8 ps at SS,
+                            hold +26.2 / +38.7 ps at FF
+==========================  =====================================  ============================
+
+The worst setup path runs from ``l1_ret_data[507]`` through five hold
+cells (234 ps) into a gated return-buffer register, and the budget counts
+from a register at the flat mean. The same path reads -0.5 ps at the top
+alone, whose budgets count from the top's own mean. The port clock check
+finds 35 groups over the 41.7 ps limit, all on the top side of the BIST,
+reset and return-credit links (the BIST controller's and the return
+distribution's registers at 513 to 535 ps), the worst ``u_quad0``
+``bist_clear`` at 48.5 ps. Both point at the spread of the top's own tree,
+which the next change has to narrow.
