@@ -145,7 +145,9 @@ to M7 vias is the fix. Built in a second folder, that top came out with a
 different tree: the quadrant clock pins took 3, 3, 4 and 2 delay cells and
 the final stage ended at -47.0 ps on ``u_quad2``'s operand outputs. So the
 grid fix waits for the tree work, and the committed flow stays that of this
-run.
+run. A drc-only run of the sign-off command on that rebuilt top was stopped
+after 62 of its 594 windows, for lack of time: those windows held no
+V6.S.1-2-3 marker, against 18,055 in the same windows of this run.
 
 Trials after the run
 --------------------
