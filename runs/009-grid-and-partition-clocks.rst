@@ -135,9 +135,10 @@ RTL. Its results:
   because the pending list still held the row of run 007's drop.
 * drc fails: 101,866 V6 spacing errors (45 nm) in the grid's stacked vias
   from M2 and M4 to M7, whose cuts stand 34 nm apart.
-* clocks, sdc, constrained, exceptions, levels, goals and record had not
-  finished when this was written (the timing audit of mbist at SS had run
-  for over 45 minutes on one thread).
+* clocks, sdc, constrained, exceptions, levels, goals and record never
+  finished. The run was stopped at the close of the session after 3 h 50 min,
+  in the timing audit of shift at SS (each audit ran on one thread for about
+  45 minutes), so the top has no row in runs/signoff.csv.
 
 The stacked vias had been there since the first top grid; no earlier top
 run reached drc. Giving those connections the 0.078 um cut pitch of the M6

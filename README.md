@@ -17,8 +17,9 @@ size, with clock trees, hold repair in every mode, detailed routing, an ECO
 stage on the extracted layout and the assembled top GDS. The quadrant's
 whole sign-off run ends in SIGNOFF PASS. The top's whole run fails drc
 (101,866 V6 spacing errors in the grid's stacked vias) and electrical (3,736
-ports wired straight to a quadrant pin with no buffer of the top's own), and
-the open items below remain.
+ports wired straight to a quadrant pin with no buffer of the top's own).
+Its clocks, sdc, constrained, exceptions, levels and goals checks did not
+finish before the run was stopped, and the open items below remain.
 
 The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 196.992 x 259.200 um (51,060 um2, 62.9% at the floorplan) and the die
