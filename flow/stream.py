@@ -47,5 +47,7 @@ for cell in list(layout.top_cells()):
         cell.delete()
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# no time stamps, so that the same layout always gives the same file
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print(f"stream: wrote {out}, {len(list(top_cell.called_cells()))} cells under {top}")
