@@ -2,8 +2,8 @@
 # straps over everything
 #
 # The quadrants' M6 straps are their supply pins, joined from the M7 straps
-# above them. Cut pitches on the M6 to M7 and M8 to M9 vias keep the cuts
-# apart as the kit's spacing rules want.
+# above them. Cut pitches on every via array up to M7 and on the M8 to M9
+# vias keep the cuts apart as the kit's spacing rules want (V6 at 45 nm).
 #
 # The staging SRAMs draw about 7.4 mW each in the workload, eight of them in
 # one row, so they get M7 straps of their own at a quarter of the core pitch.
@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch
 add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -pitch $grid(m9_pitch) \
   -offset $grid(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $grid(m6_m7_cut_pitch)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid(m8_m9_cut_pitch)
 
@@ -40,7 +40,7 @@ define_pdn_grid -name staging -macro -cells $design(stage_sram) -voltage_domains
   -halo [list $macros(halo_x) $macros(halo_y) $macros(halo_x) $macros(halo_y)]
 add_pdn_stripe -grid staging -layer M7 -width $grid(m7_width) -pitch $grid(stage_m7_pitch) \
   -offset $grid(stage_m7_offset)
-add_pdn_connect -grid staging -layers {M4 M7}
+add_pdn_connect -grid staging -layers {M4 M7} -cut_pitch $grid(m6_m7_cut_pitch)
 add_pdn_connect -grid staging -layers {M7 M8}
 
 pdngen
