@@ -73,6 +73,8 @@ set pins(return_layer) M5
 set pins(fill_layer) M7
 set pins(fill_pitch) 0.128
 set pins(control_half_width) 8.0
+set pins(port_buffer) BUFx4_ASAP7_75t_SL
+set pins(unbuffered_ports) {clk ring_clk scan_en}
 
 set scan_swap(map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

@@ -9,7 +9,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_db [stage_db grid]
+open_stage grid
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [um [$die xMax]]
@@ -115,5 +115,33 @@ edge_pin_run $east_scan north [expr {$spine_x + 3 * $quarter}] \
   [expr {$spine_x + $spine - $pins(edge_margin)}] {M5}
 
 check_all_pins_placed
+
+# Buffers at the ports that meet a quadrant's pin
+# The quadrant buffers its own pins, but seen from the top it is logic, and
+# each port needs a cell of the top's own. The buffers are kept through the
+# repairs, and global placement puts them on the wire between port and pin.
+# scan_en is left out: the scan stitch gives it a buffer tree of its own.
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $pins(unbuffered_ports)} {
+    continue
+  }
+  set at_quadrant 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set at_quadrant 1
+    }
+  }
+  if {!$at_quadrant} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $pins(port_buffer) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr buffered
+}
+puts "ports buffered at quadrant pins: $buffered"
 
 save_stage
