@@ -185,3 +185,29 @@ reset and return-credit links (the BIST controller's and the return
 distribution's registers at 513 to 535 ps), the worst ``u_quad0``
 ``bist_clear`` at 48.5 ps. Both point at the spread of the top's own tree,
 which the next change has to narrow.
+
+Layout run 010
+--------------
+
+On the final layouts of layout run 010 (flow of commit 38cadab), with the
+staging SRAMs on the register tree's leaves and the surplus hold cells taken
+out in the top's ECO rounds, hold passes in every session and the port
+clocks pass.
+
+==========================  =====================================  ============================
+session                     result                                 worst endpoints
+==========================  =====================================  ============================
+func and mbist, SS, setup   -5.6 ps, 284 endpoints, TNS -520.5 ps  ``l1_ret_data`` and
+                                                                   ``sfu_ret_data`` into the
+                                                                   return buffers
+func and mbist, FF, hold    +8.8 ps
+shift, SS and FF            passes, hold +8.8 ps at FF
+into / out of quadrants     setup +17.9 / +14.2 ps at SS,
+                            hold +39.6 / +66.3 ps at SS
+==========================  =====================================  ============================
+
+The misses are the same return data inputs that the flow's final report
+shows at -1.4 ps. Flat, their budget counts from the mean of all 72,783
+registers (484.7 ps at SS) rather than the top's own, which costs about
+4 ps. The port clock check's largest offset is 39.7 ps against the 41.7 ps
+limit.

@@ -5,7 +5,7 @@ One row for each run that decided something. Stages: synthesis, placement
 (place), global route (groute), and the final stage with its GDS. Timing is
 at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty. Runs 001 to 006
 have ideal clocks, so their hold is before hold repair and they have no DRC
-count; runs 007 to 009 are timed on the extracted layout with the clock
+count; runs 007 to 010 are timed on the extracted layout with the clock
 trees, and their DRC column is the router's count on the final database.
 
 .. list-table::
@@ -203,9 +203,19 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 73 %
+   * - `010 <010-top-clock-and-eco.rst>`_
+     - hailstone_rf
+     - 271ae18 / 38cadab
+     - final (GDS)
+     - -1.4 (after two ECO rounds; -157.3 at groute, -170.7 routed)
+     - -3.3
+     - +5.9
+     - 18 edges, 18 tracks (groute)
+     - 0
+     - 73 %, SLVT 29.9 %
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 009 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 010 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
