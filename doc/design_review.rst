@@ -244,10 +244,41 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        buffers its own pins, but the top has no buffer of its own at those
        ports.
      - medium
-     - open: a trial that buffered every port at a quadrant pin passed this
-       and left -19.3 ps of setup on the south quadrants' operand outputs
-     - top whole run on layout run 009, electrical fails; listed in
-       signoff/pending
+     - A BUFx4 at every port that meets a quadrant pin, placed at the pin
+       stage and kept through the repairs (8,841 buffers). Two ports into the
+       top's own logic, ``ring_rst_n`` and ``sfu_ret_valid``, still have none.
+     - top whole run on layout run 010: electrical fails on those two ports
+       alone; listed in signoff/pending
+   * - L-4
+     - The top grid's stacked vias from the M2 rails and the staging macros'
+       M4 pins up to M7 kept the default cut pitch, so their V6 cuts stood
+       34 nm apart against the rule's 45 nm (101,866 errors).
+     - high
+     - The M6 to M7 cut pitch of 0.078 um on those connections too.
+     - top whole run on layout run 010: drc passes
+   * - L-5
+     - The staging SRAMs' clock pins went back onto the register tree one by
+       one, and from the second pin on the nearest leaf was the previous
+       SRAM's own clock buffer: all 16 pins hung on one chain of BUFx8 cells
+       (893 ps at SS at the last macro), and read data missed by 47.9 ps.
+     - high
+     - The top lists the tree's leaves once, before any pin goes back. The
+       quadrant's shared tree stage still chains 6 of its 64 pins, and gets
+       the same change with its next sign-off run.
+     - layout run 010: staging read data +92.0 ps at SS; flat hold passes
+   * - L-6
+     - Hold repair on estimated wires left more delay than the routed
+       layout needs on port paths (up to 13 cells, 430 ps at SS, on return
+       data inputs with 44 ps of hold to spare), and the tree stage balanced
+       the quadrants' clock pins on estimated wires too.
+     - medium
+     - The top's final stage recounts each quadrant's clock delay cells on
+       the extracted layout and takes out hold cells on paths that miss
+       setup while their worst hold in every mode keeps 10 ps, in up to two
+       ECO rounds.
+     - layout run 010: routed -170.7 ps to -1.4 ps; sign-off's slack check
+       still reads -22.2 ps on fill bus inputs, whose budget it counts from
+       a register 25.7 ps later than the flow's; listed in signoff/pending
    * - MT-1
      - The bench's ``bist_fault`` run faulted only macros 5, 38 and 70, so a
        collar whose fail flag never sets in any other macro passed.

@@ -101,5 +101,45 @@ Sign-off
 
 The quadrant's GDS changed only in its header, so its whole run was
 repeated on the same layout (``signoff run signoff/hrf_quad.toml -j 4
---record``). The top's whole run on this layout followed
-(``signoff run signoff/hailstone_rf.toml -j 6 --record``).
+--record`` at commit ee352df). It took 70 minutes and ended ``SIGNOFF PASS
+hrf_quad: 27 passed``, with setup +33.6 ps and hold +5.9 ps as before. The
+bench's workload now reads 989 and 126.1 mW, since the bench gained cases
+after the last record.
+
+The top's whole run on this layout (``signoff run signoff/hailstone_rf.toml
+-j 6 --record`` at commit a4bd7fb) passed drc, lvs, grid, ir, power,
+placement, macros, parasitics, corners, equiv, bench, gatesim, coverage,
+mutants and crossings, and failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 3476 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: ring_rst_n, sfu_ret_valid
+   FAIL  slack        52 of 54 items passed, 3477 s
+           fail setup/func/SS: -0.022224 ns (at least 0), fill_in_data[478] to u_fill.g_slice[6].data[46]$_DFF_P_/D; 123 of 20950 endpoints miss, by 0.529 ns in all
+           fail setup/mbist/SS: -0.022224 ns (at least 0), fill_in_data[478] to u_fill.g_slice[6].data[46]$_DFF_P_/D; 119 of 20945 endpoints miss, by 0.5233 ns in all
+   PASS  drc          3 of 3 items passed, 6007 s
+
+The two ports feed the top's own logic, not a quadrant, and the pin stage
+buffers only the ports at a quadrant pin. The slack miss is a gap between
+the flow and sign-off. On ``fill_in_data[478]`` the flow reads +12.2 ps.
+Sign-off times one corner a session, and its input budgets count from
+``u_sfu_buffer.g_entry[1].u_word.g_slice[7].bits[37]`` at 542.2 ps at SS,
+while the flow's session with both corners loaded picks the register
+nearest the mean at both, ``u_queue.head_info[3][12]``, at 516.5 ps. Its
+extraction also gives the path about 20 ps more.
+
+We tried the plain answer on the same routed database: the ECO aiming at
++25 ps, with hold cells taken out on every path under +25 ps and a 25 ps
+setup margin for the repair. It took out 1,838 and 948 hold cells and ended
+at -5.4 ps after one round and -10.3 ps after two, worse than the stage as
+committed, and was dropped. The next attempt is to time the ECO's setup
+against the slow corner's own reference register.
+
+Own checks on this layout: floorplan, scan chains, Vt mix and utilization
+pass (make check-targets); scan shift through all 72 chains and the
+four-state netlist run pass; port clocks pass flat (39.7 ps against
+41.7 ps); flat timing and the staging SRAM inputs (+5.5 ps against 40 ps)
+fail, as runs/flat_timing.rst gives. A CI rehearsal in a clean clone at
+commit 7caa82d passed all 18 steps and rebuilt both GDS files byte for
+byte.

@@ -13,13 +13,13 @@ is full: 16 chains per quadrant and 8 at the top.
 ![Routed top level: four quadrants (abstracts) at the corners and the spine](doc/layout/hailstone_rf.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS at full
-size, with clock trees, hold repair in every mode, detailed routing, an ECO
-stage on the extracted layout and the assembled top GDS. The quadrant's
-whole sign-off run ends in SIGNOFF PASS. The top's whole run fails drc
-(101,866 V6 spacing errors in the grid's stacked vias) and electrical (3,736
-ports wired straight to a quadrant pin with no buffer of the top's own).
-Its clocks, sdc, constrained, exceptions, levels and goals checks did not
-finish before the run was stopped, and the open items below remain.
+size, with clock trees, hold repair in every mode, detailed routing, ECO
+rounds on the extracted layout and the assembled top GDS, which a clean
+checkout rebuilds byte for byte. The quadrant's whole sign-off run ends in
+SIGNOFF PASS. The top's whole run on layout run 010 passes drc, lvs, ir,
+grid and the rest so far, and fails two checks: slack, at -22.2 ps on fill
+bus inputs, and electrical, on two ports without a buffer. The items below
+stay open.
 
 The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 196.992 x 259.200 um (51,060 um2, 62.9% at the floorplan) and the die
@@ -27,31 +27,32 @@ The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 
 ## Targets and measured results
 
-Layout figures are from layout run 009 (flow of commit d064897, RTL of
-271ae18), rebuilt from a clean build folder, and sign-off figures from the
-whole runs on that layout, recorded in runs/signoff.csv. Run names refer to
-runs/runs.rst.
+Layout figures are from layout run 010 (flow of commit 38cadab, RTL of
+271ae18; the quadrant's layout is that of run 009). Sign-off figures are
+from the whole runs on that layout: the quadrant's at commit ee352df, the
+top's at commit a4bd7fb. Both are recorded in runs/signoff.csv. Run names
+refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | sign-off slack passes at both levels (quadrant +33.6 ps); flow's final report quadrant +28.3 ps, top -0.5 ps on two l1_ret_data inputs | whole runs on run 009 | met at sign-off; the flow's own figure at the top is listed |
-| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps); flow quadrant +8.8 ps, top +10.0 ps | whole runs on run 009 | met |
-| port buffers | a buffer or pad at each port | quadrant passes; the top has 3,736 ports wired straight to a quadrant pin | top whole run on run 009 | **open** |
-| flat timing across both levels | every mode and corner | -20.4 ps setup at SS on the top's return inputs (1,523 endpoints), -8.3 ps hold at FF on l1_ret_ready and sfu_ret_ready; shift passes at SS | make flat-timing on run 009 | **open** |
-| port register skew | within 5% of the period or 30 ps of the mean | sign-off clocks passes at both levels; flat, 35 groups on the top side up to 48.5 ps against 41.7 ps | make check-port-clocks on run 009 | **open** flat |
-| functional SRAM paths | at least +40 ps at SS with collars | quadrant met; staging macros +1.4 ps in | own check on run 009 | **open** at the top |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.766%; top 1.52% (VDD), 1.67% (VSS) | whole runs on run 009 | met |
-| router DRC | none | 0 at both levels | run 009 | met |
-| DRC (kit deck) | nothing beyond a stock block | quadrant passes; top 101,866 V6 spacing errors in the grid's stacked vias | whole runs on run 009 | **open** at the top |
-| throughput | `bench_ipc_milli` at least 1000 | 985 | workload run at commit 28975ee | **open**, listed in signoff/pending |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +33.6 ps at sign-off; top -22.2 ps at sign-off (fill_in_data into the fill station, 123 endpoints), -1.4 ps in the flow's final report | whole runs on run 010 | **open** at the top |
+| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps); flow top +5.9 ps | whole runs on run 010 | met |
+| port buffers | a buffer or pad at each port | quadrant passes; the top misses on ring_rst_n and sfu_ret_valid | top whole run on run 010 | **open** |
+| flat timing across both levels | every mode and corner | hold passes in every session (+8.8 ps at FF); setup -5.6 ps at SS on 284 return-input endpoints | make flat-timing on run 010 | **open** setup |
+| port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, the largest offset is 39.7 ps against 41.7 ps | make check-port-clocks on run 010 | met flat |
+| functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +5.5 ps in, +92.0 ps out | own check on run 010 | **open** at the top |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%; top ir check passes | whole runs on run 010 | met |
+| router DRC | none | 0 at both levels | run 010 | met |
+| DRC (kit deck) | nothing beyond a stock block | passes at both levels | whole runs on run 010 | met |
+| throughput | `bench_ipc_milli` at least 1000 | 989 in the quadrant's run | quadrant whole run at ee352df | **open**, listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,668 synthesized | synthesis at 271ae18 | met |
-| SLVT share | at most 32% of cells | 16.8% (quadrant), 14.1% (top) | own checks on run 009 | met |
-| utilization | partitions start at 63% | 62.9% at the floorplan, 70.0% final | run 009 | met |
+| SLVT share | at most 32% of cells | 16.8% (quadrant), 29.9% (top), 18.3% assembled | make check-targets on run 010 | met |
+| utilization | partitions start at 63% | 62.9% at the floorplan, 70.0% final | run 010 | met |
 | outline | near-square, channels at most 10 um | die 554.688 x 527.040 um, channels 8.64 um | floorplan | met |
-| scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 and 964 flops; all 72 chains shift in simulation | own scan shift check on run 009 | met |
-| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 009 | met |
-| memory test | every fault caught and named by index | 72 of 72, and the bench's fault test now faults every macro | runs/bist_sweep.rst | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | pass at both levels; quadrant 100% and 100%; surviving mutants listed in runs/009-grid-and-partition-clocks.rst | whole runs on run 009 | met, survivors open |
+| scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 and 964 flops; all 72 chains shift in simulation | own scan shift check on run 010 | met |
+| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 010; CI rehearsal at 7caa82d | met |
+| memory test | every fault caught and named by index | 72 of 72, and the bench's fault test faults every macro | runs/bist_sweep.rst | met in RTL simulation |
+| mutants and coverage | 90% of lines and branches | pass at both levels; quadrant 100% and 100%; surviving mutants listed in runs/009-grid-and-partition-clocks.rst | whole runs on run 010 | met, survivors open |
 
 ## What is closed and what is open
 
@@ -59,25 +60,28 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) and the review
 table (doc/design_review.rst); the Murphi models; the RTL of both levels,
 now frozen; the self-checking testbench with its mutants and coverage; the
 constraints of the three modes; the full-size flow of both levels from
-synthesis to GDS (floorplan, grid, pins, scan swap and stitch, placement,
-clock trees with the SRAM clock pins on the register tree and the quadrant
-clock pins balanced to the top's mean, hold repair in func and shift at SS
-and FF, detailed routing, an ECO stage, fillers, the stream with the four
-quadrants merged into the top); the quadrant's views, one corner a session;
-the quadrant's whole sign-off (SIGNOFF PASS); the top's static drop; and the
-project's own checks (floorplan and scan, four-state runs of the RTL and the
-final netlists, scan shift through all 72 chains, SRAM paths, equivalence,
-flat timing, port clocks, IR split and the final targets), each seen to fail
-on a bad input.
+synthesis to GDS (floorplan, grid, pins with buffers at the quadrant pins,
+scan swap and stitch, placement, clock trees with the SRAM clock pins on
+the register tree's leaves and the quadrant clock pins balanced to the
+top's mean, hold repair in func and shift at SS and FF, detailed routing,
+ECO rounds that recount the quadrant clock delay and take out surplus hold
+cells, fillers, the stream with the four quadrants merged into the top);
+the quadrant's views, one corner a session; the quadrant's whole sign-off
+(SIGNOFF PASS); the top's grid (drc and ir pass); and the project's own
+checks (floorplan and scan, four-state runs of the RTL and the final
+netlists, scan shift through all 72 chains, SRAM paths, equivalence, flat
+timing, port clocks, IR split and the final targets), each seen to fail on
+a bad input.
 
-Open: the top grid's V6 spacing (the cut-pitch fix is known, but a top
-rebuilt with it came out with a different tree and -47.0 ps), the top's port
-buffers (a first trial that buffered every port wired
-to a quadrant fixed them and left -19.3 ps of setup on the south quadrants'
-operand outputs), flat timing and the port-register spread of the top's own
-tree, the top's staging SRAM input margin, the flow's -0.5 ps at the top,
-the surviving mutants, and the throughput goal. Each is a row in
-signoff/pending with its figure and cause.
+Open: the top's setup at sign-off (-22.2 ps on fill bus inputs, where the
+flow reads +12.2 ps on the same path, because sign-off counts the input
+budgets from a register 25.7 ps later at SS than the flow's two-corner
+session picks), the top's buffers on ring_rst_n and sfu_ret_valid, flat
+setup on the return inputs, the staging SRAM input margin, the flow's
+-1.4 ps at the top, the quadrant's tree stage, which still chains 6 of its
+64 SRAM clock pins (fixed at the top, left at the quadrant until its next
+sign-off run), the surviving mutants, and the throughput goal. Each miss is
+a row in signoff/pending with its figure and cause.
 
 ## Building and testing
 
