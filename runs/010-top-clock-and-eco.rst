@@ -109,7 +109,12 @@ after the last record.
 The top's whole run on this layout (``signoff run signoff/hailstone_rf.toml
 -j 6 --record`` at commit a4bd7fb) passed drc, lvs, grid, ir, power,
 placement, macros, parasitics, corners, equiv, bench, gatesim, coverage,
-mutants and crossings, and failed two checks:
+mutants, crossings, clocks, sdc, constrained, exceptions, routing and
+levels (26 checks), failed two and left the throughput goal open. It took
+3 h 50 min and ended ``SIGNOFF FAIL hailstone_rf (not signed off): 26
+passed; failed: slack, electrical; open: goals``. Hold passes at +9.1 ps;
+the static drop is 1.616% (``make check-ir-split`` gives 2.383% for both
+levels together, against 3%). The two failed checks:
 
 .. code-block:: text
 

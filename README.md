@@ -16,10 +16,11 @@ The design is **not signed off**. Both levels go from RTL to GDS at full
 size, with clock trees, hold repair in every mode, detailed routing, ECO
 rounds on the extracted layout and the assembled top GDS, which a clean
 checkout rebuilds byte for byte. The quadrant's whole sign-off run ends in
-SIGNOFF PASS. The top's whole run on layout run 010 passes drc, lvs, ir,
-grid and the rest so far, and fails two checks: slack, at -22.2 ps on fill
-bus inputs, and electrical, on two ports without a buffer. The items below
-stay open.
+SIGNOFF PASS. The top's whole run on layout run 010 ends in SIGNOFF FAIL:
+26 checks pass (drc, lvs, ir, grid, clocks, sdc, constrained, routing,
+levels and the rest), two fail (slack, at -22.2 ps on fill bus inputs, and
+electrical, on two ports without a buffer) and the throughput goal is open.
+The items below stay open.
 
 The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 196.992 x 259.200 um (51,060 um2, 62.9% at the floorplan) and the die
@@ -36,12 +37,12 @@ refer to runs/runs.rst.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +33.6 ps at sign-off; top -22.2 ps at sign-off (fill_in_data into the fill station, 123 endpoints), -1.4 ps in the flow's final report | whole runs on run 010 | **open** at the top |
-| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps); flow top +5.9 ps | whole runs on run 010 | met |
+| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps, top +9.1 ps); flow top +5.9 ps | whole runs on run 010 | met |
 | port buffers | a buffer or pad at each port | quadrant passes; the top misses on ring_rst_n and sfu_ret_valid | top whole run on run 010 | **open** |
 | flat timing across both levels | every mode and corner | hold passes in every session (+8.8 ps at FF); setup -5.6 ps at SS on 284 return-input endpoints | make flat-timing on run 010 | **open** setup |
 | port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, the largest offset is 39.7 ps against 41.7 ps | make check-port-clocks on run 010 | met flat |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +5.5 ps in, +92.0 ps out | own check on run 010 | **open** at the top |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%; top ir check passes | whole runs on run 010 | met |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%, top 1.616%, 2.383% together | whole runs on run 010; make check-ir-split | met |
 | router DRC | none | 0 at both levels | run 010 | met |
 | DRC (kit deck) | nothing beyond a stock block | passes at both levels | whole runs on run 010 | met |
 | throughput | `bench_ipc_milli` at least 1000 | 989 in the quadrant's run | quadrant whole run at ee352df | **open**, listed in signoff/pending |
