@@ -139,3 +139,7 @@ set final(block_clock_step) 21.7
 set final(hold_recovery_margin) 10
 set final(eco_rounds) 2
 set final(block_buffer) BUFx4_ASAP7_75t_SL
+# A buffer at each port that still meets logic, as at the pin stage; the
+# clocks and scan_en have trees of their own
+set final(port_buffer) BUFx4_ASAP7_75t_SL
+set final(unbuffered_ports) {clk ring_clk scan_en}
