@@ -137,7 +137,7 @@ set final(gate_cells) {ICGx*_ASAP7_75t_*}
 # A BUFx4 delay cell in front of a quadrant's clock pin, at SS
 set final(block_clock_step) 21.7
 set final(hold_recovery_margin) 10
-set final(eco_rounds) 2
+set final(eco_rounds) 3
 set final(block_buffer) BUFx4_ASAP7_75t_SL
 # A buffer at each port that still meets logic, as at the pin stage; the
 # clocks and scan_en have trees of their own
