@@ -211,3 +211,36 @@ shows at -1.4 ps. Flat, their budget counts from the mean of all 72,783
 registers (484.7 ps at SS) rather than the top's own, which costs about
 4 ps. The port clock check's largest offset is 39.7 ps against the 41.7 ps
 limit.
+
+Layout run 011
+--------------
+
+On the final layouts of layout run 011 (flow of commit 43322bb; the
+quadrant's layout is still that of run 009). The top's final stage now
+extracts in OpenROAD, as sign-off does, while the quadrant's SPEF comes
+from the router's own extraction, which reads less capacitance
+(tools/README.rst, Extraction). The sessions were therefore run twice: once
+on the SPEF files of the flow, and once with both levels extracted again in
+OpenROAD from their final DEF files (``scripts/extract_spef.tcl``), which
+``make flat-timing`` now does.
+
+==========================  ===============================  =====================================
+session                     flow's SPEF files                both levels from OpenROAD
+==========================  ===============================  =====================================
+func and mbist, SS, setup   passes, +1.0 ps                  -0.5 ps, 1 endpoint,
+                                                             ``q2_opnd_data[929]``
+func and mbist, FF, hold    passes, +3.5 ps                  passes, +8.7 ps
+shift, SS and FF            passes, hold +3.7 ps at FF       passes, hold +6.9 ps at FF
+into / out of quadrants,    +24.2 ps (into) / +1.0 ps (out)  +23.5 / -0.5 ps
+SS setup
+port clocks                 u_quad0 ``bist_fail``, 44.6 ps   u_quad0 ``bist_fail``, 44.1 ps
+                            over 41.7 ps                     over 41.7 ps
+==========================  ===============================  =====================================
+
+The return inputs of run 010 pass now. The one setup miss runs from a
+register in u_quad2, clocked at 552.8 ps at SS, through the top to its
+output port. The port clock miss is the u_quad0 side of ``bist_fail``:
+its 16 registers lie at 458.7 to 475.1 ps, where the top's mean, which
+the heavier extraction of the top moved to 502.9 ps, is 44.1 ps later.
+Run 010 read 39.7 ps on the same check with the lighter extraction on both
+levels. Both misses are listed in signoff/pending.

@@ -28,13 +28,21 @@ stamp_files = for file in $(1); do \
 level_netlist = $(LEVELS_DIR)/$(1).v
 level_spef    = $(LEVELS_DIR)/$(1).spef
 
-# The final stage's files are copied, so that all six sessions read the same
-# layout even if the flow writes a new one meanwhile.
+# The final stage's netlist is copied, so that all six sessions read the
+# same layout even if the flow writes a new one meanwhile. Its DEF is
+# extracted again in OpenROAD (scripts/extract_spef.tcl), so that both
+# levels come from the extractor that sign-off uses, whichever extraction
+# the flow took for the level.
+level_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(if $(filter hrf_quad,$(1)),$(KIT)/lef/fakeram_256x128.lef,$(KIT)/lef/fakeregfile_128x64.lef $(QUAD_VIEWS)/hrf_quad.lef)
 ifeq ($(LEVELS_STAGE),final)
-level_sources = $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef
+level_sources = $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).def
 level_prepare = for file in $(level_sources); do \
 	  test -f $$$$file || { echo "FAIL flat timing: $$$$file does not exist"; exit 1; }; done; \
-	  cp $(BUILD)/$(1)/final/$(1).v $(call level_netlist,$(1)) && cp $(BUILD)/$(1)/final/$(1).spef $(call level_spef,$(1))
+	  cp $(BUILD)/$(1)/final/$(1).v $(call level_netlist,$(1)) && rm -f $(call level_spef,$(1)) && \
+	  cd $(LEVELS_DIR) && LEFS="$(level_lefs)" DEF=$(BUILD)/$(1)/final/$(1).def KIT=$(KIT) SPEF_OUT=$(call level_spef,$(1)) \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit $(ROOT)/scripts/extract_spef.tcl > extract_$(1).log 2>&1 \
+	  && test -f $(call level_spef,$(1)) || { tail -n 20 extract_$(1).log; echo "FAIL flat timing: no SPEF of $(1)"; exit 1; }
 else
 level_sources = $(BUILD)/$(1)/$(LEVELS_STAGE)/$(1).odb
 level_prepare = test -f $(level_sources) || { echo "FAIL flat timing: $(level_sources) does not exist"; exit 1; }; \
@@ -49,7 +57,8 @@ $(LEVELS_DIR)/$(1).source.txt: FORCE
 	@mkdir -p $$(@D)
 	@$$(call stamp_files,$(level_sources),$$@)
 
-$(call level_netlist,$(1)) $(call level_spef,$(1)) &: $(LEVELS_DIR)/$(1).source.txt $(ROOT)/scripts/flat_timing.tcl
+$(call level_netlist,$(1)) $(call level_spef,$(1)) &: $(LEVELS_DIR)/$(1).source.txt $(ROOT)/scripts/flat_timing.tcl \
+	  $(ROOT)/scripts/extract_spef.tcl
 	@echo "flat timing: $(1) from the $(LEVELS_STAGE) stage"
 	@$(level_prepare)
 endef
