@@ -279,7 +279,21 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - layout run 010: routed -170.7 ps to -1.4 ps; sign-off's slack check
        still reads -22.2 ps on fill bus inputs, whose budget it counts from
        a register 25.7 ps later than the flow's; listed in signoff/pending
-   * - MT-1
+   * - L-7
+     - The flow judged the top's routed timing more kindly than sign-off:
+       +12.2 ps on ``fill_in_data[478]`` where sign-off read -22.2 ps. The
+       flow read the constraints before the SPEF, so the port budgets
+       counted from a register 14 ps before the extracted mean, and the
+       router's extraction gave the path's last net 15.1 fF where
+       sign-off's gave 17.5 fF.
+     - high
+     - The top's final stage extracts in OpenROAD with the kit's via
+       resistance, reads the constraints again after each SPEF, and
+       buffers the two ports that still met logic. The flat sessions
+       extract both levels the same way. The quadrant's own stages still
+       take the router's extraction.
+     - layout run 011: the flow reads +0.4 ps and +12.4 ps hold;
+       sign-off's result is in runs/011-top-extraction.rst
      - The bench's ``bist_fault`` run faulted only macros 5, 38 and 70, so a
        collar whose fail flag never sets in any other macro passed.
      - medium (test gap, RTL correct)

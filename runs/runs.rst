@@ -5,7 +5,7 @@ One row for each run that decided something. Stages: synthesis, placement
 (place), global route (groute), and the final stage with its GDS. Timing is
 at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty. Runs 001 to 006
 have ideal clocks, so their hold is before hold repair and they have no DRC
-count; runs 007 to 010 are timed on the extracted layout with the clock
+count; runs 007 to 011 are timed on the extracted layout with the clock
 trees, and their DRC column is the router's count on the final database.
 
 .. list-table::
@@ -213,9 +213,19 @@ trees, and their DRC column is the router's count on the final database.
      - 18 edges, 18 tracks (groute)
      - 0
      - 73 %, SLVT 29.9 %
+   * - `011 <011-top-extraction.rst>`_
+     - hailstone_rf
+     - 271ae18 / 43322bb
+     - final (GDS)
+     - +0.4 (after three ECO rounds; -171.4 routed), OpenROAD extraction
+     - 0
+     - +12.4
+     - as run 010 (same routed database)
+     - 0
+     - 73 %, SLVT 28.3 %
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 010 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 011 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
