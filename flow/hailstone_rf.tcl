@@ -128,10 +128,7 @@ set route(seed) 1
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Sign-off read layout run 011 2.4 ps worse than the flow (-2.0 against
-# +0.4 ps), since it picks the budgets' reference register at one corner
-# a session and the flow at both: the ECO aims 3 ps above zero.
-set final(setup_target) 3
+set final(setup_target) 0
 set final(hold_target) 0
 set final(setup_margin) 5
 set final(hold_margin) 5
@@ -139,10 +136,8 @@ set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t
 set final(gate_cells) {ICGx*_ASAP7_75t_*}
 # A BUFx4 delay cell in front of a quadrant's clock pin, at SS
 set final(block_clock_step) 21.7
-# Hold cells come out while the path's hold keeps this much; on layout run
-# 011 the flow's worst hold at FF equalled sign-off's (+12.4 ps)
-set final(hold_recovery_margin) 6
-set final(eco_rounds) 4
+set final(hold_recovery_margin) 10
+set final(eco_rounds) 3
 set final(block_buffer) BUFx4_ASAP7_75t_SL
 # A buffer at each port that still meets logic, as at the pin stage; the
 # clocks and scan_en have trees of their own

@@ -126,3 +126,31 @@ scan shift through all 72 chains, the four-state run of the final netlists
 and the top's equivalence with its RTL pass. The staging SRAM inputs keep
 10.1 ps against 40 ps (``make check-sram``, listed). Flat timing and port
 clocks fail by 0.5 ps and 2.4 ps, as runs/flat_timing.rst gives (listed).
+
+Tried and not kept: closing the last picoseconds in the ECO
+-----------------------------------------------------------
+
+Two further versions of the final stage ran on the same routed database,
+each in a build folder of its own:
+
+- Commit 7abec56: registers that miss setup at the end of a hold-cell run
+  that the staging macro shares are moved up the run as far as their own
+  hold allows (5 and then 3 such moves), the ECO aims at +3 ps, runs up to
+  four rounds, and takes hold cells out while 6 ps of hold remain (the
+  flow's +12.4 ps had equalled sign-off's). A first trial with 10 ps of
+  hold margin ended at +0.2 ps; with 6 ps the flow read +1.6 ps setup and
+  +12.3 ps hold. ``signoff run --only slack,electrical`` on it read
+  -2.5 ps (69 endpoints, TNS -50.5 ps) on ``l1_ret_data[314]`` through two
+  HB4 cells shared with the macro: sign-off's budget register
+  (``u_queue.g_entry[16].u_info.g_slice[0].bits[7]``, 543.4 ps) lay 4.0 ps
+  after the flow's (``u_fill.g_slice[4].data[5]``, 539.4 ps).
+- The same with the ECO aiming at +8 ps: each round took out 166 to 279
+  more hold cells, and the reroutes left the flow at -1.2 ps after four
+  rounds. It was stopped before sign-off.
+
+Neither beat run 011 at sign-off (-2.0 ps), so the committed stage is run
+011's. What remains is the budgets' reference register: the flow reads the
+constraints with both corners loaded, and the register nearest the mean at
+both lies 2.8 to 4.0 ps before the one that sign-off's slow-corner session
+picks. Timing the ECO's setup in a session of the slow corner alone is the
+next step.

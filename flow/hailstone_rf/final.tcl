@@ -385,98 +385,6 @@ proc buffer_bare_ports {cell skip} {
   puts "ports buffered here: [llength $bare] ([join $bare {, }])"
 }
 
-# Loads taken off shared hold cells
-# A return data input feeds its return buffer register and, through a run
-# of hold cells put there for the staging macro's hold time, the macro's
-# write data; the register's D pin often hangs at the end of that run. On
-# layout run 011 sign-off's worst path, sfu_ret_data[272], passed three
-# HB3 cells (250 ps) shared with the macro. Where a path that misses setup
-# ends on a net driven by a hold cell that drives other loads as well, its
-# endpoint moves up the run to the output of an earlier cell, as far as its
-# own worst hold, in every mode, keeps the margin. It stays behind at
-# least one cell, so that no port meets the register directly.
-proc endpoint_hold {pin} {
-  set worst {}
-  foreach mode $::design(timing_modes) {
-    set_mode $mode
-    set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
-    if {$path ne ""} {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  set_mode [lindex $::design(timing_modes) 0]
-  return $worst
-}
-
-proc retap_shared_loads {target margin} {
-  set block [ord::get_db_block]
-  set paths [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
-  set moved 0
-  set seen {}
-  foreach path $paths {
-    set end_pin_object [get_property $path endpoint]
-    set end [get_full_name $end_pin_object]
-    if {![regexp {^(.*)/([^/]+)$} $end -> end_cell end_pin]} {
-      continue
-    }
-    set end_inst [$block findInst $end_cell]
-    if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$end_inst findITerm $end_pin]
-    set net [$iterm getNet]
-    # the run of hold cells that ends on the endpoint's net, last first
-    set run {}
-    set driver [driver_of $net]
-    while {$driver ne "NULL" && [is_hold_cell [$driver getInst]]} {
-      lappend run [$driver getInst]
-      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
-    }
-    if {[llength $run] < 2 || [net_loads $net] < 2 || [[lindex $run 0] getName] in $seen} {
-      continue
-    }
-    lappend seen [[lindex $run 0] getName]
-    set hold [endpoint_hold $end_pin_object]
-    if {$hold eq ""} {
-      continue
-    }
-    lassign [hold_through [lmap cell $run { $cell getName }]] worst delay
-    # skip cells from the end while the endpoint's hold lasts, keeping the
-    # first cell of the run
-    set budget [expr {$hold - $margin}]
-    set skipped 0
-    set cut 0.0
-    foreach cell [lrange $run 0 end-1] {
-      if {![dict exists $delay [$cell getName]]} {
-        break
-      }
-      set cell_delay [dict get $delay [$cell getName]]
-      if {$cut + $cell_delay > $budget} {
-        break
-      }
-      set cut [expr {$cut + $cell_delay}]
-      incr skipped
-    }
-    if {$skipped == 0} {
-      continue
-    }
-    set new_net [[[lindex $run [expr {$skipped - 1}]] findITerm A] getNet]
-    set held [$end_inst isDoNotTouch]
-    $end_inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $new_net
-    $end_inst setDoNotTouch $held
-    lappend ::eco_nets [$net getName] [$new_net getName]
-    incr moved
-    puts [format "%s: moved ahead of %d of %d hold cells (%.1f ps), its hold %.1f ps" \
-      $end $skipped [llength $run] $cut $hold]
-  }
-  puts "endpoints taken off shared hold cells: $moved"
-}
-
 # ECO rounds
 # Only while the extracted layout misses: the repair moves and adds cells,
 # whose nets are then routed again around the standing wires.
@@ -502,7 +410,6 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   if {$setup_miss} {
     retune_block_clocks $final(setup_target) $final(block_clock_step)
     recover_hold_cells $final(setup_target) $final(hold_recovery_margin)
-    retap_shared_loads $final(setup_target) $final(hold_recovery_margin)
   }
   unset_dont_use $final(hold_cells)
   unset_dont_use $final(gate_cells)
