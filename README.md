@@ -16,11 +16,11 @@ The design is **not signed off**. Both levels go from RTL to GDS at full
 size, with clock trees, hold repair in every mode, detailed routing, ECO
 rounds on the extracted layout and the assembled top GDS, which a clean
 checkout rebuilds byte for byte. The quadrant's whole sign-off run ends in
-SIGNOFF PASS. The top's whole run on layout run 010 ends in SIGNOFF FAIL:
-26 checks pass (drc, lvs, ir, grid, clocks, sdc, constrained, routing,
-levels and the rest), two fail (slack, at -22.2 ps on fill bus inputs, and
-electrical, on two ports without a buffer) and the throughput goal is open.
-The items below stay open.
+SIGNOFF PASS. The top's whole run on layout run 011 misses setup by
+2.0 ps at SS on return data inputs (listed as open), and its electrical
+check passes every item but failed on a pending row left from run 010,
+which has gone since; the throughput goal is open. The items below stay
+open.
 
 The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 196.992 x 259.200 um (51,060 um2, 62.9% at the floorplan) and the die
@@ -28,32 +28,33 @@ The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
 
 ## Targets and measured results
 
-Layout figures are from layout run 010 (flow of commit 38cadab, RTL of
-271ae18; the quadrant's layout is that of run 009). Sign-off figures are
-from the whole runs on that layout: the quadrant's at commit ee352df, the
-top's at commit a4bd7fb. Both are recorded in runs/signoff.csv. Run names
+Layout figures are from layout run 011 (flow of commit 43322bb, whose
+layout scripts the current commit keeps; RTL of 271ae18; the quadrant's
+layout is that of run 009). Sign-off figures are from the whole runs: the
+quadrant's at commit ee352df on that quadrant layout, the top's at commit
+43322bb on layout run 011. Both are recorded in runs/signoff.csv. Run names
 refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +33.6 ps at sign-off; top -22.2 ps at sign-off (fill_in_data into the fill station, 123 endpoints), -1.4 ps in the flow's final report | whole runs on run 010 | **open** at the top |
-| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps, top +9.1 ps); flow top +5.9 ps | whole runs on run 010 | met |
-| port buffers | a buffer or pad at each port | quadrant passes; the top misses on ring_rst_n and sfu_ret_valid | top whole run on run 010 | **open** |
-| flat timing across both levels | every mode and corner | hold passes in every session (+8.8 ps at FF); setup -5.6 ps at SS on 284 return-input endpoints | make flat-timing on run 010 | **open** setup |
-| port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, the largest offset is 39.7 ps against 41.7 ps | make check-port-clocks on run 010 | met flat |
-| functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +5.5 ps in, +92.0 ps out | own check on run 010 | **open** at the top |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | quadrant +33.6 ps at sign-off; top -2.0 ps at sign-off (sfu_ret_data into the return buffers, 76 endpoints, TNS -68.5 ps), +0.4 ps in the flow's final report | whole runs; layout run 011 | **open** at the top |
+| hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps, top +12.4 ps); flow top +12.4 ps | whole runs; layout run 011 | met |
+| port buffers | a buffer or pad at each port | every electrical item passes at both levels | whole runs; top on run 011 | met |
+| flat timing across both levels | every mode and corner | both levels extracted by OpenROAD: hold passes in every session (+6.9 ps at FF); setup -0.5 ps on one endpoint, q2_opnd_data[929] | make flat-timing on run 011 | **open** setup |
+| port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, u_quad0 bist_fail lies 44.1 ps from the top's mean against 41.7 ps | make check-port-clocks on run 011 | **open** flat |
+| functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +10.1 ps in, +94.5 ps out | make check-sram on run 011 | **open** at the top |
 | static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%, top 1.616%, 2.383% together | whole runs on run 010; make check-ir-split | met |
-| router DRC | none | 0 at both levels | run 010 | met |
-| DRC (kit deck) | nothing beyond a stock block | passes at both levels | whole runs on run 010 | met |
-| throughput | `bench_ipc_milli` at least 1000 | 989 in the quadrant's run | quadrant whole run at ee352df | **open**, listed in signoff/pending |
+| router DRC | none | 0 at both levels | run 011 | met |
+| DRC (kit deck) | nothing beyond a stock block | passes at both levels | whole runs; top on run 011 | met |
+| throughput | `bench_ipc_milli` at least 1000 | 989 in both levels' runs | whole runs | **open**, listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,668 synthesized | synthesis at 271ae18 | met |
-| SLVT share | at most 32% of cells | 16.8% (quadrant), 29.9% (top), 18.3% assembled | make check-targets on run 010 | met |
-| utilization | partitions start at 63% | 62.9% at the floorplan, 70.0% final | run 010 | met |
+| SLVT share | at most 32% of cells | 16.8% (quadrant), 28.3% (top), 18.2% assembled | make check-targets on run 011 | met |
+| utilization | partitions start at 63% | 62.9% at the floorplan, 70.0% final | run 011 | met |
 | outline | near-square, channels at most 10 um | die 554.688 x 527.040 um, channels 8.64 um | floorplan | met |
-| scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 and 964 flops; all 72 chains shift in simulation | own scan shift check on run 010 | met |
-| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 010; CI rehearsal at 7caa82d | met |
+| scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 and 964 flops; all 72 chains shift in simulation | own scan shift check on run 011 | met |
+| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 011; make equiv; CI rehearsal at 43322bb | met |
 | memory test | every fault caught and named by index | 72 of 72, and the bench's fault test faults every macro | runs/bist_sweep.rst | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | pass at both levels; quadrant 100% and 100%; surviving mutants listed in runs/009-grid-and-partition-clocks.rst | whole runs on run 010 | met, survivors open |
+| mutants and coverage | 90% of lines and branches | pass at both levels; quadrant 100% and 100%; surviving mutants listed in runs/009-grid-and-partition-clocks.rst | whole runs; top on run 011 | met, survivors open |
 
 ## What is closed and what is open
 
@@ -65,24 +66,29 @@ synthesis to GDS (floorplan, grid, pins with buffers at the quadrant pins,
 scan swap and stitch, placement, clock trees with the SRAM clock pins on
 the register tree's leaves and the quadrant clock pins balanced to the
 top's mean, hold repair in func and shift at SS and FF, detailed routing,
-ECO rounds that recount the quadrant clock delay and take out surplus hold
-cells, fillers, the stream with the four quadrants merged into the top);
+ECO rounds on the top that extract as sign-off does, recount the quadrant
+clock delay, take out surplus hold cells and buffer bare ports, fillers,
+the stream with the four quadrants merged into the top);
 the quadrant's views, one corner a session; the quadrant's whole sign-off
-(SIGNOFF PASS); the top's grid (drc and ir pass); and the project's own
+(SIGNOFF PASS); the top's grid, port buffers, hold, clocks and
+constraints at sign-off; and the project's own
 checks (floorplan and scan, four-state runs of the RTL and the final
 netlists, scan shift through all 72 chains, SRAM paths, equivalence, flat
 timing, port clocks, IR split and the final targets), each seen to fail on
 a bad input.
 
-Open: the top's setup at sign-off (-22.2 ps on fill bus inputs, where the
-flow reads +12.2 ps on the same path, because sign-off counts the input
-budgets from a register 25.7 ps later at SS than the flow's two-corner
-session picks), the top's buffers on ring_rst_n and sfu_ret_valid, flat
-setup on the return inputs, the staging SRAM input margin, the flow's
--1.4 ps at the top, the quadrant's tree stage, which still chains 6 of its
-64 SRAM clock pins (fixed at the top, left at the quadrant until its next
-sign-off run), the surviving mutants, and the throughput goal. Each miss is
-a row in signoff/pending with its figure and cause.
+Open: the top's setup at sign-off (-2.0 ps on return data inputs into the
+return buffers, through hold cells shared with the staging SRAMs' write
+data; the flow reads +0.4 ps, because it picks the budgets' reference
+register with both corners loaded, 2.8 to 4.0 ps before the one that
+sign-off's slow-corner session picks), the staging SRAM input margin
+(10.1 ps against 40 ps), flat setup (-0.5 ps on one quadrant output) and
+flat port clocks (2.4 ps over on u_quad0 bist_fail), the throughput goal,
+the surviving mutants, and two flow items left at the quadrant until its
+next sign-off run: its tree stage still chains 6 of its 64 SRAM clock pins,
+and its stages still take the router's extraction, which reads less
+capacitance than sign-off's (tools/README.rst, Extraction). Each miss is a
+row in signoff/pending with its figure and cause.
 
 ## Building and testing
 
@@ -106,5 +112,6 @@ folder.
 
 The project needs the installed `signoff` command (the sign-off), the four
 tools named in tools/README.rst, which also says which tool runs each step,
-OpenROAD and KLayout (pictures and the GDS stream), Verilator, and rumur for
+OpenROAD (the top's final extraction, the flat checks' extraction and the
+pictures), KLayout (the GDS stream), Verilator, and rumur for
 `make model`.
