@@ -101,7 +101,12 @@ Sign-off
 --------
 
 The top's whole run on this layout (``signoff run signoff/hailstone_rf.toml
--j 6 --record`` at commit 43322bb) read:
+-j 6 --record`` at commit 43322bb) took 4 h 11 min and ended ``SIGNOFF FAIL
+hailstone_rf (not signed off): 26 passed; failed: electrical; open: slack,
+goals``. drc, lvs, ir (1.616%; ``make check-ir-split`` gives 2.383% with
+the quadrant), grid, clocks, sdc, constrained, exceptions, routing, power,
+equiv, gatesim, mutants and the rest passed; the goal is the throughput
+(989 against 1000). The two checks that did not pass:
 
 .. code-block:: text
 
@@ -154,3 +159,8 @@ constraints with both corners loaded, and the register nearest the mean at
 both lies 2.8 to 4.0 ps before the one that sign-off's slow-corner session
 picks. Timing the ECO's setup in a session of the slow corner alone is the
 next step.
+
+A CI rehearsal in a clean clone at commit 7a3d900, whose layout scripts are
+those of 43322bb, passed all 18 steps and rebuilt both GDS files byte for
+byte equal to this layout's (top ``ac6afc5f...``, quadrant
+``f197e5f3...``).

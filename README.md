@@ -16,10 +16,11 @@ The design is **not signed off**. Both levels go from RTL to GDS at full
 size, with clock trees, hold repair in every mode, detailed routing, ECO
 rounds on the extracted layout and the assembled top GDS, which a clean
 checkout rebuilds byte for byte. The quadrant's whole sign-off run ends in
-SIGNOFF PASS. The top's whole run on layout run 011 misses setup by
-2.0 ps at SS on return data inputs (listed as open), and its electrical
-check passes every item but failed on a pending row left from run 010,
-which has gone since; the throughput goal is open. The items below stay
+SIGNOFF PASS. The top's whole run on layout run 011 ends in SIGNOFF FAIL
+with 26 checks passed: it misses setup by 2.0 ps at SS on return data
+inputs (listed as open), and its electrical check passes every item but
+failed on a pending row left from run 010, which has gone since; the
+throughput goal is open. The items below stay
 open.
 
 The RTL is frozen at commit 271ae18 (runs/rtl_freeze.rst): the quadrant is
@@ -43,7 +44,7 @@ refer to runs/runs.rst.
 | flat timing across both levels | every mode and corner | both levels extracted by OpenROAD: hold passes in every session (+6.9 ps at FF); setup -0.5 ps on one endpoint, q2_opnd_data[929] | make flat-timing on run 011 | **open** setup |
 | port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, u_quad0 bist_fail lies 44.1 ps from the top's mean against 41.7 ps | make check-port-clocks on run 011 | **open** flat |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +10.1 ps in, +94.5 ps out | make check-sram on run 011 | **open** at the top |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%, top 1.616%, 2.383% together | whole runs on run 010; make check-ir-split | met |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%, top 1.616%, 2.383% together | whole runs; top on run 011; make check-ir-split | met |
 | router DRC | none | 0 at both levels | run 011 | met |
 | DRC (kit deck) | nothing beyond a stock block | passes at both levels | whole runs; top on run 011 | met |
 | throughput | `bench_ipc_milli` at least 1000 | 989 in both levels' runs | whole runs | **open**, listed in signoff/pending |
@@ -52,7 +53,7 @@ refer to runs/runs.rst.
 | utilization | partitions start at 63% | 62.9% at the floorplan, 70.0% final | run 011 | met |
 | outline | near-square, channels at most 10 um | die 554.688 x 527.040 um, channels 8.64 um | floorplan | met |
 | scan | 16 chains a quadrant and 8 at the top, within 10% | 1,018 to 1,025 and 964 flops; all 72 chains shift in simulation | own scan shift check on run 011 | met |
-| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 011; make equiv; CI rehearsal at 43322bb | met |
+| equivalence | last CI netlist equal to the RTL, scan off | equal at both levels | sign-off equiv on run 011; make equiv; CI rehearsals at 43322bb and 7a3d900 | met |
 | memory test | every fault caught and named by index | 72 of 72, and the bench's fault test faults every macro | runs/bist_sweep.rst | met in RTL simulation |
 | mutants and coverage | 90% of lines and branches | pass at both levels; quadrant 100% and 100%; surviving mutants listed in runs/009-grid-and-partition-clocks.rst | whole runs; top on run 011 | met, survivors open |
 
