@@ -42,7 +42,7 @@ refer to runs/runs.rst.
 | hold at SS and FF, every mode | 8 ps uncertainty | sign-off passes at both levels (quadrant +5.9 ps, top +12.4 ps); flow top +12.4 ps | whole runs; layout run 011 | met |
 | port buffers | a buffer or pad at each port | every electrical item passes at both levels | whole runs; top on run 011 | met |
 | flat timing across both levels | every mode and corner | both levels extracted by OpenROAD: hold passes in every session (+6.9 ps at FF); setup -0.5 ps on one endpoint, q2_opnd_data[929] | make flat-timing on run 011 | **open** setup |
-| port register skew | within 5% of the period or 30 ps of the mean | quadrant clocks check passes; flat, u_quad0 bist_fail lies 44.1 ps from the top's mean against 41.7 ps | make check-port-clocks on run 011 | **open** flat |
+| port register skew | within 5% of the period or 30 ps of the mean | sign-off's clocks check passes at both levels (top on run 011); flat, u_quad0 bist_fail lies 44.1 ps from the top's mean against 41.7 ps | whole runs; make check-port-clocks on run 011 | **open** flat |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant +62.6 ps in, +85.3 ps out; staging macros +10.1 ps in, +94.5 ps out | make check-sram on run 011 | **open** at the top |
 | static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.767%, top 1.616%, 2.383% together | whole runs; top on run 011; make check-ir-split | met |
 | router DRC | none | 0 at both levels | run 011 | met |
