@@ -1,62 +1,92 @@
 #!/usr/bin/env bash
-# The checks of every landing, in order; each one's verdict is counted.
+# The checks of every landing; each one's verdict is counted.
+#
+# Two lanes run side by side on a pinned share of the cores: the function
+# checks on FUNCTION_THREADS and the layout of both levels on THREADS. The
+# checks of the routed databases follow, in parallel, once the layout is done.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+status_dir="$out/status"
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
+threads="${THREADS:-8}"
+function_threads="${FUNCTION_THREADS:-4}"
 
 step() {
     local name="$1"
     shift
-    local log="$out/${name// /_}.log"
+    local tag="${name// /_}"
+    local log="$out/$tag.log"
     local start=$SECONDS
     echo "ci: $name"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "passed $((SECONDS - start))" >"$status_dir/$tag"
         echo "ci: $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAILED $((SECONDS - start))" >"$status_dir/$tag"
         echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log"
     fi
 }
 
-# RTL, bench and the locked limits at each level
-step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants,coverage -j "${THREADS:-8}" --out "$out/signoff-quad-function"
-step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants,coverage -j "${THREADS:-8}" --out "$out/signoff-top-function"
+# RTL, bench and the locked limits at each level, and the four-state run of the RTL
+function_lane() {
+    step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants,coverage -j "$function_threads" --out "$out/signoff-quad-function"
+    step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants,coverage -j "$function_threads" --out "$out/signoff-top-function"
+    step "four-state" make four-state four-state-selftest
+}
 
 # Full-size flow through detailed routing and the GDS of each level
 # The top is synthesized inside its layout, once the quadrant's slow view
 # exists, as make builds it from a clean tree.
-step "quad synthesis" make synth-hrf_quad THREADS="${THREADS:-8}"
-step "quad layout" make quad THREADS="${THREADS:-8}"
-step "quad early" signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out "$out/signoff-quad-early"
-step "quad routed" scripts/check_routed.py hrf_quad
-step "top layout" make top THREADS="${THREADS:-8}"
-step "top early" signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out "$out/signoff-top-early"
-step "top routed" scripts/check_routed.py hailstone_rf
-step "routed check selftest" make check-routed-selftest
-step "equivalence" make equiv equiv-selftest
+layout_lane() {
+    step "quad synthesis" make synth-hrf_quad THREADS="$threads"
+    step "quad layout" make quad THREADS="$threads"
+    step "top layout" make top THREADS="$threads"
+}
 
-# Floorplan and scan targets of the placed design
-step "floorplan check" make check-floorplan
+function_lane &
+layout_lane &
+wait
 
-# Own checks of the final netlists: four-state runs, scan shift, SRAM paths
-step "four-state" make four-state four-state-selftest
-step "four-state netlist" make four-state-netlist
-step "scan shift" make scan-shift scan-shift-selftest
-step "sram paths quad" make check-sram-hrf_quad
-# The top's SRAM inputs miss the 40 ps target, a miss the pending list names.
-step "sram paths top" bash -c 'make check-sram-hailstone_rf || grep -q "^sram-paths-hailstone_rf " signoff/pending'
-step "sram paths selftest" make check-sram-selftest
+# Checks of the placed and routed databases and their netlists, four at a time
+# A miss of the top's SRAM input target passes only while signoff/pending lists it.
+routed_checks=(
+    "quad early|signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out $out/signoff-quad-early"
+    "top early|signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out $out/signoff-top-early"
+    "quad routed|scripts/check_routed.py hrf_quad"
+    "top routed|scripts/check_routed.py hailstone_rf"
+    "routed check selftest|make check-routed-selftest"
+    "equivalence|make equiv equiv-selftest"
+    "floorplan check|make check-floorplan"
+    "four-state netlist|make four-state-netlist"
+    "scan shift|make scan-shift scan-shift-selftest"
+    "sram paths quad|make check-sram-hrf_quad"
+    "sram paths top|make check-sram-hailstone_rf || grep -q '^sram-paths-hailstone_rf ' signoff/pending"
+    "sram paths selftest|make check-sram-selftest"
+)
+running=0
+for entry in "${routed_checks[@]}"; do
+    step "${entry%%|*}" bash -c "${entry#*|}" &
+    running=$((running + 1))
+    if [ "$running" -ge 4 ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
 
-for name in "${failures[@]}"; do
-    echo "ci: failed: $name"
+passed=0
+failed=0
+for file in "$status_dir"/*; do
+    if grep -q '^passed' "$file"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "ci: failed: $(basename "$file" | tr _ ' ')"
+    fi
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -50,8 +50,8 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha2
 	@{ $(settings); cat $(flow_common) $$(call stage_script,$(1),$(2)) \
 	  $(if $(3),$(BUILD)/$(1)/$(3)/inputs.sha256) $(6) $(wildcard $(PNR_HOOKS)/$(1)/$(2).tcl) \
 	  $(if $(filter $(2),$(TIMED)),$(wildcard $(5)/*.sdc)); } \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  | sha256sum > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256 $(if $(3),$(BUILD)/$(1)/$(3)/$(1).odb) $(6)
 	$$(call run_stage,$(1),$(2),$(4),$(5))
@@ -68,8 +68,8 @@ QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(QUAD).lef $(foreach corner,slow typical fast,
 $(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/final/inputs.sha256
 	@mkdir -p $(@D)
 	@{ $(call settings,$(QUAD),views); cat $(flow_common) $(FLOW_DIR)/$(QUAD)/views.tcl \
-	  $(BUILD)/$(QUAD)/final/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  $(BUILD)/$(QUAD)/final/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 view_name = $(if $(filter %.lef,$(1)),lef,$(patsubst $(QUAD)_%.lib,%,$(notdir $(1))))
 

@@ -22,8 +22,8 @@ PRE_TREE_STAGES := floorplan macros grid pins scan_swap global_place scan_stitch
 # stamp of each source file's size and time stands in for it.
 stamp_files = for file in $(1); do \
 	  if [ -f $$file ]; then stat -c '%n %s %Y' $$file; else echo "$$file missing"; fi; \
-	done > $(2).new; \
-	if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+	done > $(2).new.$$$$; \
+	if cmp -s $(2).new.$$$$ $(2); then rm $(2).new.$$$$; else mv $(2).new.$$$$ $(2); fi
 
 level_netlist = $(LEVELS_DIR)/$(1).v
 level_spef    = $(LEVELS_DIR)/$(1).spef
