@@ -114,12 +114,34 @@ Collectors and dispatch
 
 A descriptor goes to the free collector that last served the same warp, if that
 one is free, and otherwise to the lowest-numbered free collector. Keeping a warp
-on its own collector keeps its reuse latches. ``disp_ready`` is registered and
-is high only when the next descriptor is sure to find a free collector in the
-following cycle, so a descriptor never waits in the port register. The rule
-counts the collectors that will be free and adds one when some busy collector
-will surely issue in that cycle. The exact terms are in
-*Hailstone-RF interface*, section "Dispatch".
+on its own collector keeps its reuse latches. A collector that issues in the
+allocation cycle counts as free for both choices, since it can take the new
+descriptor in that cycle (see "Pipeline").
+
+``disp_ready`` is registered and is high only when the next descriptor is sure
+to find a collector in the cycle after it is taken, so a descriptor never waits
+in the port register. The rule is a count made at the end of each cycle for the
+next one. We start from the collectors that will be free at the start of the
+next cycle. To those we add every collector whose instruction has not issued
+yet and has had each of its sources granted or hit by the end of the current
+cycle, because each of them is ready to issue within two cycles, and while any
+collector is ready one of them issues. We then take one off when ``disp_ready``
+is high in the current cycle, because the descriptor taken in this cycle may
+use one of the collectors just counted. ``disp_ready`` is high in the next
+cycle when at least one remains. The exact terms are in *Hailstone-RF
+interface*, section "Dispatch".
+
+A bare test of whether some collector has all its sources granted is not
+enough. At two collectors a collector granted two cycles ahead issues in the
+cycle after next and is already promised to the descriptor taken in the
+current cycle, so the next descriptor would find no collector. Counting the
+granted collectors one by one and charging the current cycle's descriptor
+against them closes that hole, and it is also what lets two collectors reach
+two thirds of an instruction a cycle. Because the count needs the grants of
+the current cycle, it sits behind the arbitration loop and must meet timing
+there. A descriptor queue at the port is not used instead, because a
+descriptor waiting in it would escape the writeback clear and the write-hold
+rules (RV-2 in the design review).
 
 Compiler reuse flags work per slot. When an instruction issues, slot ``s``
 keeps its value latched, tagged with source ``s``'s register, only if the
@@ -166,14 +188,50 @@ instruction moves as follows.
 
 That is five cycles against the limit of six. Bank arbitration, the grant and
 the slot-state update form one single-cycle loop, so the arbiters are placed
-centrally to the sixteen macros that they drive. The spare cycle may buy a
-registered bank address if placed timing needs one. The crossbar gets no stage
-of its own. An instruction whose sources all hit, or are not valid, is ready in
-cycle 2 and may issue in that cycle.
+centrally to the sixteen macros that they drive. The crossbar gets no stage
+of its own, and the bank address is not registered. The spare sixth cycle is
+deliberately left unused. A registered bank address would move the bank read
+to cycle 4, so the collector would again be held for four cycles, and the
+grants that the ready count reads would come a cycle later. The quadrant's
+SRAM input paths must therefore keep their 40 ps of setup slack at SS with the
+collars, the hold cells and the ready count's load on the grant nets (RV-3 in
+the design review). An instruction whose sources all hit, or are not valid, is
+ready in cycle 2 and may issue in that cycle.
 
-A collector is free in its allocation cycle, busy in cycles 2 to 4, and free
-again in cycle 5. It therefore serves one instruction every four cycles when it
-meets no conflict.
+A collector is allocated in cycle 1 and holds the instruction in cycles 2 to
+4. In its issue cycle, cycle 4, it can already take the next descriptor, so
+without conflicts it serves one instruction every three cycles. The issue
+cycle is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - leaving instruction
+     - new instruction (taken at the pins in cycle 3)
+   * - 4
+     - issue select, the output mux reads its slots and tag, and the operand
+       output register loads at the end of the cycle
+     - allocation, reuse compare and bank requests, registered at the end of
+       the cycle
+   * - 5
+     - operands at the pins
+     - arbitration, the earliest grant
+   * - 6
+     -
+     - the earliest slot load, at the end of the cycle
+
+The old operands have left the slots before any new read data arrives, so the
+slots need no second copy. A slot whose source hits in cycle 4 simply keeps the
+value that the leaving instruction latched. The reuse compare in cycle 4 sees
+the latches that the leaving instruction arms as it issues, that is its sources
+and its reuse flags after any clear. A write in a write port register in cycle
+4 therefore acts on both instructions as in any other cycle. It clears the
+leaving instruction's pending reuse flag on its register, so no latch is armed
+on it, and the cancel term of the compare makes the new instruction miss and
+read the bank after the write. The outcomes for each acceptance cycle of the
+write are listed in *Hailstone-RF interface*, section "Dispatch".
 
 Banks and the write buffer
 --------------------------
@@ -236,68 +294,103 @@ buffer for many cycles after ``l1_ret`` or ``sfu_ret`` took it.
 Collector count and throughput
 ------------------------------
 
-Collectors are the quadrant's sizing parameter. Because a collector occupies
-four cycles, a quadrant reaches one instruction a cycle only when four
-collectors rotate and each warp comes back to the collector that holds its
-latches. Fewer collectors than warps in rotation lose the latches, so source 0
-misses and three bank reads are needed. When source 0's bank meets the bank of
-source 1 or 2, which happens half of the time with random banks, the collector
-needs a fifth cycle.
+Collectors are the quadrant's sizing parameter. A collector without conflicts
+serves one instruction every three cycles, because it takes its next
+descriptor in its issue cycle. Four collectors can therefore serve 4/3 of an
+instruction a cycle, a third more than one descriptor a cycle brings, and a
+one-cycle stall of one instruction (a read that waits for a buffered write to
+its register, or a full port-0 buffer) no longer costs a dispatch.
+
+Whether source 0 hits depends on the warp that a collector last served. When
+every collector is kept busy, collectors are taken in the order in which they
+issue, so a descriptor takes the collector of the descriptor ``COLLECTORS``
+places before it. That collector last served the same warp when the number of
+warps in rotation divides ``COLLECTORS``. Otherwise source 0 misses and the
+instruction needs three bank reads. Source 0's bank is then one of the two
+banks of sources 1 and 2 half of the time, which costs a second grant cycle, so
+the collector is held for 3.5 cycles on average. At two collectors and two
+warps the ready count lets in two descriptors every three cycles, each warp
+comes back to its own collector in that collector's issue cycle, and source 0
+hits.
+
+The expected figures below are the lesser of one instruction a cycle and the
+collectors divided by the average period. They leave out reads of different
+collectors that meet at one bank, which only the cases with misses see often,
+so those figures are upper bounds. The first-pass column was measured on the
+earlier pipeline, in which a collector was held for four cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 20 40
+   :widths: 13 11 12 12 22 15 15
 
    * - ``COLLECTORS``
-     - warps in rotation
-     - instructions a cycle
-     - reason
+     - warps
+     - source 0
+     - period
+     - expected instructions a cycle
+     - first pass
+     - measured
    * - 4
      - 4
-     - 1
-     - each collector serves one instruction every four cycles
-   * - 3
+     - hits
      - 3
-     - 3/4
-     - three collectors every four cycles
-   * - 2
+     - 1 (``ipc_milli`` at least 1000)
+     - 0.985
+     - to be measured
+   * - 4
      - 2
-     - 1/2
-     - two collectors every four cycles
+     - hits
+     - 3
+     - 1
+     -
+     - to be measured
+   * - 3
+     - 4
+     - misses
+     - 3.5
+     - at most 3 / 3.5 = 0.86
+     -
+     - to be measured
+   * - 3
+     - 2
+     - misses
+     - 3.5
+     - at most 3 / 3.5 = 0.86
+     -
+     - to be measured
    * - 2
      - 4
-     - about 0.44
-     - latches lost, so 2 / 4.5 cycles on average
+     - misses
+     - 3.5
+     - at most 2 / 3.5 = 0.57
+     - 0.44
+     - to be measured
+   * - 2
+     - 2
+     - hits
+     - 3
+     - 2/3
+     -
+     - to be measured
 
-The design review computed two thirds for two collectors and two warps and
-about 0.57 for two collectors and four warps. Those figures count three cycles
-of occupancy, which would need a collector to be allocated again in its own
-issue cycle. The fixed pipeline frees it one cycle after issue, so the figures
-above hold, and at two collectors the requirement's figure of about 0.7 is not
-reached. Only the planned size meets the workload target.
-
-A workload run at two collectors and four warps measured 0.44. This is a
-difference from the architecture, which expected two thirds, and ``COLLECTORS``
-stays at 4.
+The planned size of four collectors meets the workload target with a third of
+its collector capacity spare. At two collectors and two warps a quadrant gives
+two thirds of an instruction a cycle, close to the requirement's figure of
+about 0.7 for the smallest size.
 
 The table assumes that writes never take a bank from a read. The sustained
 workload makes one full-mask ALU writeback a cycle into a random bank, while
 each instruction's two reads keep two banks busy, so on average two banks a
 cycle are free for writes. When several writebacks in a row land in banks that
-the reads keep using, the port-0 entries fill, the oldest becomes urgent and
-delays a read by one cycle, and the quadrant loses a dispatch cycle because
-every collector is then busy. With four port-0 entries, as first planned, the
-bench's workload run measured ``ipc_milli`` 961, because the port was full in
-about 4% of the cycles. Port 0 therefore has eight entries, and port 1 keeps
-four, matching its four credits. A read of a register whose write is still in
-the buffer also costs a cycle, whatever the depth. The workload run on
-eight port-0 entries measured ``ipc_milli`` 986, and a trial with sixteen gave
-990. Once the bench drew its random numbers in a fixed order the same run
-measures 985. No depth reaches 1000, because each source that finds a write to its
-register still in the buffer costs one cycle (11 to 19 such sources a quadrant
-in the 2,000 counted cycles), and at four collectors and one descriptor a cycle
-no collector is spare. The target therefore stays open at 985, with that
-one-cycle cost as its limit.
+the reads keep using, the port-0 entries fill, and the oldest becomes urgent
+and delays a read by one cycle. On the first pipeline, with four port-0
+entries as first planned, the bench's workload run measured ``ipc_milli`` 961,
+because the port was full in about 4% of the cycles. Port 0 therefore has eight
+entries, and port 1 keeps four, matching its four credits. That run then
+measured 985. The rest of the loss came from reads of registers whose write was
+still in the buffer (11 to 19 such sources a quadrant in the 2,000 counted
+cycles), each of which cost a dispatch because no collector was spare. Such a
+read still waits a cycle, but the spare collector capacity now absorbs it.
 
 The top
 =======
@@ -316,14 +409,58 @@ credit.
 The staging buffer holds 128 entries of 512 bits in eight
 ``fakeregfile_128x64`` two-port macros behind ``hrf_sram_128x64_2p`` wrappers,
 split into four queues of 32 entries, one a quadrant (entry = quadrant x 32 +
-pointer). Each entry's address and mask live in flops. A read issued in cycle
-``r`` returns data in ``r+1`` into a register at the buffer, and a second
-register near the spine's midpoint drives the word to all four quadrants, so it
-is at the quadrant's ``lret`` pins in cycle ``r+3`` with only the addressed
-quadrant's ``lret_valid`` high. In the best case a return accepted in cycle 0
-is written to staging in cycle 1, read in cycle 2, at the quadrant in cycle 5,
-and announced on ``qN_ldone`` in cycle 6. With a full queue it waits about 32
-more cycles.
+pointer). Each entry's address and mask live in flops.
+
+Every staging macro input (write enable, write address and data, read enable
+and read address) comes from a flop placed beside its macro, and the collar
+mux sits in front of that flop. Each input path is then one flop and a short
+wire with most of a cycle of slack, and the hold cells that the macro's 50 ps
+hold time needs sit on that path alone. On the first pass the read address was
+formed from the queue pointers in the grant cycle, so short paths (a pointer
+bit through the select) and long paths (the round-robin grant) met at the macro
+pin, the hold cells on the short ones also delayed the long ones, and the
+inputs kept only 10.1 ps of setup slack at SS against the 40 ps required.
+
+The flops cost one cycle each way. A word popped from an input buffer in cycle
+``w`` is written into its flops at the end of ``w`` and is in the macro at the
+end of ``w+1``. The queue counts the word as occupied from cycle ``w+1``, as
+before, and a read can be granted from that cycle on, because its address
+reaches the macro at the end of ``w+2``, after the write. A read granted in
+cycle ``r`` reaches the macro at the end of ``r+1``, and its data loads the
+register at the buffer at the end of ``r+2``. A second register near the
+spine's midpoint drives the word to all four quadrants, so it is at the
+quadrant's ``lret`` pins in cycle ``r+4`` with only the addressed quadrant's
+``lret_valid`` high, and ``qN_ldone`` pulses in ``r+5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step of a return taken on ``l1_ret`` in cycle 0, best case
+     - first pass
+     - now
+   * - pop from the input buffer, staging write granted
+     - 1
+     - 1
+   * - word in the macro (end of cycle)
+     - 1
+     - 2
+   * - staging read granted
+     - 2
+     - 2
+   * - word at the quadrant's ``lret`` pins
+     - 5
+     - 6
+   * - ``qN_ldone`` pulse
+     - 6
+     - 7
+
+With a full queue the word waits about 32 more cycles. The top spends a credit
+when it grants the read and gets it back about ten cycles later, once the
+quadrant has written the word and its credit pulse has come back through two
+registers. The quadrant's four port-1 credits then allow about 0.4 words a
+cycle to one quadrant, far above the workload's 1/16 a quadrant, so the extra
+cycle costs no throughput.
 
 Fill station
 ------------
@@ -350,9 +487,11 @@ holds bits ``64k+63:64k`` of the return word.
 
 A run starts with a drain, because ready low only stops new transfers. The
 controller raises ``bist_hold``, which drops every ready at the ports, and
-waits until both return input buffers, every staging queue and the read
-pipeline are empty, every credit counter is back at four, and all four
-quadrants report ``bist_idle``. A quadrant raises its registered ``bist_idle``
+waits until both return input buffers, every staging queue, the staging
+macros' input flops and the read pipeline are empty, every credit counter is
+back at four, and all four quadrants report ``bist_idle``. The input flops
+count because a write or read still in them reaches its macro one cycle later
+and would meet the first March write. A quadrant raises its registered ``bist_idle``
 when its ports are closed, its port registers, collectors and write buffer are
 empty and it owes no credit. The fill bus keeps running. The controller then
 pulses ``bist_clear``, raises ``bist_run`` so that the collars take the macros,
@@ -394,7 +533,11 @@ and runs the March:
 One operation takes one cycle, so the March takes 10 x 256 = 2,560 cycles
 (2.13 us). The staging macros take part only at addresses below 128, so they
 see the same six elements over their own 128 entries within the same cycles.
-The controller then waits 16 cycles for the last compares to land, captures
+The staging collars' operations pass through the macro input flops, so each
+reaches its macro one cycle after the quadrant macros' operation of the same
+step, and the staging collar compares its read data one cycle later than a
+quadrant collar. The order of operations at each macro is unchanged. The
+controller then waits 16 cycles for the last compares to land, captures
 the fail bits, drops ``bist_run`` and one cycle later ``bist_hold``, sets
 ``done`` and publishes the results over the ring. START clears ``done`` and
 the published fail bits, so a run in progress shows ``busy`` with ``done`` at
@@ -550,7 +693,7 @@ also waits 63 cycles, more than three ring clocks, before its first publish, so
 that the ring side has seen the old request fall. At release, a load-return
 word could reach a quadrant still in reset only if the top sent it within two
 cycles of its own release. It cannot, because the earliest return accepted
-after the release reaches the quadrant five cycles later.
+after the release reaches the quadrant six cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +761,13 @@ the quadrant keep their rows and pins on the top's tracks. The quadrant is
 259.2 um high (960 rows of 0.27 um), the channel between two quadrants of a
 side 8.64 um and the spine 129.6 um, and widths are whole steps of 1.728 um.
 The die is then 527.04 um high.
+
+The outlines are frozen at these figures, the quadrant at 196.992 x 259.200 um
+(51,060 um2) and the die at 554.688 x 527.040 um (292,343 um2). The two RTL
+changes after the first full pass, collector reuse in the issue cycle and the
+staging macro input flops, keep both outlines, because together they add well
+under 1% of cells. The quadrant's utilization may therefore rise slightly
+above 63%, and the new figure will be entered here from the next synthesis.
 
 Utilization here is macro and cell area over the quadrant's area. The cells
 alone fill 34% of the area that the macros leave free, which leaves room for
