@@ -434,26 +434,160 @@ top's registered copy of ``bist_hold`` is high.
 Dispatch
 --------
 
-``disp_ready`` for cycle ``k+1`` is computed at the end of cycle ``k`` from
-three counts:
+A descriptor taken in cycle ``k`` is allocated in cycle ``k+1``, always, to a
+collector that is free at the start of ``k+1`` or issues in ``k+1``. It never
+waits in the port register. A collector that issues in cycle ``k+1`` takes the
+new descriptor in the same cycle: the output mux reads the leaving
+instruction's slots and tag while the new descriptor, its reuse compare and its
+bank requests are registered at the end of ``k+1``. Among the collectors that
+are free or issuing, the one that last served the descriptor's warp is taken,
+and otherwise the lowest-numbered one. Its operands are at the pins in cycle
+``k+5`` at the earliest, and without bank conflicts no later than cycle ``k+6``.
 
-* ``free`` is the number of collectors that will be free in cycle ``k+1``,
-  that is free in ``k`` and not allocated in ``k``, or issuing in ``k``;
-* ``soon`` is 1 if some busy collector will have no pending source at the
-  start of ``k+1`` and does not issue in ``k``, since one such collector surely
-  issues in ``k+1``, and 0 otherwise (a collector allocated in ``k`` whose
-  sources all hit counts);
-* ``held`` is 1 if ``disp_ready`` is high in ``k``, because a transfer may
-  then take place at edge ``k`` and the valid pin may feed nothing but the port
-  register.
+``disp_ready`` for cycle ``k`` is registered at the end of cycle ``k-1`` from
+three terms, all taken from the quadrant's registers as they load at the end
+of ``k-1``:
 
-``disp_ready`` is high in ``k+1`` when ``free + soon - held`` is at least 1 and
-the quadrant is not holding for BIST. It is low while the quadrant is in
-reset, and may be high from the edge at which its logic leaves reset. With four
-collectors and one descriptor a cycle in the conflict-free case this keeps
-``disp_ready`` high. A descriptor taken in cycle ``k`` is allocated in cycle ``k+1``, always
-to a free collector, and its operands are at the pins in cycle ``k+5`` at the
-earliest. Without bank conflicts they arrive no later than cycle ``k+6``.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - term
+     - definition
+   * - F
+     - the number of collectors that hold no instruction at the start of cycle
+       ``k``. A collector that issues in ``k-1`` and is not allocated in
+       ``k-1`` counts, and one allocated in ``k-1`` does not.
+   * - Q
+     - the number of collectors that hold an instruction at the start of cycle
+       ``k`` whose every valid source has been granted its bank read or has hit
+       its latch by the end of ``k-1``. A source held back by a buffered write
+       to its register has not been granted. An instruction allocated in
+       ``k-1`` whose valid sources all hit, or that has none, counts, also in a
+       collector that issued in ``k-1``.
+   * - P
+     - 1 when ``disp_ready`` is high in cycle ``k-1``, whether or not
+       ``disp_valid`` was high, because the valid pin may feed nothing but the
+       port register. 0 otherwise.
+
+``disp_ready`` is high in cycle ``k`` when F + Q - P is at least 1 and the
+quadrant is not holding for BIST. It is low while the quadrant is in reset,
+and may be high from the edge at which its logic leaves reset. Each collector
+counted in Q is ready to issue by cycle ``k+1``, and while any collector is
+ready one of them issues, so the descriptors of ``k-1`` and ``k`` both find a
+collector. Q is a count, not a flag. With four collectors and one descriptor a
+cycle in the conflict-free case ``disp_ready`` stays high, and with two
+collectors and two warps it is high two cycles in three.
+
+The example has two collectors and descriptors D0, D1, and so on, each with two
+valid sources in different banks and no reuse, so each is granted in the cycle
+after its allocation and issues two cycles after that. ``disp_valid`` is high
+whenever ``disp_ready`` is. C0 and C1 show which descriptor each collector
+holds at the end of the cycle, and the last two columns give ``disp_ready``
+for the next cycle under the count and under a bare test of "F - P is at least
+1 or some collector that has not issued has all its sources granted".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 20 20 7 7 7 9 10
+
+   * - cycle
+     - taken
+     - C0
+     - C1
+     - F
+     - Q
+     - P
+     - count
+     - bare test
+   * - 0
+     - D0
+     - free
+     - free
+     - 2
+     - 0
+     - 1
+     - high
+     - high
+   * - 1
+     - D1
+     - D0 allocated
+     - free
+     - 1
+     - 0
+     - 1
+     - low
+     - low
+   * - 2
+     -
+     - D0 granted
+     - D1 allocated
+     - 0
+     - 1
+     - 0
+     - high
+     - high
+   * - 3
+     - D2
+     - D0 loads
+     - D1 granted
+     - 0
+     - 2
+     - 1
+     - high
+     - high
+   * - 4
+     - D3
+     - D0 issues, D2 allocated
+     - D1 loads
+     - 0
+     - 1
+     - 1
+     - low
+     - high
+   * - 5
+     -
+     - D2 granted
+     - D1 issues, D3 allocated
+     - 0
+     - 1
+     - 0
+     - high
+     - 
+
+At the end of cycle 4 the bare test sees D1 granted and raises ``disp_ready``
+for cycle 5, but C1 issues D1 in cycle 5 and is already promised to D3, which
+was taken in cycle 4. A descriptor taken in cycle 5 would find no collector in
+cycle 6, since C0 issues D2 in cycle 7 and C1 issues D3 in cycle 8. The count
+charges D3 against C1 through P and stays low in cycle 5. The last row
+follows the count.
+
+A write to register ``R`` that meets the issue cycle of a reused collector
+acts on both instructions. Let instruction A, taken in cycle 0 with source
+``s`` on ``R`` and reuse flag ``s`` set, issue in cycle 4, and let B of the
+same warp, taken in cycle 3 with source ``s`` on ``R``, be allocated to the
+same collector in cycle 4. A write to ``R`` on either port, accepted in cycle
+``j`` (the cycle at the ``lret`` pins for port 1), then gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``j``
+     - outcome
+   * - 1 or 2
+     - the write clears A's pending reuse flag on ``R`` before A issues, so no
+       latch is armed on ``R``. B misses and reads ``R`` after the write, and
+       returns the written value
+   * - 3
+     - the write is in its port register in cycle 4. It clears A's flag in the
+       cycle in which A issues, and B's reuse compare sees the cleared flag and
+       is cancelled by the port register as well. B misses, returns the
+       written value and keeps its own reuse flag, so it latches the new value
+   * - 4 up to B's issue
+     - B is older than the write. B hits the latch that A left and returns the
+       old value, and the write clears B's pending reuse flag on ``R``, so B
+       leaves no latch on ``R``
 
 ALU writeback
 -------------
@@ -476,7 +610,7 @@ the register. A channel whose head word targets a full 32-entry queue waits,
 and the other channel goes on.
 
 The top sends a word to quadrant ``N`` only while it holds a credit for it. It
-holds four after reset, spends one when it issues the staging read for that
+holds four after reset, spends one when it grants the staging read for that
 quadrant, and gets one back for each ``lret_credit`` pulse, which reaches the
 counter through two registers. The quadrant pulses ``lret_credit`` for one
 cycle for every port-1 entry that it frees, one pulse a cycle, and counts the
@@ -488,9 +622,33 @@ A word at a quadrant's ``lret`` pins in cycle ``k`` enters the port register in
 ``k+1`` and a free port-1 entry at the end of ``k+1``. ``ldone_valid`` is high in
 cycle ``k+1``, with ``ldone_addr`` the word's register (``ldone_addr`` has no
 meaning while ``ldone_valid`` is low), and at the top
-``qN_ldone_valid`` and ``qN_ldone_addr`` show the same in the same cycle. In the
-best case a return taken on ``l1_ret`` in cycle 0 is written to staging in
-cycle 1, read in 2, at the quadrant's pins in 5 and on ``qN_ldone`` in 6.
+``qN_ldone_valid`` and ``qN_ldone_addr`` show the same in the same cycle.
+
+Every staging macro input comes from a flop beside the macro, so a staging
+write or read reaches its macro one cycle after it is granted. A word written
+in cycle ``w`` can be read from cycle ``w+1`` on. The return latency is then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - event
+     - cycle
+   * - return taken on ``l1_ret`` or ``sfu_ret``
+     - 0
+   * - staging write granted, as the word leaves the input buffer
+     - ``w``, 1 at the earliest
+   * - word in the staging macro
+     - end of ``w+1``
+   * - staging read granted, and the quadrant's credit spent
+     - ``r``, ``w+1`` at the earliest
+   * - word at the quadrant's ``lret`` pins, its ``lret_valid`` high
+     - ``r+4``
+   * - ``ldone_valid`` and ``qN_ldone_valid`` high
+     - ``r+5``
+
+In the best case a return taken in cycle 0 is at the quadrant's pins in cycle 6
+and on ``qN_ldone`` in cycle 7.
 
 Fill bus
 --------
@@ -673,6 +831,11 @@ bits of the read data in the next cycle, and any mismatch sets the macro's
 sticky fail bit. ``bist_fail[i]`` comes straight from the sticky bit of macro
 ``i = 4 x bank + slice``.
 
+A staging collar's mux sits in front of the macro input flops, so each of its
+operations reaches the macro one cycle after it passes the mux. Its compare of
+the 64 read bits follows one cycle later with the read, two cycles after the
+operation passes the mux.
+
 ``bist_idle`` is registered and is high when the quadrant's copy of
 ``bist_hold`` is high, ``disp_ready`` and ``wb_ready`` are low, the dispatch
 and both write port registers are empty, no collector is busy, the write buffer
@@ -683,8 +846,9 @@ Sequence
 
 On START (ignored unless idle) the controller drops ``l1_ret_ready`` and
 ``sfu_ret_ready`` and raises ``bist_hold``. It waits until both input buffers,
-every staging queue and the read and distribution registers are empty, every
-credit counter is 4 and all four ``bist_idle`` are high. It then pulses
+every staging queue, the staging macros' input flops (no write or read enable
+set) and the read and distribution registers are empty, every credit counter
+is 4 and all four ``bist_idle`` are high. It then pulses
 ``bist_clear``, raises ``bist_run`` and runs March C- at one operation a cycle
 over addresses 0 to 255: up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0). Every read is compared. The staging macros take part at

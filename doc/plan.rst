@@ -534,9 +534,9 @@ One operation takes one cycle, so the March takes 10 x 256 = 2,560 cycles
 (2.13 us). The staging macros take part only at addresses below 128, so they
 see the same six elements over their own 128 entries within the same cycles.
 The staging collars' operations pass through the macro input flops, so each
-reaches its macro one cycle after the quadrant macros' operation of the same
-step, and the staging collar compares its read data one cycle later than a
-quadrant collar. The order of operations at each macro is unchanged. The
+reaches its macro one cycle later than on the first pass, and the staging
+collar compares its read data one cycle later with it. The order of operations
+at each macro is unchanged. The
 controller then waits 16 cycles for the last compares to land, captures
 the fail bits, drops ``bist_run`` and one cycle later ``bist_hold``, sets
 ``done`` and publishes the results over the ring. START clears ``done`` and
