@@ -19,6 +19,7 @@ const
   DESCRIPTORS: 2;
   WRITEBACKS: 2;
   RETURNS: 1;
+  BARE_READY: false;
 
 type
   coll_t: 0..COLLECTORS-1;
@@ -284,6 +285,33 @@ begin
   return bank[r][ln];
 end;
 
+-- the collector that issues in this cycle, or COLLECTORS for none
+function issuer_now(): 0..COLLECTORS;
+var oldest: 0..COLLECTORS;
+begin
+  oldest := COLLECTORS;
+  for c: coll_t do
+    if collector_ready(c) then
+      if oldest = COLLECTORS then
+        oldest := c;
+      elsif coll_older[c][oldest] then
+        oldest := c;
+      endif;
+    endif;
+  end;
+  return oldest;
+end;
+
+function available(c: coll_t): boolean;
+begin
+  return !coll[c].busy | c = issuer_now();
+end;
+
+function all_granted(c: coll_t): boolean;
+begin
+  return coll[c].busy & forall s: slot_t do !coll[c].slot[s].pending end;
+end;
+
 function quiescent(): boolean;
 begin
   return !disp_valid & !wb_reg.valid & !lret_reg.valid
@@ -305,6 +333,9 @@ var
   granted: array[coll_t] of array[slot_t] of boolean;
   issuer: 0..COLLECTORS;
   target: 0..COLLECTORS;
+  free_count: 0..COLLECTORS;
+  granted_count: 0..COLLECTORS;
+  promised: 0..1;
   fill: array[0..1] of 0..ENTRIES;
   hit: boolean;
   pick_entry: 0..ENTRIES;
@@ -411,16 +442,7 @@ begin
   end;
 
   -- issue, oldest ready collector
-  issuer := COLLECTORS;
-  for c: coll_t do
-    if collector_ready(c) then
-      if issuer = COLLECTORS then
-        issuer := c;
-      elsif coll_older[c][issuer] then
-        issuer := c;
-      endif;
-    endif;
-  end;
+  issuer := issuer_now();
 
   -- read data into slots and merges
   for b: bank_t do
@@ -513,12 +535,12 @@ begin
   if wb_reg.valid & fill[0] = ENTRIES then error "writeback with no free port 0 entry"; endif;
   if lret_reg.valid & fill[1] = ENTRIES then error "load return with no free port 1 entry"; endif;
 
-  -- allocation from the dispatch port register
+  -- allocation from the dispatch port register, the issuing collector included
   if disp_valid then
     for c: coll_t do
-      if !coll[c].busy & c != issuer & (target = COLLECTORS | c = pick) then target := c; endif;
+      if !coll[c].busy & (target = COLLECTORS | c = pick) then target := c; endif;
     end;
-    if target = COLLECTORS then error "descriptor in the port register with no free collector"; endif;
+    if target = COLLECTORS then error "accepted descriptor not allocated in the next cycle"; endif;
     for s: slot_t do
       alias x: coll[target].slot[s] do
         x.valid := disp_reg[s].valid;
@@ -647,6 +669,15 @@ begin
     lret_credit := false;
   endif;
 
+  -- ready terms from the registers as they load
+  free_count := 0;
+  granted_count := 0;
+  for c: coll_t do
+    if !coll[c].busy then free_count := free_count + 1; endif;
+    if all_granted(c) then granted_count := granted_count + 1; endif;
+  end;
+  promised := disp_ready ? 1 : 0;
+
   -- port registers load from the pins
   clear_write(wb_reg);
   clear_write(lret_reg);
@@ -668,10 +699,13 @@ begin
   endif;
 
   -- registered readies
-  disp_ready := 0
-    + (!coll[0].busy ? 1 : 0) + (!coll[1].busy ? 1 : 0)
-    + ((exists c: coll_t do collector_ready(c) end) ? 1 : 0)
-    - (disp_valid ? 1 : 0) >= 1;
+  -- The bare form trusts any fully granted collector without charging the
+  -- descriptor already promised one.  It is kept only to show its failure.
+  if BARE_READY then
+    disp_ready := free_count >= promised + 1 | granted_count >= 1;
+  else
+    disp_ready := free_count + granted_count >= promised + 1;
+  endif;
   pick_entry := 0;
   for e: entry_t do
     if port_of(e) = 0 & !entry[e].valid then pick_entry := pick_entry + 1; endif;
@@ -745,7 +779,7 @@ ruleset disp_code: 0..8; pick: coll_t; wb_code: 0..4; lret_code: 0..3 do
     & (disp_code = 0 | (disp_ready & descriptors_left > 0))
     & (wb_code = 0 | (wb_ready & writebacks_left > 0))
     & (lret_code = 0 | (credits > 0 & returns_left > 0))
-    & (pick = 0 | (disp_valid & !coll[0].busy & !coll[1].busy))
+    & (pick = 0 | (disp_valid & available(0) & available(1)))
   ==>
   var
     d: array[slot_t] of source_t;
@@ -803,6 +837,9 @@ invariant "writes apply in acceptance order"
       current_value(r, ln) = 0
     end
   end;
+
+invariant "an accepted descriptor finds a collector in the next cycle"
+  disp_valid -> exists c: coll_t do available(c) end;
 
 invariant "credits are conserved"
   credits + (credit_pipe[1] ? 1 : 0) + (credit_pipe[2] ? 1 : 0) + (lret_credit ? 1 : 0) + owed
