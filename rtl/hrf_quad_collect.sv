@@ -1,12 +1,13 @@
 // Operand collectors: allocation, reuse latches, bank requests and issue select
 //
 // A descriptor in the dispatch port register goes to the free collector that
-// last served its warp, else to the lowest free one. Each valid source either
-// hits the slot's reuse latch or requests its bank, after waiting for every
-// older buffered write to its register. A slot's latch_valid bit holds the
-// reuse flag while the collector is busy and is the latch once it is free, and
-// a write in a port register clears it on a match. The issue select of the
-// oldest collector that will be ready is registered one-hot.
+// last served its warp, else to the lowest idle one, else to the one issuing in
+// this cycle, which is allocated again while the issue mux still reads it. Each
+// valid source either hits the slot's reuse latch or requests its bank, after
+// waiting for every older buffered write to its register. A slot's latch_valid
+// bit holds the reuse flag while the collector is busy and is the latch once it
+// has issued, and a write in a port register clears it on a match. The issue
+// select of the oldest collector that will be ready is registered one-hot.
 module hrf_quad_collect #(
   parameter int COLLECTORS = 4,
   parameter int ENTRIES = 12
@@ -88,15 +89,22 @@ module hrf_quad_collect #(
   logic [COLLECTORS-1:0] warp_match;
   logic [COLLECTORS-1:0] choice;
 
-  assign free = ~busy;
+  logic [COLLECTORS-1:0] last_warp_next;
+
+  // The issuing collector is free for allocation. Its warp mark is taken as it
+  // stands after this cycle's issue, so it is the one that last served its warp.
+  assign free = ~busy | issue_select;
 
   always_comb begin
     for (int collector = 0; collector < COLLECTORS; collector++) begin
-      warp_match[collector] = free[collector] && last_warp_valid[collector] && warp[collector] == new_warp;
+      warp_match[collector] = free[collector] && last_warp_next[collector] && warp[collector] == new_warp;
     end
   end
 
-  assign choice = |warp_match ? lowest(warp_match) : lowest(free);
+  // Without a warp match an idle collector is taken first, and the issuing one
+  // only when none is idle, so the latches of the warp that just issued stay
+  // for its next instruction.
+  assign choice = |warp_match ? lowest(warp_match) : ~&busy ? lowest(~busy) : issue_select;
   assign allocate = disp_valid ? choice : '0;
 
   // source compares
@@ -240,7 +248,6 @@ module hrf_quad_collect #(
   // The last collector of a warp is unique: an issue takes the mark from every
   // other collector whose last instruction was of the same warp.
   logic [3:0]            issue_warp;
-  logic [COLLECTORS-1:0] last_warp_next;
 
   always_comb begin
     issue_warp = '0;
@@ -279,6 +286,9 @@ module hrf_quad_collect #(
   end
 
   // descriptor registers, gated per collector
+  // A collector allocated in its issue cycle loads here at the end of that
+  // cycle, so the issue mux still reads its old tag, and its slots load from
+  // the new reads two cycles later at the earliest.
   for (genvar collector = 0; collector < COLLECTORS; collector++) begin : g_collector
     logic            collector_clk;
     logic [3:0]      collector_warp;
@@ -308,20 +318,33 @@ module hrf_quad_collect #(
     assign source_bank[3*collector +: 3] = collector_bank;
   end
 
-  // dispatch room: free collectors next cycle plus one if some collector will
-  // then be ready, since it issues in that cycle
-  logic [2:0] room;
+  // dispatch room
+  // A collector counts when it is free in the next cycle, or busy with every
+  // source hit or granted by the end of this one, since it is then ready within
+  // two cycles. The grants come late from the arbiters, so they are ORed in
+  // last, after the rest of each slot's term is formed from earlier state.
+  logic [SLOTS-1:0]      slot_settled;
+  logic [COLLECTORS-1:0] counted;
 
   always_comb begin
-    room = 3'(|ready_next);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_settled[slot] = ~pending_next[slot];
+    end
     for (int collector = 0; collector < COLLECTORS; collector++) begin
-      if (!busy_next[collector])
-        room = room + 3'd1;
+      counted[collector] = ~busy_next[collector] | &(slot_settled[3*collector +: 3] | read_grant[3*collector +: 3]);
     end
   end
 
-  assign room_one = room >= 3'd1;
-  assign room_two = room >= 3'd2;
+  always_comb begin
+    room_two = 1'b0;
+    for (int first = 0; first < COLLECTORS; first++) begin
+      for (int second = first + 1; second < COLLECTORS; second++) begin
+        room_two = room_two | (counted[first] & counted[second]);
+      end
+    end
+  end
+
+  assign room_one = |counted;
   assign idle = ~|busy;
 
 endmodule
