@@ -106,6 +106,7 @@ module hailstone_rf (
   logic         stage_read_enable;
   logic [6:0]   stage_read_address;
   logic [511:0] stage_read_data;
+  logic [7:0]   stage_busy;
   logic         stage_idle;
 
   logic [3:0]   lret_valid;
@@ -186,6 +187,7 @@ module hailstone_rf (
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
     .read_data     (stage_read_data),
+    .macros_busy   (|stage_busy),
     .lret_valid    (lret_valid),
     .lret_addr     (lret_addr),
     .lret_mask     (lret_mask),
@@ -199,12 +201,14 @@ module hailstone_rf (
     hrf_sram_128x64_2p u_sram (
       .clk           (clk),
       .rst_n         (main_reset_n),
+      .scan_en       (scan_en),
       .write_enable  (stage_write_enable),
       .write_address (stage_write_address),
       .write_data    (stage_write_data[64*k +: 64]),
       .read_enable   (stage_read_enable),
       .read_address  (stage_read_address),
       .read_data     (stage_read_data[64*k +: 64]),
+      .busy          (stage_busy[k]),
       .bist_run      (bist_run),
       .bist_clear    (bist_clear),
       .bist_ce       (stage_ce),

@@ -26,6 +26,7 @@ module hrf_top_load_return (
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [511:0] read_data,
+  input  logic         macros_busy,
 
   output logic [3:0]   lret_valid,
   output logic [9:0]   lret_addr,
@@ -143,8 +144,8 @@ module hrf_top_load_return (
     .empty       (pipeline_empty)
   );
 
-  // drained for BIST
-  assign drained = (&buffer_empty) & queues_empty & pipeline_empty & credits_home;
+  // drained for BIST, the macros' input registers included
+  assign drained = (&buffer_empty) & queues_empty & pipeline_empty & credits_home & ~macros_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -1,8 +1,9 @@
 // Read pipeline from the staging macros to the quadrants' load-return ports
 //
-// The word read in cycle r is registered at the macros at the end of r+1 and
-// again near the spine midpoint at the end of r+2, so it is at the quadrant
-// pins in r+3. Address, mask and data go to every quadrant, and only the
+// A read granted in cycle r reaches the macros from their input registers at
+// the end of r+1. Its word is registered at the macros at the end of r+2 and
+// again near the spine midpoint at the end of r+3, so it is at the quadrant
+// pins in r+4. Address, mask and data go to every quadrant, and only the
 // addressed quadrant's valid rises.
 module hrf_top_return_pipeline (
   input  logic         clk,
@@ -25,6 +26,9 @@ module hrf_top_return_pipeline (
 
   logic         issued_valid;
   logic [1:0]   issued_quad;
+  logic         fetched_valid;
+  logic [1:0]   fetched_quad;
+  logic [25:0]  fetched_info;
   logic         buffer_valid;
   logic [1:0]   buffer_quad;
   logic [537:0] buffer_word;
@@ -36,17 +40,33 @@ module hrf_top_return_pipeline (
     if (!rst_n) begin
       issued_valid <= 1'b0;
       issued_quad <= 2'd0;
+      fetched_valid <= 1'b0;
+      fetched_quad <= 2'd0;
       buffer_valid <= 1'b0;
       buffer_quad <= 2'd0;
       distribution_valid <= 4'd0;
     end else begin
       issued_valid <= read_enable;
       issued_quad <= read_quad;
-      buffer_valid <= issued_valid;
-      buffer_quad <= issued_quad;
+      fetched_valid <= issued_valid;
+      fetched_quad <= issued_quad;
+      buffer_valid <= fetched_valid;
+      buffer_quad <= fetched_quad;
       distribution_valid <= buffer_valid ? (4'd1 << buffer_quad) : 4'd0;
     end
   end
+
+  // address and mask while the macros read
+  hrf_top_gated_register #(
+    .WIDTH       (26),
+    .SLICE_WIDTH (26)
+  ) u_fetched (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issued_valid | ~rst_n),
+    .d       ({issued_addr, issued_mask}),
+    .q       (fetched_info)
+  );
 
   // register at the macros
   hrf_top_gated_register #(
@@ -55,8 +75,8 @@ module hrf_top_return_pipeline (
   ) u_buffer (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (issued_valid | ~rst_n),
-    .d       ({issued_addr, issued_mask, read_data}),
+    .enable  (fetched_valid | ~rst_n),
+    .d       ({fetched_info, read_data}),
     .q       (buffer_word)
   );
 
@@ -74,6 +94,6 @@ module hrf_top_return_pipeline (
 
   assign lret_valid = distribution_valid;
   assign {lret_addr, lret_mask, lret_data} = distribution_word;
-  assign empty = ~issued_valid & ~buffer_valid & ~(|distribution_valid);
+  assign empty = ~issued_valid & ~fetched_valid & ~buffer_valid & ~(|distribution_valid);
 
 endmodule

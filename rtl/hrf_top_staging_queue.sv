@@ -2,10 +2,12 @@
 //
 // The data of entry quad*32 + pointer lives in the staging macros and its
 // register address and mask in flops here. The write side takes one head word
-// a cycle, round robin between the channels whose head's queue has room. The
+// a cycle, round robin between the channels whose head's queue has room, and the
 // read side issues one entry a cycle, round robin among quadrants with a
-// non-empty queue and a credit. A word can be read in the cycle after its write
-// at the earliest, because the occupied flag of its queue counts it only then.
+// non-empty queue and a credit. Both reach the macros one cycle later, through
+// the input registers beside them. A word written from cycle w can be read from
+// w+1 at the earliest, because its queue's occupied flag counts it only then, so
+// that read reaches the macros at the end of w+2, after the write.
 module hrf_top_staging_queue (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -58,7 +60,8 @@ module hrf_top_staging_queue (
 
   // write arbitration
   // The staging address of each channel's head is formed beside the grant,
-  // which then only selects one, to keep the macro address path short.
+  // which then only selects one, to keep the path to the macros' address
+  // registers short.
   assign eligible[0] = head_valid[0] & ~full[head_quad[0]];
   assign eligible[1] = head_valid[1] & ~full[head_quad[1]];
   assign grant[0] = eligible[0] & (~eligible[1] | last_channel);
@@ -77,7 +80,7 @@ module hrf_top_staging_queue (
   assign candidate = occupied & credit_available;
 
   // The grant is one-hot and selects the read pointer directly, because the
-  // macro read address is the latest path of the stage.
+  // macros' read address registers end the latest path of the stage.
   always_comb begin
     read_grant = 4'd0;
     for (int offset = 4; offset >= 1; offset--) begin
