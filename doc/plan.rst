@@ -1147,11 +1147,45 @@ model also proves that the quadrant always drains once traffic stops.
      - 2 collectors of two slots, R0 and R1 in bank 0 and R2 in bank 1,
        2 lanes, 2 entries a port, at most 2 descriptors, 2 writebacks and
        1 load word a run
-     - 1,769,528
-     - 211 s
+     - 1,556,540
+     - 197 s
+     - no error, drains
+   * - pipeline, dispatch sizing
+     - as above with at most 5 descriptors, 1 writeback and no load word a run
+     - 296,644
+     - 40 s
      - no error, drains
 
-Each model was seen to fail on a one-line change. Two of those changes are the
+The pipeline model follows the revised pipeline. A collector takes a waiting
+descriptor in its issue cycle, ``disp_ready`` is the count of "Collectors and
+dispatch", and an invariant requires that a descriptor in the port register
+always finds a collector that is free or issuing. With the count replaced by
+the bare test of some collector with all its sources granted, the dispatch
+sizing fails that invariant with four descriptors at two collectors. In the
+shortest trace D0 reads R0 in cycle 0, D1 reads R0 in cycle 1 together with a
+full writeback to R0, and D2 and D3 read R0 in cycles 3 and 4. D1 waits for
+the write, so at the end of cycle 3 only D0's collector has its sources
+granted, and the bare test lets D3 in although D2 takes that collector in
+cycle 4. A bank conflict in D1 (R0 and R1) gives the same failure. ``make
+model`` builds that variant too and passes only when it fails this way.
+
+The model settles four points that the revision left open, and the design
+follows them:
+
+* A collector that issues in a cycle counts as free for that cycle's
+  allocation, for the warp preference as well as for the lowest number.
+* The term for the current cycle's descriptor is ``disp_ready`` itself, not
+  whether a descriptor was taken, because the valid pin may feed only the port
+  register.
+* The granted count includes an instruction allocated in the current cycle
+  whose sources all hit, also in a collector that issued in that cycle, and
+  excludes a source held back by a buffered write.
+* In the issue cycle the new instruction's reuse compare uses the latches that
+  the leaving instruction arms, with its reuse flags after the clear from the
+  write port registers.
+
+Each model was also seen to fail on a one-line change, on the pipeline before
+the revision. Two of those changes are the
 literal readings of rules as first written, and the specification now states
 the exclusions that the model makes (see "Banks and the write buffer"):
 
@@ -1177,8 +1211,10 @@ The pipeline model's first cut, with the full instruction mix and no limit on
 traffic, passed 35 million states at a depth of nine cycles without finishing,
 so it was cut down to the sizes above. The models leave out the third source
 slot, reuse flags on source 1, most partial masks, runs with more writes to one
-register or more uses of one collector than the budget above, the warp field,
-starvation under traffic that never stops, MBIST, resets, the top's staging
-queues and the design's real sizes. The message model also leaves out data and
-writeback addresses.
+register or more uses of one collector than the budgets above, the warp field,
+the ready count at three and four collectors, starvation under traffic that
+never stops, MBIST, resets, the top's staging queues with their macro input
+flops and the design's real sizes. The message model also leaves out data and
+writeback addresses, and it keeps the first pipeline's collector timing and
+ready formula.
 
