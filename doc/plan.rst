@@ -1140,8 +1140,8 @@ model also proves that the quadrant always drains once traffic stops.
      - result
    * - message
      - 2 collectors, 2 entries a port, 2 credits, 2 load registers, 4 tags
-     - 20,580
-     - 11 s
+     - 26,250
+     - 14 s
      - no error, drains
    * - pipeline
      - 2 collectors of two slots, R0 and R1 in bank 0 and R2 in bank 1,
@@ -1215,6 +1215,6 @@ register or more uses of one collector than the budgets above, the warp field,
 the ready count at three and four collectors, starvation under traffic that
 never stops, MBIST, resets, the top's staging queues with their macro input
 flops and the design's real sizes. The message model also leaves out data and
-writeback addresses, and it keeps the first pipeline's collector timing and
-ready formula.
+writeback addresses, and it counts a collector towards the ready once its
+abstract reads are done.
 

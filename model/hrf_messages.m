@@ -7,7 +7,7 @@ const
   REGS: 2;
   TAGS: 4;
   STAGING: 2;
-  RETURN_STAGES: 3;
+  RETURN_STAGES: 4;
 
 type
   coll_t: 0..COLLECTORS-1;
@@ -87,9 +87,14 @@ begin
   return n;
 end;
 
-function any_ready(): boolean;
+function loaded_collectors(): 0..COLLECTORS;
+var n: 0..COLLECTORS;
 begin
-  return exists c: coll_t do coll[c].busy & coll[c].loaded end;
+  n := 0;
+  for c: coll_t do
+    if coll[c].busy & coll[c].loaded then n := n + 1; endif;
+  end;
+  return n;
 end;
 
 procedure cycle(dispatch: boolean; write: boolean; load: 0..REGS;
@@ -157,7 +162,7 @@ begin
   if disp_reg.valid then
     found := false;
     for c: coll_t do
-      if !coll[c].busy & c != issuer & (!found | c = pick) then
+      if !coll[c].busy & (!found | c = pick) then
         target := c;
         found := true;
       endif;
@@ -237,7 +242,7 @@ begin
   wb_reg := write;
 
   -- registered readies
-  disp_ready := free_collectors() + (any_ready() ? 1 : 0) - (disp_reg.valid ? 1 : 0) >= 1;
+  disp_ready := free_collectors() + loaded_collectors() - (disp_ready ? 1 : 0) >= 1;
   wb_ready := ENTRIES - wb_used - (wb_reg ? 1 : 0) >= 1;
 end;
 
@@ -298,7 +303,7 @@ invariant "credit count"
   + (lret_credit ? 1 : 0) + owed
   + lret_used + (lret_reg.valid ? 1 : 0)
   + (return_pipe[1].valid ? 1 : 0) + (return_pipe[2].valid ? 1 : 0)
-  + (return_pipe[3].valid ? 1 : 0)
+  + (return_pipe[3].valid ? 1 : 0) + (return_pipe[4].valid ? 1 : 0)
   = CREDITS;
 
 invariant "credits never exceed their count"
