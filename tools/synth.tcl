@@ -146,13 +146,14 @@ if {[llength $macros]} {
 report_checks -path_count 50 > $out/reports/paths.txt
 
 # Functional SRAM paths, collar mux included: from the registers outside the
-# BIST logic and the collars into the macros, and from the macros' read data
-# back to those registers
+# BIST logic and the collars' compare into the macros, and from the macros'
+# read data back to those registers. The staging macros' input registers sit
+# inside their wrappers and count as functional.
 if {[llength $macros]} {
     set functional {}
     foreach register [all_registers -cells] {
         set name [get_full_name $register]
-        if {![string match *bist_* $name] && ![string match *u_sram.* $name]} {
+        if {![string match *bist_* $name] && ![regexp {u_sram\.(fail|compare_|expect_)} $name]} {
             lappend functional $register
         }
     }
