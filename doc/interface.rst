@@ -1025,7 +1025,8 @@ unchecked.
    * - a read and a write that can wait, on one bank
      - the read first
    * - an urgent write and a read on one bank
-     - the oldest urgent write first
+     - the read first, unless a read kept an urgent write of that bank from
+       it in the previous cycle, and then the oldest urgent write first
    * - two collectors ready to issue
      - the oldest issues
    * - descriptors of one warp

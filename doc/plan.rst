@@ -242,8 +242,10 @@ port 0 and 8 to 11 for port 1) and drain into banks that no read uses in that
 cycle. Order follows age, which is the acceptance cycle at the ports. A write
 is held while an older instruction still has to read its register, and a
 younger read of a register waits for the older write to it. A write becomes
-urgent, and takes its bank ahead of reads, when a waiting read needs it or
-when all of its port's entries are full. A write with a partial lane mask
+urgent when a waiting read needs it or when all of its port's entries are
+full. An urgent write, or merge read, that meets a read on its bank lets the
+read go first once, and the bank's urgent candidate of the next cycle then
+takes the bank ahead of reads. A write with a partial lane mask
 first reads its entry, merges the new lanes in the next cycle and then writes
 the whole register in a later grant, with no other write to that register in
 between. One partial entry at a time makes its merge read, the oldest eligible
@@ -271,13 +273,26 @@ pipeline model needed each of them:
 * Merge data loads the entry in the cycle after its read, and the merged entry
   may be granted its write from the cycle after that.
 
-Nothing bounds how long a stream of urgent writes to one bank can hold off the
-reads of that bank. It ends when the port stops filling, and the sustained
-workload never makes it last.
+We let the read go first once because the lost issue slots of the sustained
+workload came from two late instructions close together, never from one.
+While the other three collectors keep their pace, four collectors absorb one
+late instruction however long it waits, since three of them alone issue one
+instruction a cycle. A write that is urgent because a read waits for it
+already has one late instruction behind it, and taking the bank from a
+younger collector's read made that collector late too. An example from the
+workload run of quadrant 3 follows. A load return with a partial mask filled
+entry 8 of bank 3 and made its merge read, and a collector allocated two
+cycles later waited for it. When the merged entry became urgent it took bank
+3 from the next collector's read, both instructions were late, nothing was
+ready two cycles later, and ``disp_ready`` fell for a cycle. Yielding once
+costs the waiting collector one more cycle and keeps the other on time. The
+yield is registered in the arbiter and lasts one cycle, so a write is never
+held off for more than one cycle by reads, and under a stream of urgent
+writes to one bank the writes and the reads take turns.
 
 Each bank's arbiter chooses from registered state only (the slots' request
 bits, the entries' request and urgent bits, a registered matrix of entries
-with the same address, and the ages), and no bank's choice depends on
+with the same address, the ages and the bank's own yield bit), and no bank's choice depends on
 another's in the same cycle. That keeps the arbitration loop inside one cycle
 at 1.2 GHz.
 
@@ -391,6 +406,52 @@ measured 985. The rest of the loss came from reads of registers whose write was
 still in the buffer (11 to 19 such sources a quadrant in the 2,000 counted
 cycles), each of which cost a dispatch because no collector was spare. Such a
 read still waits a cycle, but the spare collector capacity now absorbs it.
+
+With the collector reused in its issue cycle, the workload run measured
+``ipc_milli`` 997 (2 slots lost in quadrant 0, 6 in quadrant 2 and 2 in
+quadrant 3). Every lost slot followed two late instructions a few cycles
+apart. Most often a read waited for a partial load-return write (merge read,
+merge load, full write), and that write, once urgent, took its bank from a
+younger collector's read. In quadrant 2 one bank carried most reads and most
+writebacks for some 20 cycles, both port queues filled, and the urgent writes
+took reads in several cycles running. With the one-cycle yield of urgent
+writes (see "Banks and the write buffer") the run measures 999, with quadrant
+0 at 1998, quadrant 1 at 1999, quadrant 2 at 2000 and quadrant 3 at 1999
+instructions in the 2,000 counted cycles. It still misses the target of 1000.
+Over the bench's seeds 1 to 9 of the workload the lost slots of all four
+quadrants fell from 66 to 41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - arbitration of urgent writes
+     - ``ipc_milli``
+     - least over seeds 1 to 9
+     - slots lost over seeds 1 to 9
+   * - ahead of reads
+     - 997
+     - 997
+     - 66
+   * - ahead of reads after a one-cycle yield
+     - 999
+     - 997
+     - 41
+   * - the same, with every merge read urgent
+     - 997
+     - 997
+     - 59
+   * - the same, with only the oldest entry of a full port urgent
+     - 998
+     - 997
+     - 39
+
+The last two rows were trials and are not in the RTL. The remaining losses are
+of the same two kinds. A read that waits for a partial write needs four bank
+cycles of one bank (merge read, full write, its own read and the younger
+read), so one of two instructions is late by two cycles or more, and a bank
+that carries more than one access a cycle for a stretch delays reads whatever
+the order.
 
 The top
 =======

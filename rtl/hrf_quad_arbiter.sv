@@ -6,8 +6,9 @@
 // entry, is chosen a cycle ahead from the write buffer's next state and
 // registered one-hot. Its address, merge phase and data are then muxed from the
 // entry's own registers, so only flops feed the write side of the macro inputs.
-// Reads win over writes unless the write is urgent, and a partial entry's
-// access is its merge read.
+// Reads win over writes unless the write is urgent and a read already kept it
+// from the bank in the previous cycle, and a partial entry's access is its
+// merge read.
 module hrf_quad_arbiter #(
   parameter int COLLECTORS = 4,
   parameter int ENTRIES = 12,
@@ -105,6 +106,8 @@ module hrf_quad_arbiter #(
 
   logic write_valid;
   logic write_first;
+  logic write_yielded;
+  logic take_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -116,6 +119,17 @@ module hrf_quad_arbiter #(
       write_first <= |urgent_request;
       write_select <= select_next;
     end
+  end
+
+  // An urgent write yields to a read for one cycle before it takes the bank.
+  // The read that waits for it is late already, and taking the bank from a
+  // younger collector's read would make a second instruction late, which is
+  // what costs an issue slot.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      write_yielded <= 1'b0;
+    else
+      write_yielded <= write_valid & write_first & ~take_write;
   end
 
   // candidate's entry and merge phase
@@ -134,10 +148,9 @@ module hrf_quad_arbiter #(
   end
 
   // grant
-  logic take_write;
   logic take_read;
 
-  assign take_write = write_valid & (write_first | ~|slot_request);
+  assign take_write = write_valid & ((write_first & write_yielded) | ~|slot_request);
   assign take_read = |slot_request & ~take_write;
 
   assign chip_enable = take_write | take_read;
