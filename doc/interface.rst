@@ -216,19 +216,19 @@ loaded with 4 fF.
      - in
      - 1
      - ``clk``
-     - 4.0 ns in ``shift``, 0 otherwise
+     - 2.0 ns in ``shift``, 0 otherwise
      - N
    * - ``scan_in``
      - in
      - 72
      - ``clk``
-     - 4.0 ns in ``shift``, 333 ps otherwise
+     - 2.0 ns in ``shift``, 200 ps otherwise
      - N
    * - ``scan_out``
      - out
      - 72
      - ``clk``
-     - 4.0 ns in ``shift``, 333 ps otherwise
+     - 2.0 ns in ``shift``, 200 ps otherwise
      - N
 
 Scan bits ``16N+15:16N`` belong to quadrant ``N`` and bits 71 to 64 to the top.
@@ -254,74 +254,74 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``disp_valid``, ``disp_desc``
      - in
      - 1, 64
-     - 373 ps
+     - 383 ps
      - outer
      -
    * - ``disp_ready``
      - out
      - 1
-     - 373 ps
+     - 383 ps
      - outer
      -
    * - ``opnd_valid``, ``opnd_data``, ``opnd_tag``
      - out
      - 1, 1536, 24
-     - 373 ps
+     - 383 ps
      - outer
      -
    * - ``wb_valid``, ``wb_addr``, ``wb_mask``, ``wb_data``
      - in
      - 1, 10, 16, 512
-     - 415 ps
+     - 425 ps
      - outer
      - write port 0 (ALU)
    * - ``wb_ready``
      - out
      - 1
-     - 415 ps
+     - 425 ps
      - outer
      -
    * - ``ldone_valid``, ``ldone_addr``
      - out
      - 1, 10
-     - 373 ps
+     - 383 ps
      - outer
      -
    * - ``lret_valid``, ``lret_addr``, ``lret_mask``, ``lret_data``
      - in
      - 1, 10, 16, 512
-     - 404 ps
+     - 400 ps
      - inner
      - write port 1 (load return), no ready
    * - ``lret_credit``
      - out
      - 1
-     - 404 ps
+     - 400 ps
      - inner
      - one pulse returns one credit
    * - ``bist_hold``, ``bist_run``, ``bist_clear``, ``bist_ce``, ``bist_we``,
        ``bist_cmp``, ``bist_data``
      - in
      - 1 each
-     - 404 ps
+     - 400 ps
      - inner
      - BIST broadcast
    * - ``bist_addr``
      - in
      - 8
-     - 404 ps
+     - 400 ps
      - inner
      - BIST broadcast
    * - ``bist_fail``
      - out
      - 16
-     - 404 ps
+     - 400 ps
      - inner
      - sticky fail bit of macro ``4 x bank + slice``
    * - ``bist_idle``
      - out
      - 1
-     - 404 ps
+     - 400 ps
      - inner
      - registered, quadrant drained
    * - ``clk``
@@ -333,7 +333,7 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - 404 ps
+     - 400 ps
      - inner
      - the top's registered synchronous reset
    * - ``test_mode``
@@ -351,7 +351,7 @@ east edge and the inner edge faces the spine. All are on ``clk``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - 4.0 ns in ``shift``, 333 ps otherwise
+     - 4.0 ns in ``shift``, 500 ps otherwise
      - inner
      - ``scan_out`` is 0 in RTL
 

@@ -996,7 +996,7 @@ Quadrant ports
 
 A path through the top's outer-edge ports runs from the die pin through the
 top's port buffer in the 15 um strip to the quadrant pin. The top's share of it
-is the buffer and that wire, which we budget at 40 ps at SS. A ``BUFx2`` with a
+is the buffer and that wire, which we budget at 50 ps at SS. A ``BUFx2`` with a
 20 ps input slew and about 3 fF of load (15 um of wire and one input) takes
 about 35 ps in the kit's slow library. Each quadrant budget on the outer edge
 is the top's budget plus that share, in both directions. On the inner edge the
@@ -1014,31 +1014,31 @@ the quadrant's side gets its pin-to-register or register-to-pin path.
      - output
      - derivation
    * - ``disp_valid``, ``disp_desc``, ``disp_ready``
-     - 373 ps
-     - 373 ps
-     - 333 + 40
+     - 383 ps
+     - 383 ps
+     - 333 + 50
    * - ``opnd_valid``, ``opnd_data``, ``opnd_tag``
      -
-     - 373 ps
-     - 333 + 40
+     - 383 ps
+     - 333 + 50
    * - ``wb_valid``, ``wb_addr``, ``wb_mask``, ``wb_data``, ``wb_ready``
-     - 415 ps
-     - 415 ps
-     - 375 + 40
+     - 425 ps
+     - 425 ps
+     - 375 + 50
    * - ``ldone_valid``, ``ldone_addr``
      -
-     - 373 ps
-     - 333 + 40
+     - 383 ps
+     - 333 + 50
    * - ``lret_*`` in, ``lret_credit`` out
-     - 404 ps
-     - 404 ps
-     - top register at the spine midpoint, half of 808 ps
+     - 400 ps
+     - 400 ps
+     - top register at the spine midpoint, about half of 808 ps
    * - ``bist_*`` in, ``bist_fail``, ``bist_idle`` out
-     - 404 ps
-     - 404 ps
-     - top register at the controller, half of 808 ps
+     - 400 ps
+     - 400 ps
+     - top register at the controller, about half of 808 ps
    * - ``rst_n``
-     - 404 ps
+     - 400 ps
      -
      - the top's registered copy of the synchronized reset
 
@@ -1049,9 +1049,9 @@ case analysis in every mode (0 in ``func`` and ``mbist``, 1 in ``shift``), and
 
 The scan and test ports (``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``)
 carry no functional data and have no budget in the requirements. They are
-constrained in every mode so that no endpoint is left out, with 40% of the
-period each way at both levels (333 ps in ``func`` and ``mbist``, 4.0 ns in
-``shift``). Between a top pin on the north edge and a quadrant's inner-edge pin
+constrained in every mode so that no endpoint is left out: 200 ps at the top's
+pins and 500 ps at the quadrant's in ``func`` and ``mbist``, and 2.0 ns and
+4.0 ns in ``shift``. Between a top pin on the north edge and a quadrant's inner-edge pin
 lie up to 530 um of spine wire, which in ``shift`` has 2 ns and in ``func``
 only about 140 ps. That is enough because stitching by location puts a chain's
 first and last flop next to its pin, so the quadrant uses little of its
