@@ -19,6 +19,7 @@ all: quad top
 -include scripts/checks.mk
 -include scripts/levels.mk
 -include scripts/routed.mk
+-include scripts/views.mk
 
 # Checks of every landing
 .PHONY: ci
