@@ -101,3 +101,40 @@ views-selftest: $(VIEWS_DIR)/read_back.log
 	     grep -q '^FAIL' read_back.result; then echo "read-back without the top's LEF: fails, as it must"; \
 	  else echo "read-back without the top's LEF: WRONG ($(VIEWS_SELFTEST)/read_back.log)"; exit 1; fi
 
+# Per-partition timing budgets
+# Both sides of each quadrant port group, at SS in every mode, on the same
+# netlists and SPEF files as the flat timing sessions.
+BUDGETS_DIR := $(BUILD)/budgets
+
+# $(1) side, $(2) mode
+define budget_session
+$(BUDGETS_DIR)/budgets_$(1)_$(2).txt: $(LEVELS_INPUTS) $(ROOT)/scripts/budgets.tcl \
+	  $(wildcard $(ROOT)/constraints/hrf_quad/*.sdc $(ROOT)/constraints/hailstone_rf/*.sdc)
+	@mkdir -p $$(@D)
+	@rm -f $$@ $(BUDGETS_DIR)/budgets_$(1)_$(2).result
+	$$(call timed_step,budgets $(1) $(2),$(BUDGETS_DIR)/$(1)_$(2).log,cd $(BUDGETS_DIR) && \
+	  SIDE=$(1) MODE=$(2) OUT=$(BUDGETS_DIR) THREADS=$(THREADS) \
+	  TOP_NETLIST=$(call level_netlist,hailstone_rf) TOP_SPEF=$(call level_spef,hailstone_rf) \
+	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(call level_spef,hrf_quad) \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/budgets.tcl)
+endef
+$(foreach side,quadrant top,$(foreach mode,$(VIEW_MODES),$(eval $(call budget_session,$(side),$(mode)))))
+
+.PHONY: budgets budgets-selftest
+budgets: $(foreach side,quadrant top,$(foreach mode,$(VIEW_MODES),$(BUDGETS_DIR)/budgets_$(side)_$(mode).txt))
+	set -o pipefail; tclsh $(ROOT)/scripts/budget_table.tcl $(BUDGETS_DIR) | tee $(BUDGETS_DIR)/table.rst
+
+# The session must fail without the quadrant's SPEF, and the table without
+# a session's figures.
+budgets-selftest: $(LEVELS_INPUTS)
+	@mkdir -p $(BUDGETS_DIR)/selftest
+	@status=0; cd $(BUDGETS_DIR)/selftest && SIDE=quadrant MODE=func OUT=$(BUDGETS_DIR)/selftest \
+	  QUAD_NETLIST=$(call level_netlist,hrf_quad) QUAD_SPEF=$(BUDGETS_DIR)/selftest/absent.spef \
+	  $(LEVELS_TIMER) $(ROOT)/scripts/budgets.tcl > missing.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL budgets quadrant func: .*absent.spef does not exist' missing.log && \
+	     grep -q '^FAIL' budgets_quadrant_func.result; then echo "budget session without a SPEF: fails, as it must"; \
+	  else echo "budget session without a SPEF: WRONG ($(BUDGETS_DIR)/selftest/missing.log)"; exit 1; fi
+	@status=0; tclsh $(ROOT)/scripts/budget_table.tcl $(BUDGETS_DIR)/selftest > $(BUDGETS_DIR)/selftest/table.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL budget table" $(BUDGETS_DIR)/selftest/table.log; then echo "budget table without figures: fails, as it must"; \
+	  else echo "budget table without figures: WRONG"; exit 1; fi
+
