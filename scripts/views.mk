@@ -138,3 +138,10 @@ budgets-selftest: $(LEVELS_INPUTS)
 	  if [ $$status -ne 0 ] && grep -q "^FAIL budget table" $(BUDGETS_DIR)/selftest/table.log; then echo "budget table without figures: fails, as it must"; \
 	  else echo "budget table without figures: WRONG"; exit 1; fi
 
+# Scan chain table of runs/scan.rst, from the last scan shift run and the
+# chain traces of check-targets
+.PHONY: scan-table
+scan-table:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; tclsh $(ROOT)/scripts/scan_table.tcl $(SCAN_DIR)/run.log $(TARGETS_DIR)/hrf_quad.floorplan.log \
+	  $(TARGETS_DIR)/hailstone_rf.floorplan.log | tee $(CHECK_DIR)/scan_table.rst
