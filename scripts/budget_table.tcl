@@ -1,6 +1,4 @@
-# Rows of the port budget table from the budget sessions of every mode
-#
-#   tclsh budget_table.tcl DIR
+# Rows of the port budget table, from the budget sessions in DIR
 
 set dir [lindex $argv 0]
 set modes {func mbist shift}

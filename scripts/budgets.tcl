@@ -1,11 +1,10 @@
 # Setup slack on each side of the quadrant's port budgets, one mode at SS
-#
-# SIDE=quadrant times the quadrant's final layout alone against its own
-# constraints. SIDE=top times both levels flat against the top's constraints
-# and splits each path through a quadrant pin at the quadrant's edge.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(FLOW_HOME)/platforms/asap7
+
+# The quadrant side is its final layout alone against its own constraints,
+# the top side both levels flat against the top's.
 set side $::env(SIDE)
 set mode $::env(MODE)
 set out $::env(OUT)

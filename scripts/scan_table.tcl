@@ -1,7 +1,4 @@
-# Table of the scan chains, from the scan shift log and the chain traces of
-# the final DEF files
-#
-#   tclsh scan_table.tcl SHIFT_LOG QUAD_FLOORPLAN_LOG TOP_FLOORPLAN_LOG
+# Scan chain table: tclsh scan_table.tcl SHIFT_LOG QUAD_TRACE_LOG TOP_TRACE_LOG
 
 lassign $argv shift_log quad_log top_log
 foreach file [list $shift_log $quad_log $top_log] {

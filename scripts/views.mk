@@ -1,9 +1,8 @@
 # Hand-off views of both levels
-#
-# The views are collected from the final stage of each level and never
-# start the flow: a level whose final stage is missing fails here. The SPEF
-# and netlist come from the flat-timing inputs (scripts/levels.mk), which
-# extract each final DEF as sign-off does.
+
+# The views are collected from each level's final stage without making it a
+# prerequisite, so that they never start the flow. The SPEF and netlist are
+# the flat timing inputs, which extract each final DEF as sign-off does.
 
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_SCRIPTS := $(ROOT)/scripts/views
