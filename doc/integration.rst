@@ -65,7 +65,7 @@ The read-back links the top's netlist against the LEF and Liberty views
 alone, at SS, reads the top's functional constraints on it, and fails if
 anything does not match. On run 011 it gave:
 
-.. code-block:: none
+::
 
    read-back: hailstone_rf linked, 56549 instances, 4 of hrf_quad
    read-back: hailstone_rf, 11118 signal pins alike in the netlist, LEF and Liberty; supply pins VDD:POWER, VSS:GROUND

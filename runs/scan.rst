@@ -66,7 +66,7 @@ compares ``scan_out`` with ``scan_in`` delayed by the chain's length once
 the chain has filled. All 72 chains passed. The run took 3 min 13 s after
 2 min for writing the two netlists.
 
-.. code-block:: none
+::
 
    chain 15: 1025 flops, inverting, 1976 bits shifted through
    chain 64: 964 flops, not inverting, 2037 bits shifted through
@@ -79,7 +79,7 @@ length, sends a little traffic through every interface, starts a BIST run
 over the ring and polls it to its end, and fails if any control output is
 unknown after reset or the BIST run reports a fail. It passed in 9 s.
 
-.. code-block:: none
+::
 
    resets released at 40000 ps
    BIST status 02 after 5 polls
