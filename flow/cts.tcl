@@ -99,13 +99,24 @@ proc driver_location {net} {
 }
 
 # SRAM clock pins back, each on the nearest leaf of its own clock's tree
+# The leaves are listed once, before any pin goes back. Listed afresh for
+# each pin, they took in the clock buffers of the SRAMs already hung, and
+# on layout run 011 six of the sixteen macros were clocked through another
+# macro's buffer.
+set tree_leaves_of {}
+foreach entry $detached {
+  set name [lindex $entry 1]
+  if {![dict exists $tree_leaves_of $name]} {
+    set leaves [tree_leaves [$block findNet $name]]
+    if {![llength $leaves]} {
+      set leaves [list [$block findNet $name]]
+    }
+    dict set tree_leaves_of $name $leaves
+  }
+}
 foreach entry $detached {
   lassign $entry iterm name
-  set root [$block findNet $name]
-  set leaves [tree_leaves $root]
-  if {![llength $leaves]} {
-    set leaves [list $root]
-  }
+  set leaves [dict get $tree_leaves_of $name]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
