@@ -1,96 +1,12 @@
 # Top: repair of the last misses on the routed database, then the level's outputs
 
 source $::env(FLOW_DIR)/common.tcl
+source $flow(dir)/extraction.tcl
 
 set ::clock_tree_built 1
 open_stage route
 read_timing
 file mkdir $flow(build)/final
-
-# Extraction as sign-off reads it
-# On layout run 010 the router's own extraction gave the worst fill input's
-# last net 15.1 fF, where sign-off's extraction gave it 17.5 fF, and the
-# mean clock arrival at SS came out lower by about the same share. The ECO
-# then judged the input paths some 20 ps too kindly. Each extraction of
-# this stage therefore runs in OpenROAD on a DEF of the database, with the
-# rules of the kit and the kit's resistance on each cut layer, which the
-# technology LEF leaves out. The script is written here so that it counts
-# into the stage's checksum.
-proc kit_via_resistance {} {
-  set file [open $::kit/setRC.tcl]
-  set cuts {}
-  foreach line [split [read $file] \n] {
-    # kilohms a cut in the kit's RC settings, ohms in the database
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-      lappend cuts $layer [expr {$kohms * 1000.0}]
-    }
-  }
-  close $file
-  if {![llength $cuts]} {
-    error "no via resistance in $::kit/setRC.tcl"
-  }
-  return $cuts
-}
-
-set extract_script {
-  foreach lef $::env(EXTRACT_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(EXTRACT_DEF)
-  set tech [ord::get_db_tech]
-  foreach {name ohms} $::env(EXTRACT_CUTS) {
-    [$tech findLayer $name] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-  write_spef $::env(EXTRACT_SPEF)
-}
-
-proc extract_layout {tag} {
-  set dir $::flow(build)/final
-  set script [open $dir/extract.tcl w]
-  puts $script $::extract_script
-  close $script
-  write_def $dir/$tag.def
-  set lefs [list $::kit/lef/asap7_tech_1x_201209.lef]
-  foreach vt {R L SL} {
-    lappend lefs $::kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  lappend lefs {*}$::design(macro_lefs)
-  set ::env(EXTRACT_LEFS) $lefs
-  set ::env(EXTRACT_DEF) $dir/$tag.def
-  set ::env(EXTRACT_CUTS) [kit_via_resistance]
-  set ::env(EXTRACT_RULES) $::kit/rcx_patterns.rules
-  set ::env(EXTRACT_SPEF) $dir/$::flow(level).spef
-  file delete $dir/$::flow(level).spef
-  if {[catch {exec openroad -no_splash -no_init -threads $::env(THREADS) -exit $dir/extract.tcl \
-                >& $dir/extract_$tag.log} message]} {
-    error "extraction of $tag failed: $message (see $dir/extract_$tag.log)"
-  }
-  if {![file exists $dir/$::flow(level).spef]} {
-    error "extraction of $tag wrote no SPEF (see $dir/extract_$tag.log)"
-  }
-  file delete $dir/$tag.def
-  read_spef $dir/$::flow(level).spef
-  read_constraints_again
-  read_spef $dir/$::flow(level).spef
-}
-
-# The port budgets count from the register nearest the mean clock arrival,
-# which is chosen when the constraints are read. Read before the SPEF, they
-# chose it on estimated wires: on layout run 010 a register 14 ps before
-# the extracted mean at SS. Sign-off reads them after its extraction, so
-# they are read again here, and the SPEF once more after them, since the
-# loads that they set are timed only from the next read of the SPEF.
-proc read_constraints_again {} {
-  foreach mode $::design(timing_modes) {
-    read_sdc -mode $mode $::design(sdc_dir)/$mode.sdc
-  }
-  set_mode [lindex $::design(timing_modes) 0]
-  if {[info exists ::place(output_transition)]} {
-    set_max_transition $::place(output_transition) [all_outputs]
-  }
-}
 
 extract_layout routed
 
