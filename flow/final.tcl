@@ -1,27 +1,49 @@
-# Repair of the last misses on the routed database, then the level's outputs
+# Repair of the last misses on the extracted layout, then the level's outputs
 
 source $::env(FLOW_DIR)/common.tcl
+source $flow(dir)/extraction.tcl
+
+# Every mode of the constraints, as sign-off times them all: a mode's file
+# is one that makes a clock, and the files that it sources are left out.
+set modes {}
+foreach sdc [lsort [glob $design(sdc_dir)/*.sdc]] {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*create_clock\s} $text]} {
+    lappend modes [file rootname [file tail $sdc]]
+  }
+}
+puts "modes: $modes"
 
 set ::clock_tree_built 1
 open_stage route
-read_timing
-read_spef $flow(build)/route/$flow(level).spef
+read_timing_by_corner $modes
+file mkdir $flow(build)/final
 
-if {[info exists place(output_transition)]} {
-  set_max_transition $place(output_transition) [all_outputs]
+proc report_scenes {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "  %-12s setup %8.1f ps  hold %6.1f ps" $name \
+      [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
 }
 
+extract_layout routed
 puts "routed, before repair:"
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+report_scenes
 
-# ECO round
-# Only when the extracted layout misses: the repair moves and adds cells,
+# ECO rounds
+# Only while the extracted layout misses: the repair moves and adds cells,
 # whose nets are then routed again around the standing wires.
-set setup_miss [expr {[worst_slack -max] < $final(setup_target)}]
-set hold_miss [expr {[worst_slack -min] < $final(hold_target)}]
-if {$setup_miss || $hold_miss} {
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup_miss [expr {[worst_slack -max] < $final(setup_target)}]
+  set hold_miss [expr {[worst_slack -min] < $final(hold_target)}]
+  if {!$setup_miss && !$hold_miss} {
+    break
+  }
+  puts "ECO round $round"
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -35,9 +57,6 @@ if {$setup_miss || $hold_miss} {
     repair_timing -setup -setup_margin $final(setup_margin)
   }
   repair_timing -hold -hold_margin $final(hold_margin)
-  if {[info exists design(block_input_hold)]} {
-    repair_block_input_hold {*}$design(block_input_hold) {}
-  }
   detailed_placement
 
   # wires of every net whose cells changed, moved or are new
@@ -70,11 +89,9 @@ if {$setup_miss || $hold_miss} {
   filler_placement $route(fillers)
   check_placement
 
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $flow(build)/final/$flow(level).spef
-  read_spef $flow(build)/final/$flow(level).spef
-} else {
-  file copy -force $flow(build)/route/$flow(level).spef $flow(build)/final/$flow(level).spef
+  extract_layout eco_$round
+  puts "after ECO round $round:"
+  report_scenes
 }
 
 set antenna_count [check_antennas -report_file $flow(build)/final/antenna.rpt]
