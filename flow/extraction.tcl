@@ -67,6 +67,22 @@ proc extract_layout {tag} {
   read_spef $dir/$::flow(level).spef
 }
 
+# Every mode of the constraints, as sign-off times them all: a mode's file
+# is one that makes a clock, and the files that it sources are left out.
+proc constraint_modes {} {
+  set modes {}
+  foreach sdc [lsort [glob $::design(sdc_dir)/*.sdc]] {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {[regexp -line {^\s*create_clock\s} $text]} {
+      lappend modes [file rootname [file tail $sdc]]
+    }
+  }
+  puts "modes: $modes"
+  return $modes
+}
+
 # Modes by corner
 # The port budgets count from the register nearest the mean clock arrival.
 # Sign-off times each corner in a session of its own, so it picks that

@@ -3,22 +3,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow(dir)/extraction.tcl
 
-# Every mode of the constraints, as sign-off times them all: a mode's file
-# is one that makes a clock, and the files that it sources are left out.
-set modes {}
-foreach sdc [lsort [glob $design(sdc_dir)/*.sdc]] {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  if {[regexp -line {^\s*create_clock\s} $text]} {
-    lappend modes [file rootname [file tail $sdc]]
-  }
-}
-puts "modes: $modes"
-
 set ::clock_tree_built 1
 open_stage route
-read_timing_by_corner $modes
+read_timing_by_corner [constraint_modes]
 file mkdir $flow(build)/final
 
 proc report_scenes {} {

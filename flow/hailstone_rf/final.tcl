@@ -5,14 +5,10 @@ source $flow(dir)/extraction.tcl
 
 set ::clock_tree_built 1
 open_stage route
-read_timing
+read_timing_by_corner [constraint_modes]
 file mkdir $flow(build)/final
 
 extract_layout routed
-
-if {[info exists place(output_transition)]} {
-  set_max_transition $place(output_transition) [all_outputs]
-}
 
 puts "routed, before repair:"
 report_wns -digits 1
@@ -101,7 +97,8 @@ proc is_hold_cell {inst} {
 proc hold_through {cells} {
   set worst [dict create]
   set delay [dict create]
-  foreach mode $::design(timing_modes) {
+  set modes [lmap entry $::timing_by_corner { lindex $entry 0 }]
+  foreach mode $modes {
     set_mode $mode
     foreach cell $cells {
       set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y] -group_path_count 1] 0]
@@ -124,7 +121,7 @@ proc hold_through {cells} {
       }
     }
   }
-  set_mode [lindex $::design(timing_modes) 0]
+  set_mode [lindex $modes 0]
   list $worst $delay
 }
 
