@@ -26,7 +26,7 @@ RUN_latency      := +test=latency
 RUN_random       := +test=random +seed=1
 RUN_hazard       := +test=hazard +seed=2
 RUN_returns      := +test=returns +seed=3
-RUN_workload     := +test=workload
+RUN_workload     := +test=workload +ipc_min=1000
 RUN_reset_main   := +test=reset_main +seed=4
 RUN_reset_ring   := +test=reset_ring +seed=5
 RUN_reset_sweep  := +test=reset_sweep +seed=6
@@ -47,9 +47,9 @@ bench_verdict = if [ $$status -eq 0 ] && ! grep -q '^ERROR' $(1) && \
                   [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]; then \
                   echo "pass $(2)"; else echo "FAIL $(2) (see $(1))"; exit 1; fi
 
-.PHONY: bench bench-sim bench-verilator bench-random-start bench-quad bist-sweep
+.PHONY: bench bench-sim bench-verilator bench-random-start bench-quad bench-collectors bist-sweep
 
-bench: bench-sim bench-verilator bench-random-start bench-quad
+bench: bench-sim bench-verilator bench-random-start bench-quad bench-collectors
 
 # The simulator compiles and runs each run by itself
 bench-sim: $(addprefix $(TB_BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
@@ -146,3 +146,27 @@ $(TB_BUILD)/bist-sweep/macro-%.log: $(BENCH_INPUTS)
 	$(sim_check)
 	@status=0; $(BENCH_PIN) $(call sim_bench,$(BENCH_LIST),$(BENCH_TOP),$*,+test=bist_fault +faults=$* +seed=$* +sweep_ring=0 $(BENCH_PERIOD)) \
 	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,fault in macro $*)
+
+# Runs at fewer collectors, named TEST-COLLECTORS or workload-COLLECTORS-WARPS. Only the
+# simulator takes them, because Verilator has no defparam into the hierarchy.
+COLLECTOR_RUNS := workload-4-2 workload-3-4 workload-3-2 workload-2-4 workload-2-2 \
+                  stalls-4 stalls-3 stalls-2 overlap-3 overlap-2
+COLLECTOR_LOGS := $(addprefix $(TB_BUILD)/collectors/,$(addsuffix .log,$(COLLECTOR_RUNS)))
+
+bench-collectors: $(TB_BUILD)/collectors/figures.txt
+	@cat $<
+
+$(TB_BUILD)/collectors/figures.txt: $(COLLECTOR_LOGS)
+	@for run in $(COLLECTOR_RUNS); do \
+	  echo "$$run: $$(grep -h '^FIGURE ipc_milli' $(TB_BUILD)/collectors/$$run.log) $$(grep -o 'two warps: .*' $(TB_BUILD)/collectors/$$run.log)"; \
+	done > $@.part; mv $@.part $@
+
+$(TB_BUILD)/collectors/%.log: $(BENCH_INPUTS) tb/hrf_collectors.sv
+	@mkdir -p $(@D)
+	$(sim_check)
+	@test=$$(echo $* | cut -d- -f1); count=$$(echo $* | cut -d- -f2); warps=$$(echo $*- | cut -d- -f3); \
+	  args="+test=$$test +collectors=$$count +seed=$$count"; \
+	  if [ -n "$$warps" ]; then args="$$args +warps=$$warps"; fi; \
+	  status=0; $(BENCH_PIN) $(call sim_bench,$(BENCH_LIST),$(BENCH_TOP) --top hrf_collectors,1,\
+	    -DHRF_COLLECTORS=$$count tb/hrf_collectors.sv $$args $(BENCH_PERIOD)) \
+	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,sim $* collectors)

@@ -8,6 +8,8 @@ module hailstone_rf_tb;
   localparam int ALU_LATENCY = 4;
   localparam int BIST_QUIET = 2000;
   localparam int ERROR_LIMIT = 40;
+  localparam int LATENCY = 5;
+  localparam int LOAD_PATH = 7;
 
   // Run settings
   string test_name = "random";
@@ -16,6 +18,12 @@ module hailstone_rf_tb;
   real clk_high_ns = 0.416;
   real clk_low_ns = 0.417;
   real watchdog_us = 200.0;
+
+  // Collectors a quadrant has in this build, warps of the workload's rotation, and the
+  // least ipc_milli that the workload run accepts (none by default)
+  int collectors = 4;
+  int rotation_warps = 4;
+  int ipc_min = -1;
 
   // Pins
   logic clk = 1'b0;
@@ -248,6 +256,7 @@ module hailstone_rf_tb;
   bit gen_wb [4];
   bit gen_ret [2];
   bit gen_fill = 1'b1;
+  int pair_bank_pct = 0;
   bit conflict_quad [4];
   bit one_bank_quad [4];
   int recent [4][$];
@@ -296,6 +305,12 @@ module hailstone_rf_tb;
   longint stat_conflict_free = 0;
   longint stat_latency_max = 0;
   longint stat_ret_blocked [2];
+  longint stat_ret_passed [2];
+  int ret_blocked_run [2];
+  longint last_ret_at = -1;
+  longint ret_fall_at = -1;
+  longint ret_fall_gap = -1;
+  bit ret_both_low = 1'b0;
   int max_loads_in_flight [4];
   longint stat_same_cycle_ports = 0;
 
@@ -322,16 +337,18 @@ module hailstone_rf_tb;
   endfunction
 
   // A source is a sure reuse hit when the same warp's previous instruction, at most three
-  // other warps back, latched that register, left before this one was allocated, and no
-  // write to the register came in between. The bench predicts hits only in the rotation
-  // of the sustained workload and the latency test, where each warp keeps its collector.
+  // other warps back, latched that register, issued no later than this one's allocation
+  // cycle (a collector takes a new descriptor in its issue cycle), and no write to the
+  // register came in between. The bench predicts hits only in the rotation of the
+  // sustained workload and the latency test, and only where the warps in rotation divide
+  // the collectors, since only then does each warp keep its collector.
   function automatic bit sure_hit(int q, longint d, int s);
     logic [63:0] desc;
     logic [63:0] prev;
     longint p;
     int others;
     int reg_index;
-    if (!predict_hits) return 1'b0;
+    if (!predict_hits || collectors % rotation_warps != 0) return 1'b0;
     desc = hist[q][int'(d & 63)].desc;
     reg_index = src_of(desc, s);
     p = -1;
@@ -348,7 +365,7 @@ module hailstone_rf_tb;
     if (p < 0 || others > 3) return 1'b0;
     prev = hist[q][int'(p & 63)].desc;
     if (!(reuse_of(prev, s) && srcv_of(prev, s) && src_of(prev, s) == reg_index)) return 1'b0;
-    if (hist[q][int'(p & 63)].out < 0 || hist[q][int'(p & 63)].out > d + 1) return 1'b0;
+    if (hist[q][int'(p & 63)].out < 0 || hist[q][int'(p & 63)].out > d + 2) return 1'b0;
     for (longint k = p; k <= d; k++) begin
       if (hist[q][int'(k & 63)].wr0 && hist[q][int'(k & 63)].wr0_addr == reg_index) return 1'b0;
       if (hist[q][int'(k & 63)].wr1 && hist[q][int'(k & 63)].wr1_addr == reg_index) return 1'b0;
@@ -644,6 +661,25 @@ module hailstone_rf_tb;
           stat_ret_blocked[c]++;
         end
       end
+
+      // A channel taken while the other has waited four cycles or more
+      for (int c = 0; c < 2; c++) begin
+        if (ret_hs[c] && ret_blocked_run[1 - c] >= 4) stat_ret_passed[c]++;
+        if (ret_hs[c]) last_ret_at = cyc;
+      end
+      for (int c = 0; c < 2; c++) ret_blocked_run[c] = ret_valid[c] === 1'b1 && !ret_hs[c] ? ret_blocked_run[c] + 1 : 0;
+
+      // Where both return readies last fell, and how long after the last return taken
+      if (ret_ready[0] === 1'b0 && ret_ready[1] === 1'b0) begin
+        if (!ret_both_low) begin
+          ret_fall_at = cyc;
+          ret_fall_gap = cyc - last_ret_at;
+        end
+        ret_both_low = 1'b1;
+      end
+      else begin
+        ret_both_low = 1'b0;
+      end
       for (int q = 0; q < 4; q++) begin
         if (quad_ref[q].loads_in_flight > max_loads_in_flight[q]) max_loads_in_flight[q] = quad_ref[q].loads_in_flight;
       end
@@ -819,7 +855,7 @@ module hailstone_rf_tb;
     int first;
     int second;
     w = workload_warp[q];
-    workload_warp[q] = (w + 1) % 4;
+    workload_warp[q] = (w + 1) % rotation_warps;
     first_bank = rng.below(4);
     second_bank = (first_bank + 1 + rng.below(3)) % 4;
     first = random_register_in_bank(first_bank);
@@ -864,6 +900,9 @@ module hailstone_rf_tb;
       valid[s] = rng.chance(mix.srcv_pct);
       reuse[s] = rng.chance(mix.reuse_pct);
     end
+    // Random draws for the bank pairs only where a run asks for them, so that other runs
+    // keep their sequences
+    if (pair_bank_pct > 0 && !same_bank && rng.chance(pair_bank_pct)) src[2] = (src[2] & ~3) | (src[1] & 3);
     item.desc = make_desc(src[0], src[1], src[2], valid, reuse, rng.below(mix.warps), 0);
     item.at = -1;
     item.exact = 1'b0;
@@ -1591,7 +1630,7 @@ module hailstone_rf_tb;
       end
     end
     note($sformatf("load path from handshake to load-done: %0d cycles", load_path));
-    if (load_path < 3) fail("load path was not measured");
+    if (load_path != LOAD_PATH) fail($sformatf("shortest load path %0d cycles, expected %0d", load_path, LOAD_PATH));
   endtask
 
   // Two writes to R in age order, lane by lane, with port 0 and port 1 meeting in one cycle
@@ -1915,6 +1954,90 @@ module hailstone_rf_tb;
     if (stat_ret_blocked[0] + stat_ret_blocked[1] == blocked) fail("no return was held back by its ready");
   endtask
 
+  // A collector takes its next descriptor in its issue cycle. A (warp 3, source 0 = R in
+  // bank 1 with its reuse flag) is taken in t and issues in t+4. Fillers whose three
+  // sources share bank 3 keep every other collector busy through t+4, so B, taken in t+3
+  // while every collector is busy, can only go to A's collector in A's issue cycle. B reads
+  // R and R2, both in bank 1, and its hit on the latch that A arms leaves one bank read, so
+  // B is at the pins in t+8, also when a write to R comes after the hit. A writeback to R taken in t-1 to t+5 puts R in the port
+  // register in each cycle from A's handshake to past its issue and must clear A's reuse
+  // flag, the latch or B's hit as the ordering rules say (RV-2); D of warp 3 reads R once
+  // more from B's collector. The reference model checks every value read.
+  task automatic case_issue_overlap();
+    longint t;
+    int entry;
+    int label;
+    int r;
+    for (int variant = 0; variant < 8; variant++) begin
+      int offset;
+      offset = variant - 2;
+      t = cyc + 8;
+      for (int q = 0; q < 4; q++) begin
+        entry = 10 + 4 * variant + q;
+        r = 4 * entry + 1;
+        label = 2000 + 20 * variant + 4 * q;
+        put_disp(q, make_desc(4 * (100 + 3 * q) + 3, 4 * (101 + 3 * q) + 3, 4 * (102 + 3 * q) + 3,
+                              3'b111, 3'b000, 8, 0), t - 1, 0);
+        put_disp(q, make_desc(r, 4 * (entry + 80), 4 * (entry + 80) + 2, 3'b111, 3'b001, 3, 0), t, label);
+        for (int i = 1; i < collectors - 1; i++)
+          put_disp(q, make_desc(4 * (112 + 3 * i) + 3, 4 * (113 + 3 * i) + 3, 4 * (114 + 3 * i) + 3,
+                                3'b111, 3'b000, 8 + i, 0), t + i, 0);
+        put_disp(q, make_desc(r, r + 160, 0, 3'b011, 3'b001, 3, 0), t + 3, label + 1);
+        // A write older than A delays A, so B then waits for a collector
+        if (offset >= -1 && offset <= 0) disp_fifo[q][$].exact = 1'b0;
+        put_disp(q, make_desc(r, 0, 0, 3'b001, 3'b000, 3, 0), t + 12, label + 2);
+        disp_fifo[q][$].exact = 1'b0;
+        if (offset >= -1) put_wb(q, r, q[0] ? 16'hC003 : 16'hFFFF, rng.word(), t + offset, 0);
+      end
+      drain(300);
+      for (int q = 0; q < 4; q++) begin
+        label = 2000 + 20 * variant + 4 * q;
+        if (!label_out.exists(label) || !label_out.exists(label + 1) || !label_out.exists(label + 2)) begin
+          fail($sformatf("q%0d issue-cycle case %0d did not complete", q, variant));
+          continue;
+        end
+        if ((offset < -1 || offset >= 1) && label_out[label] != t + LATENCY)
+          fail($sformatf("q%0d issue-cycle case %0d: A at the pins in %0d, planned %0d", q, variant,
+                         label_out[label], t + LATENCY));
+        if ((offset < -1 || offset >= 4) && label_out[label + 1] != t + 3 + LATENCY)
+          fail($sformatf("q%0d issue-cycle case %0d: B at the pins in %0d, not %0d as with a hit on A's latch",
+                         q, variant, label_out[label + 1], t + 3 + LATENCY));
+      end
+    end
+  endtask
+
+  // RV-2 and the issue-cycle cases on their own, for runs at fewer collectors
+  task automatic test_overlap();
+    preload(0, 512);
+    case_issue_overlap();
+    case_stale_latch();
+    case_reuse_cancel();
+    read_back_range(4'b1111, 0, 512, 1'b1);
+  endtask
+
+  // RV-1: descriptors every cycle from two warps, with one-cycle bank stalls from two
+  // sources in one bank, writebacks and returns, and then four warps
+  task automatic test_stalls();
+    longint issued_before;
+    longint cycles;
+    mix = '{disp_pct: 100, srcv_pct: 100, reuse_pct: 60, same_bank_pct: 0, warps: 2, pool: REGS,
+            local_pct: 20, wb_pct: 40, partial_pct: 20, zero_mask_pct: 2, ret_pct: 10,
+            ret_focus: -1, ret_partial_pct: 30, fill_pct: 50};
+    pair_bank_pct = 30;
+    init_registers(4'b1111);
+    generators(1'b1);
+    issued_before = stat_disp;
+    cycles = cyc;
+    wait_cycles(1500);
+    note($sformatf("two warps: %0d descriptors taken in %0d cycles over four quadrants",
+                   stat_disp - issued_before, cyc - cycles));
+    mix.warps = 4;
+    wait_cycles(800);
+    drain(3000);
+    pair_bank_pct = 0;
+    read_back(4'b1111, 1'b1);
+  endtask
+
   task automatic test_ordering();
     preload(0, 512);
     case_read_and_write();
@@ -1924,6 +2047,7 @@ module hailstone_rf_tb;
     case_partial();
     case_reuse_cancel();
     case_stale_latch();
+    case_issue_overlap();
     case_late_read();
     case_load_overtakes_read();
     case_reader_holds_last_entry();
@@ -1938,6 +2062,24 @@ module hailstone_rf_tb;
     longint baseline;
     int count;
     preload(0, 256);
+
+    // One instruction alone, three sources in three banks
+    for (int q = 0; q < 4; q++) put_disp(q, make_desc(8 + q, 13 + q, 18 + q, 3'b111, 3'b000, 1, 0), cyc + 6, 990 + q);
+    drain(100);
+    begin
+      longint shortest;
+      shortest = -1;
+      for (int q = 0; q < 4; q++) begin
+        if (!label_out.exists(990 + q)) continue;
+        if (shortest < 0 || label_out[990 + q] - label_accept[990 + q] < shortest)
+          shortest = label_out[990 + q] - label_accept[990 + q];
+        if (label_out[990 + q] - label_accept[990 + q] != LATENCY)
+          fail($sformatf("q%0d lone instruction at the port %0d cycles after dispatch, expected %0d", q,
+                         label_out[990 + q] - label_accept[990 + q], LATENCY));
+      end
+      $display("FIGURE latency_cycles %0d", shortest);
+      if (shortest < 0) fail("no lone instruction left");
+    end
 
     // The review's case: warp 5 dispatched in two consecutive cycles
     for (int q = 0; q < 4; q++) begin
@@ -2077,12 +2219,70 @@ module hailstone_rf_tb;
     read_back_range(4'b1111, 0, 24, 1'b1);
   endtask
 
+  // A word is read from staging in the first cycle after its write, so with empty queues
+  // every return takes the shortest load path, also four in a row to one quadrant on one
+  // channel, whose reads then follow their writes cycle by cycle. The staging entries still
+  // hold older words, and reads of the registers after load-done check the new ones.
+  task automatic case_return_earliest();
+    longint t;
+    int label;
+    for (int c = 0; c < 2; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        t = cyc + 6;
+        for (int i = 0; i < 4; i++) begin
+          label = 3000 + 100 * c + 10 * q + i;
+          put_ret(c, q, 4 * (8 * c + i) + q, i[0] ? 16'hFFFF : 16'h5AA5, rng.word(), t + i, label);
+        end
+        drain(100);
+        for (int i = 0; i < 4; i++) begin
+          label = 3000 + 100 * c + 10 * q + i;
+          if (!label_accept.exists(label) || !ldone_seen[q].exists(4 * (8 * c + i) + q))
+            fail($sformatf("q%0d return %0d on channel %0d never completed", q, i, c));
+          else if (ldone_seen[q][4 * (8 * c + i) + q] - label_accept[label] != LOAD_PATH)
+            fail($sformatf("q%0d return %0d on channel %0d: load-done %0d cycles after its handshake, expected %0d",
+                           q, i, c, ldone_seen[q][4 * (8 * c + i) + q] - label_accept[label], LOAD_PATH));
+        end
+        put_disp(q, make_desc(4 * (8 * c) + q, 4 * (8 * c + 1) + q, 4 * (8 * c + 2) + q, 3'b111, 3'b000, 1, 0), -1, 0);
+        put_disp(q, make_desc(4 * (8 * c + 3) + q, 0, 0, 3'b001, 3'b000, 2, 0), -1, 0);
+        drain(100);
+      end
+    end
+  endtask
+
+  // A channel whose head word waits for a full queue holds only itself: with quadrant q's
+  // queue full from the L1 channel, the shared-function channel goes on to the others.
+  task automatic case_channel_goes_on();
+    longint t;
+    longint passed;
+    for (int q = 0; q < 4; q++) begin
+      passed = stat_ret_passed[1];
+      t = cyc + 4;
+      for (int i = 0; i < 96; i++) put_ret(0, q, i, rng.mask(), rng.word(), -1, 0);
+      for (int i = 0; i < 40; i++) begin
+        put_ret(1, (q + 1 + i % 3) % 4, i, 16'hFFFF, rng.word(), t + 60 + 3 * i, 0);
+        ret_fifo[1][$].exact = 1'b0;
+      end
+      drain(1000);
+      if (stat_ret_passed[1] == passed)
+        fail($sformatf("the shared-function channel never went on while q%0d's queue held the L1 channel", q));
+      note($sformatf("q%0d queue full: %0d shared-function returns taken while the L1 channel waited",
+                     q, stat_ret_passed[1] - passed));
+    end
+  endtask
+
   // Load returns on both channels at full rate, rotating over the quadrants
   task automatic test_returns();
     mix = '{disp_pct: 60, srcv_pct: 80, reuse_pct: 20, same_bank_pct: 20, warps: 8, pool: 96,
             local_pct: 50, wb_pct: 30, partial_pct: 40, zero_mask_pct: 2, ret_pct: 100,
             ret_focus: 0, ret_partial_pct: 50, fill_pct: 30};
     preload(0, 96);
+    case_return_earliest();
+    case_channel_goes_on();
+    for (int q = 0; q < 4; q++) begin
+      if (max_loads_in_flight[q] < 32) fail($sformatf("staging queue of q%0d never filled (%0d in flight)", q, max_loads_in_flight[q]));
+      max_loads_in_flight[q] = 0;
+    end
+    read_back_range(4'b1111, 0, 96, 1'b1);
     generators(1'b1);
     for (int round = 0; round < 8; round++) begin
       mix.ret_focus = round % 5 == 4 ? -1 : round % 4;
@@ -2121,6 +2321,8 @@ module hailstone_rf_tb;
       if (milli < least) least = milli;
     end
     $display("FIGURE ipc_milli %0d", least);
+    note($sformatf("workload at %0d collectors and %0d warps", collectors, rotation_warps));
+    if (ipc_min >= 0 && least < ipc_min) fail($sformatf("ipc_milli %0d is below %0d", least, ipc_min));
   endtask
 
   // Main reset alone in mid-traffic, with an access waiting for the first cycle after it
@@ -2517,7 +2719,20 @@ module hailstone_rf_tb;
     bist_finish('0, 1'b1);
     drain(1000);
     read_back_range(4'b0010, 300, 200, 1'b1);
-    if (bist_boundaries != 3) fail($sformatf("%0d BIST runs seen at the readies, expected 3", bist_boundaries));
+
+    // The fourth start meets a steady stream of returns to every quadrant and nothing
+    // else, so the queues stay short and the last words taken before the readies fall are
+    // still in the staging macros' input flops when the drain begins
+    for (int i = 0; i < 600; i++) put_ret(i & 1, (i >> 1) & 3, 600 + (i >> 3) * 2 + (i & 1), rng.mask(), rng.word(), -1, 0);
+    wait_cycles(20);
+    bist_start();
+    while (!readies_all_low()) wait_cycles(1);
+    note($sformatf("return readies low from cycle %0d, %0d cycles after the last return taken", ret_fall_at, ret_fall_gap));
+    if (ret_fall_gap < 1 || ret_fall_gap > 2) fail("no return was taken in the cycles just before the return readies fell");
+    bist_finish('0, 1'b1);
+    drain(1500);
+    read_back_range(4'b1111, 600, 150, 1'b1);
+    if (bist_boundaries != 4) fail($sformatf("%0d BIST runs seen at the readies, expected 4", bist_boundaries));
   endtask
 
   // Single-bit faults, each caught and named
@@ -2577,6 +2792,8 @@ module hailstone_rf_tb;
       "bist": test_bist();
       "bist_traffic": test_bist_traffic();
       "bist_fault": test_bist_fault();
+      "overlap": test_overlap();
+      "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2631,6 +2848,8 @@ module hailstone_rf_tb;
       ret_cur[c].at = -1;
       gen_ret[c] = 1'b0;
       stat_ret_blocked[c] = 0;
+      stat_ret_passed[c] = 0;
+      ret_blocked_run[c] = 0;
     end
     for (int i = 0; i < 10; i++) ready_seen[i] = 1'b0;
     for (int i = 0; i < 16; i++) begin
@@ -2642,6 +2861,11 @@ module hailstone_rf_tb;
 
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%s", text)) seed = text.atoi();
+    if ($value$plusargs("collectors=%s", text)) collectors = text.atoi();
+    if ($value$plusargs("warps=%s", text)) rotation_warps = text.atoi();
+    if ($value$plusargs("ipc_min=%s", text)) ipc_min = text.atoi();
+    if (collectors < 2 || collectors > 4 || rotation_warps < 1 || rotation_warps > 4)
+      fail($sformatf("no run for %0d collectors and %0d warps", collectors, rotation_warps));
     if ($value$plusargs("trace_from=%s", text)) trace_from = text.atoi();
     if ($value$plusargs("trace_to=%s", text)) trace_to = text.atoi();
     if ($value$plusargs("ring_trace_from=%s", text)) ring_trace_from = text.atoi();
@@ -2652,7 +2876,7 @@ module hailstone_rf_tb;
             local_pct: 30, wb_pct: 50, partial_pct: 30, zero_mask_pct: 2, ret_pct: 15,
             ret_focus: -1, ret_partial_pct: 40, fill_pct: 50};
     fault_setup();
-    note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns));
+    note($sformatf("test %s seed %0d clk %0.3f ns, %0d collectors", test_name, seed, period_ns, collectors));
 
     reset_both();
     run_test();
