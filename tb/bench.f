@@ -6,3 +6,4 @@ models/fakeregfile_128x64.sv
 -f rtl/hailstone_rf.f
 tb/hrf_ref_pkg.sv
 tb/hailstone_rf_tb.sv
+tb/hrf_quad_checks.sv

@@ -1,0 +1,38 @@
+// Bench assertions inside each quadrant, bound into hrf_quad for the bench runs
+module hrf_quad_checks #(
+  parameter int COLLECTORS = 4
+) (
+  input logic                  clk,
+  input logic                  reset_n,
+  input logic                  taken,
+  input logic [COLLECTORS-1:0] allocate,
+  input logic [COLLECTORS-1:0] busy,
+  input logic [COLLECTORS-1:0] issue
+);
+
+  logic taken_before = 1'b0;
+
+  // RV-1: a descriptor taken at the pins in cycle k is allocated in k+1 to exactly one
+  // collector, which is free or issues in that cycle
+  always @(posedge clk) begin
+    if (reset_n === 1'b1 && taken_before) begin
+      if ($countones(allocate) != 1)
+        $error("%m: descriptor taken in the last cycle, allocation %b in this one", allocate);
+      else if ((allocate & busy & ~issue) != '0)
+        $error("%m: descriptor allocated to collector %b, busy with %b and issuing %b", allocate, busy, issue);
+    end
+    if (reset_n === 1'b1 && !taken_before && allocate !== '0)
+      $error("%m: allocation %b with no descriptor taken in the last cycle", allocate);
+    taken_before <= reset_n === 1'b1 && taken === 1'b1;
+  end
+
+endmodule
+
+bind hrf_quad hrf_quad_checks #(.COLLECTORS(COLLECTORS)) u_checks (
+  .clk      (clk),
+  .reset_n  (reset_n),
+  .taken    (disp_taken),
+  .allocate (u_collect.allocate),
+  .busy     (u_collect.busy),
+  .issue    (u_collect.issue_select)
+);
