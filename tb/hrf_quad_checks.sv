@@ -7,8 +7,16 @@ module hrf_quad_checks #(
   input logic                  taken,
   input logic [COLLECTORS-1:0] allocate,
   input logic [COLLECTORS-1:0] busy,
-  input logic [COLLECTORS-1:0] issue
+  input logic [COLLECTORS-1:0] issue,
+  input logic [3:0]            new_warp,
+  input logic [COLLECTORS-1:0][3:0] warp
 );
+
+  logic [COLLECTORS-1:0] candidates;
+  logic [COLLECTORS-1:0] lowest;
+
+  assign candidates = ~busy | issue;
+  assign lowest = candidates & (~candidates + 1'b1);
 
   logic taken_before = 1'b0;
 
@@ -20,6 +28,16 @@ module hrf_quad_checks #(
         $error("%m: descriptor taken in the last cycle, allocation %b in this one", allocate);
       else if ((allocate & busy & ~issue) != '0)
         $error("%m: descriptor allocated to collector %b, busy with %b and issuing %b", allocate, busy, issue);
+
+      // The collector that last served the warp, else the lowest-numbered one that is free
+      // or issues. A collector other than the lowest must at least hold the same warp.
+      else if (allocate != lowest) begin
+        for (int collector = 0; collector < COLLECTORS; collector++) begin
+          if (allocate[collector] && warp[collector] != new_warp)
+            $error("%m: warp %0d allocated to collector %b of warp %0d, not to the lowest free or issuing %b",
+                   new_warp, allocate, warp[collector], lowest);
+        end
+      end
     end
     if (reset_n === 1'b1 && !taken_before && allocate !== '0)
       $error("%m: allocation %b with no descriptor taken in the last cycle", allocate);
@@ -34,5 +52,7 @@ bind hrf_quad hrf_quad_checks #(.COLLECTORS(COLLECTORS)) u_checks (
   .taken    (disp_taken),
   .allocate (u_collect.allocate),
   .busy     (u_collect.busy),
-  .issue    (u_collect.issue_select)
+  .issue    (u_collect.issue_select),
+  .new_warp (u_collect.new_warp),
+  .warp     (u_collect.warp)
 );
