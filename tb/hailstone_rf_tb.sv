@@ -662,9 +662,9 @@ module hailstone_rf_tb;
         end
       end
 
-      // A channel taken while the other has waited four cycles or more
+      // A channel taken while the other has waited four cycles or more for another quadrant
       for (int c = 0; c < 2; c++) begin
-        if (ret_hs[c] && ret_blocked_run[1 - c] >= 4) stat_ret_passed[c]++;
+        if (ret_hs[c] && ret_blocked_run[1 - c] >= 4 && ret_quad[c] !== ret_quad[1 - c]) stat_ret_passed[c]++;
         if (ret_hs[c]) last_ret_at = cyc;
       end
       for (int c = 0; c < 2; c++) ret_blocked_run[c] = ret_valid[c] === 1'b1 && !ret_hs[c] ? ret_blocked_run[c] + 1 : 0;
@@ -2249,11 +2249,27 @@ module hailstone_rf_tb;
     end
   endtask
 
-  // A channel whose head word waits for a full queue holds only itself: with quadrant q's
-  // queue full from the L1 channel, the shared-function channel goes on to the others.
+  // Staging writes alternate between the channels while both have a word whose queue has
+  // room: with both channels at full rate over all four quadrants no queue fills, so
+  // neither channel waits more than a few cycles in a row. Then a channel whose head word
+  // waits for a full queue holds only itself: with quadrant q's queue full from the L1
+  // channel, the shared-function channel goes on to the others.
   task automatic case_channel_goes_on();
     longint t;
     longint passed;
+    int longest;
+    for (int i = 0; i < 160; i++) begin
+      put_ret(0, i & 3, 4 * (i >> 2) + 1, 16'hFFFF, rng.word(), -1, 0);
+      put_ret(1, i & 3, 4 * (i >> 2) + 2, 16'hFFFF, rng.word(), -1, 0);
+    end
+    longest = 0;
+    while (ret_fifo[0].size() > 0 || ret_fifo[1].size() > 0) begin
+      wait_cycles(1);
+      for (int c = 0; c < 2; c++) if (ret_blocked_run[c] > longest) longest = ret_blocked_run[c];
+    end
+    drain(300);
+    note($sformatf("both channels at full rate: longest wait of a channel %0d cycles", longest));
+    if (longest > 4) fail($sformatf("a return channel waited %0d cycles in a row while both had room", longest));
     for (int q = 0; q < 4; q++) begin
       passed = stat_ret_passed[1];
       t = cyc + 4;
