@@ -20,27 +20,30 @@ module hrf_quad_checks #(
 
   logic taken_before = 1'b0;
 
+  // Each finding is printed as an ERROR line, which fails the run, and the run goes on
+  // so that the bench's own checks still report.
+
   // RV-1: a descriptor taken at the pins in cycle k is allocated in k+1 to exactly one
   // collector, which is free or issues in that cycle
   always @(posedge clk) begin
     if (reset_n === 1'b1 && taken_before) begin
       if ($countones(allocate) != 1)
-        $error("%m: descriptor taken in the last cycle, allocation %b in this one", allocate);
+        $display("ERROR: %m: descriptor taken in the last cycle, allocation %b in this one", allocate);
       else if ((allocate & busy & ~issue) != '0)
-        $error("%m: descriptor allocated to collector %b, busy with %b and issuing %b", allocate, busy, issue);
+        $display("ERROR: %m: descriptor allocated to collector %b, busy with %b and issuing %b", allocate, busy, issue);
 
       // The collector that last served the warp, else the lowest-numbered one that is free
       // or issues. A collector other than the lowest must at least hold the same warp.
       else if (allocate != lowest) begin
         for (int collector = 0; collector < COLLECTORS; collector++) begin
           if (allocate[collector] && warp[collector] != new_warp)
-            $error("%m: warp %0d allocated to collector %b of warp %0d, not to the lowest free or issuing %b",
+            $display("ERROR: %m: warp %0d allocated to collector %b of warp %0d, not to the lowest free or issuing %b",
                    new_warp, allocate, warp[collector], lowest);
         end
       end
     end
     if (reset_n === 1'b1 && !taken_before && allocate !== '0)
-      $error("%m: allocation %b with no descriptor taken in the last cycle", allocate);
+      $display("ERROR: %m: allocation %b with no descriptor taken in the last cycle", allocate);
     taken_before <= reset_n === 1'b1 && taken === 1'b1;
   end
 
