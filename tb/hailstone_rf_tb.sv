@@ -2006,10 +2006,37 @@ module hailstone_rf_tb;
     end
   endtask
 
+  // The pipeline model's counterexample to a bare "some collector granted" ready test, at
+  // two collectors: D0 reads R in t, D1 reads R in t+1 with a full writeback to R taken in
+  // the same cycle, and D2 and D3 read R in t+3 and t+4, as early as the ready allows. D1
+  // waits for the write, so only D0's collector is granted at the end of t+3. Once more
+  // with a bank conflict in D1 instead of the write. The allocation assertion and the
+  // reference model judge the outcome.
+  task automatic case_ready_counterexample();
+    longint t;
+    int r;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int q = 0; q < 4; q++) begin
+        t = cyc + 8;
+        r = 4 * (60 + 4 * variant + q) + 2;
+        put_disp(q, make_desc(r, 0, 0, 3'b001, 3'b000, 1, 0), t, 0);
+        put_disp(q, make_desc(r, variant == 0 ? 0 : r + 64, 0, variant == 0 ? 3'b001 : 3'b011, 3'b000, 2, 0), t + 1, 0);
+        if (variant == 0) put_wb(q, r, 16'hFFFF, rng.word(), t + 1, 0);
+        for (int k = 3; k <= 5; k++) begin
+          put_disp(q, make_desc(r, 0, 0, 3'b001, 3'b000, k, 0), t + k, 0);
+          disp_fifo[q][$].exact = 1'b0;
+        end
+        disp_fifo[q][1].exact = 1'b0;
+      end
+      drain(200);
+    end
+  endtask
+
   // RV-2 and the issue-cycle cases on their own, for runs at fewer collectors
   task automatic test_overlap();
     preload(0, 512);
     case_issue_overlap();
+    case_ready_counterexample();
     case_stale_latch();
     case_reuse_cancel();
     read_back_range(4'b1111, 0, 512, 1'b1);
@@ -2048,6 +2075,7 @@ module hailstone_rf_tb;
     case_reuse_cancel();
     case_stale_latch();
     case_issue_overlap();
+    case_ready_counterexample();
     case_late_read();
     case_load_overtakes_read();
     case_reader_holds_last_entry();
