@@ -440,8 +440,10 @@ waits in the port register. A collector that issues in cycle ``k+1`` takes the
 new descriptor in the same cycle: the output mux reads the leaving
 instruction's slots and tag while the new descriptor, its reuse compare and its
 bank requests are registered at the end of ``k+1``. Among the collectors that
-are free or issuing, the one that last served the descriptor's warp is taken,
-and otherwise the lowest-numbered one. Its operands are at the pins in cycle
+are free or issuing, the one that last served the descriptor's warp is taken.
+Otherwise the lowest-numbered free collector is taken, and the issuing one only
+when every collector is busy, so that the latches of the warp that has just
+issued stay for its next instruction. Its operands are at the pins in cycle
 ``k+5`` at the earliest, and without bank conflicts no later than cycle ``k+6``.
 
 ``disp_ready`` for cycle ``k`` is registered at the end of cycle ``k-1`` from

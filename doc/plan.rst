@@ -115,8 +115,10 @@ Collectors and dispatch
 A descriptor goes to the free collector that last served the same warp, if that
 one is free, and otherwise to the lowest-numbered free collector. Keeping a warp
 on its own collector keeps its reuse latches. A collector that issues in the
-allocation cycle counts as free for both choices, since it can take the new
-descriptor in that cycle (see "Pipeline").
+allocation cycle counts as free for the warp's own collector, since it can take
+the new descriptor in that cycle (see "Pipeline"). For a descriptor of another
+warp it is taken only when no collector is idle, so that the latches of the
+warp that has just issued stay for its next instruction.
 
 ``disp_ready`` is registered and is high only when the next descriptor is sure
 to find a collector in the cycle after it is taken, so a descriptor never waits

@@ -12,11 +12,11 @@ module hrf_quad_checks #(
   input logic [COLLECTORS-1:0][3:0] warp
 );
 
-  logic [COLLECTORS-1:0] candidates;
+  logic [COLLECTORS-1:0] idle;
   logic [COLLECTORS-1:0] lowest;
 
-  assign candidates = ~busy | issue;
-  assign lowest = candidates & (~candidates + 1'b1);
+  assign idle = ~busy;
+  assign lowest = |idle ? idle & (~idle + 1'b1) : issue & (~issue + 1'b1);
 
   logic taken_before = 1'b0;
 
@@ -32,12 +32,12 @@ module hrf_quad_checks #(
       else if ((allocate & busy & ~issue) != '0)
         $display("ERROR: %m: descriptor allocated to collector %b, busy with %b and issuing %b", allocate, busy, issue);
 
-      // The collector that last served the warp, else the lowest-numbered one that is free
-      // or issues. A collector other than the lowest must at least hold the same warp.
+      // The collector that last served the warp, else the lowest-numbered idle one, and
+      // the issuing one only when none is idle. Any other choice must hold the same warp.
       else if (allocate != lowest) begin
         for (int collector = 0; collector < COLLECTORS; collector++) begin
           if (allocate[collector] && warp[collector] != new_warp)
-            $display("ERROR: %m: warp %0d allocated to collector %b of warp %0d, not to the lowest free or issuing %b",
+            $display("ERROR: %m: warp %0d allocated to collector %b of warp %0d, not to the lowest idle or the issuing %b",
                    new_warp, allocate, warp[collector], lowest);
         end
       end
