@@ -20,13 +20,21 @@ module hrf_quad_checks #(
 
   logic taken_before = 1'b0;
 
+  // From a random start state nothing holds until the first reset has been seen
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0)
+      armed <= 1'b1;
+  end
+
   // Each finding is printed as an ERROR line, which fails the run, and the run goes on
   // so that the bench's own checks still report.
 
   // RV-1: a descriptor taken at the pins in cycle k is allocated in k+1 to exactly one
   // collector, which is free or issues in that cycle
   always @(posedge clk) begin
-    if (reset_n === 1'b1 && taken_before) begin
+    if (armed && reset_n === 1'b1 && taken_before) begin
       if ($countones(allocate) != 1)
         $display("ERROR: %m: descriptor taken in the last cycle, allocation %b in this one", allocate);
       else if ((allocate & busy & ~issue) != '0)
@@ -42,7 +50,7 @@ module hrf_quad_checks #(
         end
       end
     end
-    if (reset_n === 1'b1 && !taken_before && allocate !== '0)
+    if (armed && reset_n === 1'b1 && !taken_before && allocate !== '0)
       $display("ERROR: %m: allocation %b with no descriptor taken in the last cycle", allocate);
     taken_before <= reset_n === 1'b1 && taken === 1'b1;
   end
