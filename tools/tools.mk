@@ -35,15 +35,24 @@ synth-libs: $(SS_LIBS)
 synth-hrf_quad: $(BUILD)/hrf_quad/synth/hrf_quad.v
 synth-hailstone_rf: $(BUILD)/hailstone_rf/synth/hailstone_rf.v
 
-$(BUILD)/hrf_quad/synth/hrf_quad.v: $(SYNTH_INPUTS) $(wildcard constraints/hrf_quad/*.sdc)
-	@mkdir -p $(@D)
-	set -o pipefail; BUILD=$(BUILD) $(SYNTH_TOOL) tools/synth.tcl hrf_quad 2>&1 | tee $(@D)/synth.log
+# Synthesis reruns when the content of its inputs changes, not their dates,
+# as the layout stages do.
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $(SS_LIBS)
+	@mkdir -p $$(@D)
+	@cat $(SYNTH_INPUTS) $(wildcard constraints/$(1)/*.sdc) | sha256sum > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	@mkdir -p $$(@D)
+	set -o pipefail; BUILD=$(BUILD) $(SYNTH_TOOL) tools/synth.tcl $(1) 2>&1 | tee $$(@D)/synth.log.part; \
+	  status=$$$$?; mv $$(@D)/synth.log.part $$(@D)/synth.log; exit $$$$status
+endef
 
 # The top reads the quadrant's slow view when the layout has written one, but
 # does not depend on it, so that synthesis never starts the quadrant's layout.
-$(BUILD)/hailstone_rf/synth/hailstone_rf.v: $(SYNTH_INPUTS) $(wildcard constraints/hailstone_rf/*.sdc)
-	@mkdir -p $(@D)
-	set -o pipefail; BUILD=$(BUILD) $(SYNTH_TOOL) tools/synth.tcl hailstone_rf 2>&1 | tee $(@D)/synth.log
+$(eval $(call synth_rules,hrf_quad))
+$(eval $(call synth_rules,hailstone_rf))
 
 # Bench runs in the simulator, four-state
 # $(call sim_bench,FILE_LIST,TOP,SEED,PLUSARGS)
