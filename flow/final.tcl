@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $flow(dir)/extraction.tcl
+source $flow(dir)/eco.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -27,10 +28,12 @@ set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_miss [expr {[worst_slack -max] < $final(setup_target)}]
   set hold_miss [expr {[worst_slack -min] < $final(hold_target)}]
-  if {!$setup_miss && !$hold_miss} {
+  set ports_bare [llength [bare_ports $final(unbuffered_ports)]]
+  set electrical [electrical_misses]
+  if {!$setup_miss && !$hold_miss && !$ports_bare && !$electrical} {
     break
   }
-  puts "ECO round $round"
+  puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, bare ports $ports_bare, slew and capacitance misses $electrical"
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -38,12 +41,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   remove_fillers
   global_route -start_incremental
+  if {$ports_bare} {
+    buffer_bare_ports $final(port_buffer) $final(unbuffered_ports)
+  }
   unset_dont_use $final(hold_cells)
   unset_dont_use $final(gate_cells)
   if {$setup_miss} {
     repair_timing -setup -setup_margin $final(setup_margin)
   }
   repair_timing -hold -hold_margin $final(hold_margin)
+  repair_design
   detailed_placement
 
   # wires of every net whose cells changed, moved or are new

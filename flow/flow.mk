@@ -25,9 +25,9 @@ TIMED       := global_place scan_stitch place cts cts_repair global_route route 
 # Shared scripts come first in a stage's checksum.  A stage script of the
 # level's own folder wins over a shared one of the same name.  Of the level's
 # settings a stage counts the design array and the array of its own name.
-# The final stages of both levels also source the extraction script.
+# The final stages of both levels also source the extraction and ECO scripts.
 flow_common  = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tracks.tcl
-stage_shared = $(if $(filter final,$(1)),$(FLOW_DIR)/extraction.tcl)
+stage_shared = $(if $(filter final,$(1)),$(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/eco.tcl)
 settings     = awk -v stage=$(2) '{ line = line $$$$0 } /\\$$$$/ { next } \
                  line ~ "^set (design|" stage ")\\(" { print line } { line = "" }' $(FLOW_DIR)/$(1).tcl
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)

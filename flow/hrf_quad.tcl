@@ -120,3 +120,5 @@ set final(setup_margin) 5
 set final(hold_margin) 5
 set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set final(gate_cells) {ICGx*_ASAP7_75t_*}
+set final(port_buffer) BUFx4_ASAP7_75t_R
+set final(unbuffered_ports) {clk}

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $flow(dir)/extraction.tcl
+source $flow(dir)/eco.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -266,38 +267,6 @@ proc recover_hold_cells {target margin} {
 # layout run 010 ring_rst_n and sfu_ret_valid still met logic. Each input
 # whose loads are not all buffers, and each output whose driver is not one,
 # gets a buffer of its own here, kept through the repairs.
-proc is_buffer_master {master} {
-  regexp {^(BUF|HB)} [$master getName]
-}
-
-proc bare_ports {skip} {
-  set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $skip} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set wanted [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
-      if {[$iterm getIoType] eq $wanted && ![is_buffer_master [[$iterm getInst] getMaster]]} {
-        lappend bare [$bterm getName]
-        break
-      }
-    }
-  }
-  return $bare
-}
-
-proc buffer_bare_ports {cell skip} {
-  set bare [bare_ports $skip]
-  foreach port $bare {
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
-      -buffer_name bare_port_buffer -net_name bare_port_net]
-    set_dont_touch [get_cells [$buffer getName]]
-  }
-  puts "ports buffered here: [llength $bare] ([join $bare {, }])"
-}
-
 # ECO rounds
 # Only while the extracted layout misses: the repair moves and adds cells,
 # whose nets are then routed again around the standing wires.
@@ -305,10 +274,11 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   set setup_miss [expr {[worst_slack -max] < $final(setup_target)}]
   set hold_miss [expr {[worst_slack -min] < $final(hold_target)}]
   set ports_bare [llength [bare_ports $final(unbuffered_ports)]]
-  if {!$setup_miss && !$hold_miss && !$ports_bare} {
+  set electrical [electrical_misses]
+  if {!$setup_miss && !$hold_miss && !$ports_bare && !$electrical} {
     break
   }
-  puts "ECO round $round"
+  puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, bare ports $ports_bare, slew and capacitance misses $electrical"
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -333,6 +303,7 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   if {[info exists design(block_input_hold)]} {
     repair_block_input_hold {*}$design(block_input_hold) {}
   }
+  repair_design
   detailed_placement
 
   # wires of every net whose cells changed, moved or are new
