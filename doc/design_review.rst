@@ -8,7 +8,9 @@ ring node, the BIST drain, the load-return order and scan capture. Rows DR-1 to
 DR-12 are the first review's findings, SR-1 to SR-4 the second review's, A-1
 onwards are faults found while the specification was written, M-1 and M-2
 were found by the ordering models, and V-1 by the four-state simulation of the
-placed netlists. Each row
+placed netlists. RV-1 to RV-3 come from the review of the revision after the
+first full pass (collector reuse in the issue cycle and the staging macro
+input registers). Each row
 gives the failing case, its severity, the fix or the reason for none, and what
 covers it. A test that exists but has no recorded result yet is marked "not yet run".
 
@@ -147,8 +149,10 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        a bypass from issue to allocation that the plan does not have. The
        specification gives the corrected figures as a difference from the
        architecture, and ``COLLECTORS`` stays at 4.
-     - a workload run at two collectors measured 0.44, but the bench's run
-       list has no run at two collectors yet
+     - superseded by the revision: a collector now takes a descriptor in its
+       own issue cycle (RV-1 to RV-3). ``make bench-collectors`` measures
+       ``ipc_milli`` 665 at two collectors and two warps, 551 at two and four,
+       750 and 795 at three (commit bfb72ee)
    * - A-2
      - Writebacks into banks that the reads keep busy fill the four port-0
        entries, the oldest becomes urgent and takes its bank from a read,
@@ -160,7 +164,9 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - Port 0 has eight entries, port 1 keeps four. The target stays open at
        986 (sixteen entries gave 990 in a trial), limited by the one-cycle
        cost of a read that waits for a buffered write.
-     - bench run ``workload``, 985 against 1000
+     - bench run ``workload``: 999 against 1000 after the revision and the
+       arbiter's one-cycle yield of an urgent write (commit bfb72ee), open in
+       signoff/pending
    * - A-3
      - After a main reset the main side could raise its publish request again
        before the ring side had seen the old one fall. The ring side would then
@@ -339,3 +345,38 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        lemma was proved (entry 7 is selected or live only after a fill since
        reset); the full two-copy comparison did not finish in 17 minutes, and
        the rest of that argument is by reading the RTL
+   * - RV-1
+     - At two collectors and two warps, a collector granted in cycle 3 still
+       passed the test "every source granted by k-1" in cycle 4, although
+       the descriptor of cycle 4 took it when it issued in cycle 5, so the
+       descriptor accepted in cycle 5 found no collector in cycle 6.
+     - high
+     - ``disp_ready`` is the count F + Q - P of free collectors, collectors
+       with every source granted or hit, less one while the ready was high.
+     - pipeline model's dispatch sizing with the invariant that every
+       accepted descriptor is allocated in the next cycle (passes, 296,644
+       states), and the bare test built as a variant that must fail it
+       (fails with four descriptors); the bench's allocation check in every
+       quadrant (``make bench``) and the model's counterexample as a directed
+       case in ``ordering``; ``make bench-collectors`` runs ``stalls`` at two,
+       three and four collectors with one-cycle bank stalls. All pass at
+       commit 7e73a5a
+   * - RV-2
+     - A descriptor waiting in a queue at the port while a writeback to its
+       reused register was accepted kept its reuse flag, latched the old
+       value at issue, and the warp's next instruction hit on it.
+     - high
+     - No descriptor queue; allocation is always one cycle after acceptance.
+     - bench run ``ordering``: a writeback to the reused register in each
+       cycle from acceptance to issue (``make bench-collectors`` runs it at
+       two and three collectors as ``overlap``), passes at commit 7e73a5a
+   * - RV-3
+     - The spare sixth cycle was offered for a registered bank address, which
+       would bring back the four-cycle collector period and break the ready
+       count's timing.
+     - medium
+     - The option is withdrawn. The SRAM inputs must keep 40 ps at SS with
+       the collars, the hold cells and the ready count's load on the grants.
+     - ``make check-sram`` on the quadrant's layout run 013: inputs +66.9 ps,
+       read data +58.8 ps; the latency run shows five cycles
+
