@@ -829,8 +829,8 @@ The outlines are frozen at these figures, the quadrant at 196.992 x 259.200 um
 (51,060 um2) and the die at 554.688 x 527.040 um (292,343 um2). The two RTL
 changes after the first full pass, collector reuse in the issue cycle and the
 staging macro input flops, keep both outlines, because together they add well
-under 1% of cells. The quadrant's utilization may therefore rise slightly
-above 63%, and the new figure will be entered here from the next synthesis.
+under 1% of cells. The quadrant in fact came out smaller (71,320 cells
+against 71,668), and its utilization at the floorplan stays at 62.9%.
 
 Utilization here is macro and cell area over the quadrant's area. The cells
 alone fill 34% of the area that the macros leave free, which leaves room for

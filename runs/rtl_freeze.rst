@@ -1,10 +1,49 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 271ae18 (rtl/ and models/). Later changes to
-rtl/ need a reason from a sign-off report, a review row or a failing test,
-named in the commit message, and are made as an ECO once the design is
-signed off.
+The RTL is frozen again at commit 3c23eb9 (rtl/ and models/), after two
+changes that the first full pass called for. Later changes to rtl/ need a
+reason from a sign-off report, a review row or a failing test, named in the
+commit message, and are made as an ECO once the design is signed off.
+
+Second freeze
+-------------
+
+The first freeze was at commit 271ae18. Two of the first full pass's misses
+had their cause in the architecture:
+
+* ``bench_ipc_milli`` read 989 against 1000 in both levels' whole runs,
+  because a collector was busy for four cycles and four collectors left no
+  spare cycle for a stall. A collector now takes a new descriptor in its own
+  issue cycle, and ``disp_ready`` is the count of review row RV-1
+  (commit 88c0da6). The bank arbiter's urgent write then yields its bank to
+  a read for one cycle (commit 3c23eb9).
+* The staging macros' inputs kept 10.1 ps of setup slack at SS against
+  40 ps, because short and long arbitration paths met at the macro pins and
+  shared the hold cells of the macros' 50 ps hold time. Every staging macro
+  input now comes from a register beside its macro (commit dce2b66).
+
+What the second freeze rests on, at commit 7e73a5a with layout run 013:
+
+* every bench run passes in the simulator and in Verilator except the
+  workload's throughput goal (999 against 1000, listed in signoff/pending),
+  with the allocation and collector choice checks inside every quadrant;
+* the sign-off command's mutant and coverage checks at both levels (the
+  quadrant at 100% of lines and branches, the top at 99.85% and 99.60%);
+* both levels reached GDS on the new RTL in layout run 013, and equivalence
+  of both final netlists passes;
+* the models pass (``make model``).
+
+The quadrant synthesizes to 71,320 cells against 71,668 at the first freeze,
+and its utilization at the floorplan stays at 62.9% (9,641 um2 of cells
+against 9,662 um2), so the outlines below hold unchanged. The top grows
+from 15,652 to 17,091 cells with the staging input registers, inside the
+spine.
+
+First freeze
+------------
+
+The RTL was first frozen at commit 271ae18.
 
 What the freeze rests on:
 
