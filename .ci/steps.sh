@@ -52,7 +52,6 @@ layout_lane &
 wait
 
 # Checks of the placed and routed databases and their netlists, four at a time
-# A miss of the top's SRAM input target passes only while signoff/pending lists it.
 routed_checks=(
     "quad early|signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out $out/signoff-quad-early"
     "top early|signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out $out/signoff-top-early"
@@ -64,7 +63,7 @@ routed_checks=(
     "four-state netlist|make four-state-netlist"
     "scan shift|make scan-shift scan-shift-selftest"
     "sram paths quad|make check-sram-hrf_quad"
-    "sram paths top|make check-sram-hailstone_rf || grep -q '^sram-paths-hailstone_rf ' signoff/pending"
+    "sram paths top|make check-sram-hailstone_rf"
     "sram paths selftest|make check-sram-selftest"
 )
 running=0
