@@ -1,11 +1,11 @@
 # Checks and repairs shared by the final stages of both levels
 
 # Ports
-# A port must meet a buffer before any logic. Repair can take out the
-# buffer that the pin stage put there, as it did at wb_valid of the
-# quadrant on layout run 013, so each round looks again.
+# A port must meet a buffer or an inverter before any logic. Repair can
+# take out the buffer that the pin stage put there, as it did at wb_valid
+# of the quadrant on layout run 013, so each round looks again.
 proc is_buffer_master {master} {
-  regexp {^(BUF|HB)} [$master getName]
+  regexp {^(BUF|HB|INV)} [$master getName]
 }
 
 proc bare_ports {skip} {
