@@ -99,6 +99,8 @@ ECO rounds in the final stage                   none                 none
 router violations, antennas                     0, 0                 0, 0
 SRAM inputs, read data (SRAM path check)        +72.2, +93.3 ps (1)  +51.1, +59.1 ps
 sign-off setup at SS, hold at FF                +33.6, +5.9 ps (2)   +51.1, +6.4 ps
+sign-off clock latency, skew                    319.0, 45.8 ps (2)   319.7, 42.0 ps
+sign-off port register skew                     23.7 ps (2)          22.0 ps
 ==============================================  ===================  ===================
 
 (1) Measured here on run 009's final layout, extracted by OpenROAD and
@@ -148,19 +150,21 @@ costs repair on output paths but no sign-off margin, and the flow keeps it.
    PASS  electrical   19 of 19 items passed, 823 s
    PASS  slack        54 of 54 items passed, 827 s
            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+   PASS  clocks       15 of 15 items passed, 4276 s
+   figures: period_ns=0.833 setup_slack_ns=0.051093 hold_slack_ns=0.006379
+   SIGNOFF PARTIAL hrf_quad (not signed off): 3 passed; not run: lock, design, ...
 
 Run times
 ---------
 
 On 6 threads: tree 14 s, repair behind the tree 80 s, global route 91 s,
 detailed route 77 s, final stage 139 s (74 s of it in OpenROAD's
-extraction), stream and the four views 122 s. The sign-off run took 14
-minutes for slack and electrical.
+extraction), stream and the four views 122 s. The sign-off run took 71
+minutes, 14 of them for slack and electrical.
 
 Not run
 -------
 
-The clocks check of the same sign-off run had not ended when this record
-was written. The top was not laid out on this quadrant, and neither flat
+The top was not laid out on this quadrant, and neither flat
 timing nor the rest of the sign-off checks (DRC, LVS, IR drop,
 equivalence) were run on it.
