@@ -132,6 +132,9 @@ set final(setup_target) 0
 set final(hold_target) 0
 set final(setup_margin) 5
 set final(hold_margin) 5
+# The specification allows 32% SLVT cells; the final stage aims lower.
+set final(slvt_aim) 0.30
+set final(vt_margin) 40
 set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set final(gate_cells) {ICGx*_ASAP7_75t_*}
 # A BUFx4 delay cell in front of a quadrant's clock pin, at SS
