@@ -103,8 +103,24 @@ endef
 $(eval $(call picture_rule,$(QUAD),$(QUAD_MACRO_LEFS),800))
 $(eval $(call picture_rule,$(TOP),$(TOP_MACRO_LEFS),800))
 
+# The assembled block, drawn from both levels' DEFs: each partition's cells
+# and macros inside its instance of the top, with no routing and no grid.
+# The DEFs have no rule of their own, so a missing one stops make here.
+PICTURE_PYTHON ?= python3
+ASSEMBLED_DEFS := $(BUILD)/$(TOP)/final/$(TOP).def $(BUILD)/$(QUAD)/final/$(QUAD).def
+ASSEMBLED_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+
+$(LAYOUT_DOC)/assembled.png: $(ASSEMBLED_DEFS) $(FLOW_DIR)/assembled_picture.py
+	@mkdir -p $(@D)
+	@echo "picture: assembled"
+	@/usr/bin/time -f "picture: assembled in %e s, %M KB resident" \
+	  $(PICTURE_PYTHON) $(FLOW_DIR)/assembled_picture.py --top-def $(word 1,$(ASSEMBLED_DEFS)) \
+	  --quad-def $(word 2,$(ASSEMBLED_DEFS)) --quad-master $(QUAD) --lef $(ASSEMBLED_LEFS) --width 800 --out $@.part \
+	  && mv $@.part $@ || { rm -f $@.part; exit 1; }
+
 .PHONY: layout-pictures
-layout-pictures: $(LAYOUT_DOC)/$(QUAD).png $(LAYOUT_DOC)/$(TOP).png
+layout-pictures: $(LAYOUT_DOC)/$(QUAD).png $(LAYOUT_DOC)/$(TOP).png $(LAYOUT_DOC)/assembled.png
 
 # GDS of each level, streamed by the open layout tool with the cells' own
 # layouts merged in. The SRAM stand-ins have no layout of their own.
