@@ -170,3 +170,26 @@ $(TB_BUILD)/collectors/%.log: $(BENCH_INPUTS) tb/hrf_collectors.sv
 	  status=0; $(BENCH_PIN) $(call sim_bench,$(BENCH_LIST),$(BENCH_TOP) --top hrf_collectors,1,\
 	    -DHRF_COLLECTORS=$$count tb/hrf_collectors.sv $$args $(BENCH_PERIOD)) \
 	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,sim $* collectors)
+
+# Two-copy proofs of mutants that no run can kill, each against a hand-made
+# mutant of a copy of the RTL. Every proof also runs a control task, which
+# compares the pins the macro ignores and must fail.
+MUTANT_CASES  := tests/cases/mutants
+MUTANT_BUILD  := $(BUILD)/mutants
+MUTANT_PROOFS := staging_write_gate mbist_element
+MUTANT_RTL_staging_write_gate := rtl/hrf_sram_128x64_2p.sv
+MUTANT_RTL_mbist_element      := rtl/hrf_mbist_controller.sv
+
+.PHONY: mutant-proofs
+mutant-proofs: $(addprefix $(MUTANT_BUILD)/,$(addsuffix /result.txt,$(MUTANT_PROOFS)))
+	@cat $^
+
+$(MUTANT_BUILD)/%/result.txt: $(MUTANT_CASES)/%.patch $(MUTANT_CASES)/%.sby $(wildcard $(MUTANT_CASES)/*.v $(MUTANT_CASES)/*.sv) $(wildcard rtl/*.sv)
+	@mkdir -p $(@D)
+	@cp $(MUTANT_RTL_$*) $(@D)/ && patch -s $(@D)/$(notdir $(MUTANT_RTL_$*)) < $(MUTANT_CASES)/$*.patch
+	@start=$$(date +%s); status=0; \
+	  (cd $(MUTANT_CASES) && sby -f -j 1 --prefix $(abspath $(@D))/sby $*.sby) > $(@D)/sby.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q 'sby_prove\] DONE (PASS' $(@D)/sby.log && grep -q 'sby_control\] DONE (FAIL' $(@D)/sby.log; then \
+	    echo "proved $* in $$seconds s, control fails as it must" > $@; \
+	  else echo "FAIL $* (see $(@D)/sby.log)"; exit 1; fi
