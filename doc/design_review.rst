@@ -329,13 +329,29 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - quadrant bench ``hrf_quad_tb`` (``make bench-quad``) fails with the
        mutant; sign-off counts it only once it is listed as an extra bench
    * - MT-5
-     - Quadrant mutant 105 and top mutants 103, 106 and 108 change only
-       data or enables that no output reads without a valid, a fill or a
-       compare.
+     - Quadrant mutant 105 and top mutants 2, 103, 106 and 108 change only
+       data or enables that no output reads without a valid, a fill, a write
+       or a compare. In top mutant 2 the clock gate of a staging macro's
+       write-data register is always enabled, so the register also loads
+       while the macro's write enable is low. Top mutant 106 flips bit 1 of
+       the March element in IDLE, FLUSH and RELEASE, so ``bist_we``,
+       ``bist_cmp`` and ``bist_data`` toggle while ``bist_ce`` is low. The
+       step from DRAIN into MARCH clears the element, so the March order is
+       the same as without the mutant, and no fault model in the bench can
+       tell them apart.
      - none
      - taken as equivalent
-     - sby proofs on cut-down models, run outside the repository and not
-       kept, each seen to fail with its property weakened. For 105 only a
-       lemma was proved (entry 7 is selected or live only after a fill since
-       reset); the full two-copy comparison did not finish in 17 minutes, and
-       the rest of that argument is by reading the RTL
+     - For 2 and 106, two-copy k-induction proofs in ``make mutant-proofs``
+       against a patched copy of the RTL, from a start of zeros, with the
+       macros cut out and compared at the pins they act on. 2 is proved at
+       the staging collar in about 2 s, and 106 from the controller through
+       one staging collar and a quadrant's port registers and banks in
+       about 320 s. The quadrant's port register stage is copied
+       into that proof. Each proof has a control task that also compares
+       what the first leaves out (the macro's idle write data, or the raw
+       March operation), and it fails as it must. For 105, 103 and
+       108 the sby proofs were run on cut-down models outside the repository
+       and not kept, each seen to fail with its property weakened. For 105
+       only a lemma was proved (entry 7 is selected or live only after a
+       fill since reset); the full two-copy comparison did not finish in 17
+       minutes, and the rest of that argument is by reading the RTL
