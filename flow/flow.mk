@@ -83,9 +83,9 @@ $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).o
 	  $(PNR_TOOL) -exit $(FLOW_DIR)/$(QUAD)/views.tcl > view_$(call view_name,$@).log 2>&1 \
 	  || { tail -n 30 view_$(call view_name,$@).log; exit 1; }
 
-# The top reads the partition's views in every stage, and its placement and
-# final stages source the shared placement and the threshold mix scripts.
-TOP_SHARED := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/vt.tcl
+# The top reads the partition's views in every stage, and its final stage
+# sources the threshold mix script.
+TOP_SHARED := $(FLOW_DIR)/vt.tcl
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(TOP_SHARED) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
 
 # Layout pictures of the placed levels, drawn by the open tool from the DEF

@@ -95,8 +95,6 @@ set scan_stitch(enable_fanout) 40
 
 set place(setup_margin) 0
 set place(port_buffer) BUFx4_ASAP7_75t_R
-set place(slvt_aim) 0.31
-set place(vt_margin) 40
 set place(buffered_inputs) {}
 
 set cts(detached_masters) {fakeregfile_128x64}

@@ -1,11 +1,13 @@
 # Threshold mix of the top
-# The repairs reach for SLVT wherever a path is short, and the buffers at
-# the quadrant pins are SLVT, so on layout run 014 the top's placement held
-# 32.6% SLVT cells against the 32% of the specification. Cells off the clock
+# The repairs reach for SLVT wherever a path is short, and the kept buffers
+# at the quadrant pins are SLVT, so on layout run 014 the top held 31.9%
+# SLVT cells against the 32% of the specification. Cells off the clock
 # trees whose every setup path keeps a wide margin go back to LVT, which has
 # the same footprint and pins, so nothing moves and no wire changes. A swap
-# that leaves a path under the setup target is undone. The kept cells at the
-# quadrant pins are swapped only on the extracted layout.
+# that leaves a path under the setup target is undone. The same step at
+# placement, on estimated wires and ideal clocks, moved the later tree and
+# repairs so far that the final stage ended at -19.0 ps, so it runs on the
+# extracted layout only.
 proc slvt_share {} {
   set slvt 0
   set total 0
