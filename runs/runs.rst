@@ -223,9 +223,39 @@ trees, and their DRC column is the router's count on the final database.
      - as run 010 (same routed database)
      - 0
      - 73 %, SLVT 28.3 %
+   * - `012 <012-quad-extraction.rst>`_
+     - hrf_quad
+     - 271ae18 / b110ebe
+     - final (GDS)
+     - +33.2 (no ECO round), OpenROAD extraction, every mode at SS
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - as run 009
+   * - `013 <013-revised-rtl.rst>`_
+     - hrf_quad
+     - 3c23eb9 / 90f0686
+     - final (GDS)
+     - +46.1 (one ECO round)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,320 cells at synthesis; 62.9 % at the floorplan
+   * - `013 <013-revised-rtl.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / 90f0686
+     - final (GDS)
+     - +11.1 (one ECO round; -5.0 routed)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 17,091 cells at synthesis
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 011 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 013 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
