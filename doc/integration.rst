@@ -12,9 +12,10 @@ the chip team what it needs to place, connect, time and test the block. The
 signals themselves are specified in *Hailstone-RF interface*, and the reasons
 behind the sizes and budgets in *Hailstone-RF specification*.
 
-The views below come from layout run 011, which is not signed off. The top
-misses setup at sign-off by 2.0 ps on the shared-function return inputs, and
-the open items are listed in the repository's README. We will refresh every
+The views below come from layout run 014, which is not signed off: the
+quadrant's whole sign-off run is recorded in the repository's README, the
+top has had no whole run on this layout, and flat setup misses on the top's
+return inputs. The README lists every open item. We will refresh every
 figure here when the closed layouts exist.
 
 Views
@@ -63,11 +64,11 @@ at the port registers (see "Clocks").
 
 The read-back links the top's netlist against the LEF and Liberty views
 alone, at SS, reads the top's functional constraints on it, and fails if
-anything does not match. On run 011 it gave:
+anything does not match. On run 014 it gave:
 
 ::
 
-   read-back: hailstone_rf linked, 56549 instances, 4 of hrf_quad
+   read-back: hailstone_rf linked, 47200 instances, 4 of hrf_quad
    read-back: hailstone_rf, 11118 signal pins alike in the netlist, LEF and Liberty; supply pins VDD:POWER, VSS:GROUND
    read-back: hrf_quad, 2786 signal pins alike in the netlist, LEF and Liberty; supply pins VDD:POWER, VSS:GROUND
    read-back: paths through u_quad0 are timed by the quadrant's model
@@ -223,9 +224,9 @@ Clocks
 so load returns cross synchronously. It comes from the chip's tree at the
 ``clk`` pin on the north edge, and the block's own tree carries it down the
 spine to the four quadrants' clock pins. Every port budget counts from the
-mean clock arrival at the port registers, not from the pin. On run 011 the
-register that the constraints take as that reference was clocked 538.3 ps
-after the ``clk`` pin at SS. The timing models carry this latency in their
+mean clock arrival at the port registers, not from the pin. On run 014 the
+register that the budget table below takes as that reference was clocked
+516.2 ps after the ``clk`` pin at SS. The timing models carry this latency in their
 arcs, so the chip times the block from its ``clk`` pin.
 
 ``ring_clk`` is 10 ns (100 MHz) and asynchronous to ``clk``. Every path
@@ -353,13 +354,14 @@ and the last one on the way out. The quadrant's stub of each boundary net
 therefore counts on both sides. Where the path has a top port, the top's
 share is the delay between the port and that cell. Where a top register
 drives or takes the pin, the share is counted from the budgets' reference
-clock arrival (538.3 ps at SS), and on the way out that reference carries
+clock arrival (516.2 ps at SS on layout run 014), and on the way out that reference carries
 the clock reconvergence credit of one dispatch path, not the path's own.
 The top's side slack is its share's budget less the measured share, and
 every figure is the worst over the four quadrants.
 
-The table below is from layout run 011. Slacks are given as func / mbist /
-shift, in ps.
+The table below is from layout run 014 (``make budgets``, which writes it
+to build/budgets/table.rst). Slacks are given as func / mbist / shift, in
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -368,121 +370,119 @@ shift, in ps.
    * - group
      - dir
      - top budget
-     - top's share (budget, measured in func)
+     - top's share (budget, measured)
      - quadrant budget
      - top side slack
      - quadrant side slack
      - flat slack
    * - ``disp``
      - in
-     - 333
-     - 50, 156.0
-     - 383
-     - -106.0 / -106.0 / -106.0
-     - 109.0 / 109.0 / 9276.0
-     - 79.7 / 79.7 / 9247.2
+     - 333.0
+     - 50.0, 203.0
+     - 383.0
+     - -153.0 / -153.0 / -153.0
+     - 108.1 / 108.1 / 9275.1
+     - 61.7 / 61.7 / 9228.8
    * - ``disp``
      - out
-     - 333
-     - 50, 35.2
-     - 383
-     - 14.8 / 14.8 / 14.8
-     - 81.8 / 81.8 / 9248.8
-     - 53.0 / 53.0 / 9220.5
+     - 333.0
+     - 50.0, 52.5
+     - 383.0
+     - -2.5 / -2.5 / -2.5
+     - 68.2 / 68.2 / 9235.2
+     - 40.6 / 40.6 / 9207.7
    * - ``opnd``
      - out
-     - 333
-     - 50, 292.9
-     - 383
-     - -242.9 / -242.9 / -242.9
-     - 24.9 / 24.9 / 9191.9
-     - -0.5 / -0.5 / 9166.9
+     - 333.0
+     - 50.0, 224.4
+     - 383.0
+     - -174.4 / -174.4 / -157.5
+     - 45.6 / 45.6 / 9212.6
+     - 30.7 / 30.7 / 9197.8
    * - ``wb``
      - in
-     - 375
-     - 50, 217.2
-     - 425
-     - -167.2 / -167.2 / -167.2
-     - 44.0 / 44.0 / 9211.0
-     - 23.5 / 23.5 / 9191.0
+     - 375.0
+     - 50.0, 227.6
+     - 425.0
+     - -177.6 / -177.6 / -177.6
+     - 24.9 / 24.9 / 9191.9
+     - 9.6 / 9.6 / 9176.8
    * - ``wb``
      - out
-     - 375
-     - 50, 34.5
-     - 425
-     - 15.5 / 15.5 / 15.5
-     - 62.3 / 62.3 / 9229.3
-     - 32.0 / 32.0 / 9199.5
+     - 375.0
+     - 50.0, 32.6
+     - 425.0
+     - 17.4 / 17.4 / 17.4
+     - 97.7 / 97.7 / 9264.7
+     - 82.7 / 82.7 / 9249.8
    * - ``ldone``
      - out
-     - 333
-     - 50, 47.4
-     - 383
-     - 2.6 / 2.6 / 2.6
-     - 62.8 / 62.8 / 9229.8
-     - 24.1 / 24.1 / 9191.6
+     - 333.0
+     - 50.0, 47.3
+     - 383.0
+     - 2.7 / 2.7 / 2.7
+     - 86.8 / 86.8 / 9253.8
+     - 58.1 / 58.1 / 9225.2
    * - ``lret``
      - in
      - register
-     - 400, 514.9
-     - 400
-     - -114.9 / -114.9 / -115.4
-     - 78.7 / 78.7 / 9245.7
-     - 88.1 / 88.1 / 9255.1
+     - 400.0, 583.5
+     - 400.0
+     - -183.5 / -183.5 / -183.7
+     - 93.5 / 93.5 / 9260.5
+     - 36.3 / 36.3 / 9203.3
    * - ``lret``
      - out
      - register
-     - 400, 146.0
-     - 400
-     - 254.0 / 254.0 / 253.5
-     - 147.6 / 147.6 / 9314.6
-     - 351.6 / 351.6 / 9518.6
+     - 400.0, 187.0
+     - 400.0
+     - 213.0 / 213.0 / 195.4
+     - 121.5 / 121.5 / 9288.5
+     - 287.8 / 287.8 / 9454.8
    * - ``bist``
      - in
      - register
-     - 400, 469.9
-     - 400
-     - -69.9 / -69.9 / -70.4
-     - 121.9 / 121.9 / 9288.9
-     - 114.6 / 114.6 / 9281.6
+     - 400.0, 461.8
+     - 400.0
+     - -61.8 / -61.8 / -62.0
+     - 108.3 / 108.3 / 9275.3
+     - 97.5 / 97.5 / 9264.5
    * - ``bist``
      - out
      - register
-     - 400, 322.3
-     - 400
-     - 77.7 / 77.7 / 77.2
-     - 66.0 / 66.0 / 9233.0
-     - 176.6 / 176.6 / 9343.6
-   * - scan
+     - 400.0, 283.0
+     - 400.0
+     - 117.0 / 117.0 / 99.4
+     - 77.9 / 77.9 / 9244.9
+     - 200.6 / 200.6 / 9367.6
+   * - ``scan``
      - in
-     - 200 (2,000)
-     - 300 (2,000), 329.2
-     - 500 (4,000)
-     - -29.2 / -29.2 / 854.9
-     - 33.0 / 33.0 / 4727.3
-     - 84.2 / 84.2 / 5566.4
-   * - scan
+     - 200.0 (2000.0)
+     - 300.0 (2000.0), 350.3
+     - 500.0 (4000.0)
+     - -50.3 / -50.3 / 958.3
+     - 39.7 / 39.7 / 4652.6
+     - 56.6 / 56.6 / 5568.3
+   * - ``scan``
      - out
-     - 200 (2,000)
-     - 300 (2,000), 283.3
-     - 500 (4,000)
-     - 16.7 / 16.7 / 1716.7
-     - 57.9 / 57.9 / 5724.9
-     - 93.6 / 93.6 / 7461.1
+     - 200.0 (2000.0)
+     - 300.0 (2000.0), 296.9
+     - 500.0 (4000.0)
+     - 3.1 / 3.1 / 1703.1
+     - 75.7 / 75.7 / 5742.7
+     - 56.4 / 56.4 / 7423.5
 
 The quadrant keeps every one of its budgets. The top keeps its share on the
-outputs that pass a port buffer alone (34.5 to 47.4 ps), but not where its
-hold repair has put delay cells in front of a quadrant pin or behind one,
-and the scan inputs exceed their 300 ps by 29.2 ps. On
-``q2_disp_desc[12]`` an ``HB4xp67`` of 102.4 ps stands before the port
-buffer, and on ``q1_opnd_data[946]`` five hold cells add 258 ps. The return
-and BIST broadcasts spend up to 515 ps after the reference on the buffered
-spine wire, against 400 ps. These paths close in flat timing because the
-quadrant's real paths behind those pins are shorter than its budget, and
-every group but the operands keeps at least 23.5 ps flat. The operands miss
-by 0.5 ps flat on one endpoint, the flat timing miss that the README lists.
-A new quadrant layout that used its whole budget on these pins would fail
-flat, so the top's share on them must come back under budget before the
+outputs that pass a port buffer alone (``disp_ready``, ``wb_ready`` and
+``ldone``, 32.6 to 52.5 ps against 50 ps), but not where its hold repair has
+put delay cells in front of a quadrant pin or behind one (the dispatch,
+writeback and operand groups, 203 to 228 ps), nor on the return and BIST
+broadcasts, which spend up to 583.5 ps after the reference (516.2 ps at SS)
+on the buffered spine wire against 400 ps. These paths close in flat timing
+because the quadrant's real paths behind those pins are shorter than its
+budget: every group keeps at least 9.6 ps flat (writeback inputs). A new
+quadrant layout that used its whole budget on these pins would fail flat,
+so the top's share on them must come back under budget before the
 quadrant's paths behind them grow.
 
 Memory test
