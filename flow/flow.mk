@@ -73,6 +73,12 @@ $(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/final/inputs.sha256
 	  $(BUILD)/$(QUAD)/final/inputs.sha256 $(wildcard $(QUAD_SDC)/*.sdc); } | sha256sum > $@.new.$$$$; \
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
+# Each corner's view session also writes the mean clock latency of the
+# partition's registers, which the top's final stage reads.
+QUAD_CLOCK_FILES := $(foreach corner,slow fast,$(QUAD_VIEWS)/$(QUAD)_$(corner).clock)
+$(QUAD_CLOCK_FILES): $(QUAD_VIEWS)/$(QUAD)_%.clock: $(QUAD_VIEWS)/$(QUAD)_%.lib
+	@test -s $@ || { echo "$@ was not written with its view"; exit 1; }
+
 view_name = $(if $(filter %.lef,$(1)),lef,$(patsubst $(QUAD)_%.lib,%,$(notdir $(1))))
 
 $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).odb
@@ -84,9 +90,11 @@ $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).o
 	  || { tail -n 30 view_$(call view_name,$@).log; exit 1; }
 
 # The top reads the partition's views in every stage, and its final stage
-# sources the threshold mix script.
+# sources the threshold mix script, and places the quadrants' registers
+# against its own by the clock latency files.
 TOP_SHARED := $(FLOW_DIR)/vt.tcl
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(TOP_SHARED) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
+TOP_FINAL  := $(FLOW_DIR)/block_clock.tcl $(QUAD_CLOCK_FILES)
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(TOP_SHARED) $(if $(filter final,$(call stage_name,$(stage))),$(TOP_FINAL)) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
 
 # Layout pictures of the placed levels, drawn by the open tool from the DEF
 PICTURE_TOOL ?= openroad

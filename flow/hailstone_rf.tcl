@@ -139,10 +139,20 @@ set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t
 set final(gate_cells) {ICGx*_ASAP7_75t_*}
 # A BUFx4 delay cell in front of a quadrant's clock pin, at SS
 set final(block_clock_step) 21.7
+# Each quadrant's registers within half a delay cell (and 1 ps) of the top's
+# own mean clock arrival at SS, so that the flat session's mean, which the
+# quadrants' registers make, stays where the top's budgets count from
+set final(block_clock_scene) func_slow
+set final(block_clock_window) 11.9
+set final(block_max_buffers) 12
 set final(hold_recovery_margin) 10
 set final(eco_rounds) 3
 set final(block_buffer) BUFx4_ASAP7_75t_SL
 # A buffer at each port that still meets logic, as at the pin stage; the
 # clocks and scan_en have trees of their own
-set final(port_buffer) BUFx4_ASAP7_75t_SL
+# BUFx6f: l1_ret_valid's buffer drives 5 fF of wire to the return buffer's
+# clock gate enables; on layout run 015 BUFx4 took 27.5 ps there and left
+# +0.7 ps, BUFx6f gave +7.7 ps in the same session (BUFx8 and BUFx12f +3.5,
+# their larger input slows the port's own driver).
+set final(port_buffer) BUFx6f_ASAP7_75t_SL
 set final(unbuffered_ports) {clk ring_clk scan_en}

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow(dir)/extraction.tcl
 source $flow(dir)/eco.tcl
 source $flow(dir)/vt.tcl
+source $flow(dir)/block_clock.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -39,17 +40,54 @@ proc driver_of {net} {
   return NULL
 }
 
+proc block_delay_cells {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match block_clock_delay* [[$driver getInst] getName]]} {
+      return $count
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Each delay cell in front of a quadrant's clock pin moves its input setup
+# by one step one way and its output setup the other. Of the counts that
+# keep the quadrant's registers within the window of the top's own mean at
+# SS, the one that leaves the better of the two worst setups is taken; if
+# no count does, the one nearest the window.
 proc retune_block_clocks {target step} {
   set block [ord::get_db_block]
+  lassign [block_clock_offsets $::final(block_clock_scene) slow] offsets top_mean flat
+  set_mode $::final(block_clock_scene)
+  set window $::final(block_clock_window)
   foreach inst [get_cells -filter "ref_name == $::design(quad)"] {
     set name [get_full_name $inst]
+    set offset [dict get $offsets $name]
+    set iterm [$block findITerm $name/clk]
     lassign [port_setup $name] into out
-    set shift [expr {round(($out - $into) / (2.0 * $step))}]
-    if {min($into, $out) >= $target || $shift == 0} {
-      puts [format "%s/clk: input setup %.1f ps, output setup %.1f ps, kept" $name $into $out]
+    set have [block_delay_cells $iterm]
+    set best ""
+    set nearest ""
+    for {set shift [expr {-$have}]} {$shift <= $::final(block_max_buffers) - $have} {incr shift} {
+      set moved [expr {$offset + $shift * $step}]
+      set worst [expr {min($into + $shift * $step, $out - $shift * $step)}]
+      set distance [expr {abs($moved) > $window ? abs($moved) - $window : 0.0}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $shift $distance]
+      }
+      if {$distance == 0.0 && ($best eq "" || $worst > [lindex $best 1])} {
+        set best [list $shift $worst]
+      }
+    }
+    set shift [lindex [expr {$best ne "" ? $best : $nearest}] 0]
+    if {$shift == 0} {
+      puts [format "%s/clk: input setup %.1f ps, output setup %.1f ps, registers %+.1f ps from the top's, %d delay cells kept" \
+        $name $into $out $offset $have]
       continue
     }
-    set iterm [$block findITerm $name/clk]
     for {set count 0} {$count < abs($shift)} {incr count} {
       if {$shift > 0} {
         set box [$iterm getBBox]
@@ -64,11 +102,7 @@ proc retune_block_clocks {target step} {
         break
       }
       set cell [$driver getInst]
-      foreach input [$cell getITerms] {
-        if {[$input getIoType] eq "INPUT"} {
-          set upstream [$input getNet]
-        }
-      }
+      set upstream [[$cell findITerm A] getNet]
       set net [$iterm getNet]
       $iterm disconnect
       $iterm connect $upstream
@@ -78,9 +112,23 @@ proc retune_block_clocks {target step} {
       odb::dbNet_destroy $net
     }
     lassign [port_setup $name] now_into now_out
-    puts [format "%s/clk: input setup %.1f ps, output setup %.1f ps, %+d delay cells, now %.1f and %.1f ps" \
-      $name $into $out [expr {$shift > 0 ? $count : -$count}] $now_into $now_out]
+    puts [format "%s/clk: input setup %.1f ps, output setup %.1f ps, registers %+.1f ps from the top's, %+d delay cells, now %.1f and %.1f ps" \
+      $name $into $out $offset [expr {$shift > 0 ? $count : -$count}] $now_into $now_out]
   }
+  report_block_clocks $::final(block_clock_scene) slow
+  set_mode [lindex $::timing_by_corner 0 0]
+}
+
+# Whether a quadrant's registers lie outside the window of the top's own
+proc block_clocks_off {} {
+  lassign [block_clock_offsets $::final(block_clock_scene) slow] offsets
+  set_mode [lindex $::timing_by_corner 0 0]
+  foreach {name offset} $offsets {
+    if {abs($offset) > $::final(block_clock_window)} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Hold cells on paths that miss setup
@@ -276,10 +324,11 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   set hold_miss [expr {[worst_slack -min] < $final(hold_target)}]
   set ports_bare [llength [bare_ports $final(unbuffered_ports)]]
   set electrical [electrical_misses]
-  if {!$setup_miss && !$hold_miss && !$ports_bare && !$electrical} {
+  set clocks_off [block_clocks_off]
+  if {!$setup_miss && !$hold_miss && !$ports_bare && !$electrical && !$clocks_off} {
     break
   }
-  puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, bare ports $ports_bare, slew and capacitance misses $electrical"
+  puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, bare ports $ports_bare, slew and capacitance misses $electrical, quadrant clocks off $clocks_off"
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -291,8 +340,10 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   if {$ports_bare} {
     buffer_bare_ports $final(port_buffer) $final(unbuffered_ports)
   }
-  if {$setup_miss} {
+  if {$setup_miss || $clocks_off} {
     retune_block_clocks $final(setup_target) $final(block_clock_step)
+  }
+  if {$setup_miss} {
     recover_hold_cells $final(setup_target) $final(hold_recovery_margin)
   }
   unset_dont_use $final(hold_cells)
