@@ -253,9 +253,79 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 17,091 cells at synthesis
+   * - `014 <014-final-stage-electrical.rst>`_
+     - hrf_quad
+     - 3c23eb9 / 140d9d0
+     - final (GDS)
+     - +6.1 (one ECO round; wb_valid's new port buffer)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - SLVT 15.4 %
+   * - `014 <014-final-stage-electrical.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / 2825978
+     - final (GDS)
+     - +0.7 (one ECO round); flat -31.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - SLVT 30.0 % final, 32.6 % placed
+   * - `015 <015-quadrant-clocks.rst>`_
+     - hrf_quad
+     - 3c23eb9 / ff71d7f
+     - final (GDS)
+     - +24.9 (one ECO round; 8 threads)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,320 cells at synthesis; SLVT 15.4 %
+   * - `015 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / ff71d7f
+     - final (GDS)
+     - +0.7 (one ECO round); flat -31.3 on 143 endpoints, port clocks 45.9 ps off
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - SLVT 30.0 %
+   * - `016 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / dfd67ae without the port buffer change
+     - final (GDS)
+     - +3.7; flat -0.1 on 1 endpoint, port clocks pass
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - SLVT 30.0 %
+   * - `017 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / trial, not kept
+     - final, stopped in ECO round 3
+     - +2.8 (ECO round 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `018 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / dfd67ae
+     - final (GDS)
+     - +5.7 (one ECO round); flat +3.0, port clocks 19.5 ps off
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 45,523 cells, SLVT 30.0 %
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 013 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 018 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),

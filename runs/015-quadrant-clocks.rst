@@ -1,0 +1,145 @@
+Runs 015 to 018: quadrant clocks against the top's own registers
+==================================================================
+
+RTL of 3c23eb9 throughout. The build folder of run 014 was lost with its
+machine, so run 015 is a rebuild of commit ff71d7f from the committed
+files alone, with 8 threads at every stage (run 014's quadrant final stage
+ran on 5). Runs 016 to 018 lay out the top's final stage again on run
+015's routed top, one change at a time; the quadrant is run 015's.
+
+Run 015: the rebuild
+--------------------
+
+``make quad top`` from synthesis to both GDS took 28 minutes.
+
+============================================  ====================  ====================
+figure                                        quadrant              top
+============================================  ====================  ====================
+synthesized cells                             71,320                16,999
+routed, before repair: setup SS / hold FF     +46.2 / -1.5 ps       -39.0 / +8.4 ps
+final, after one ECO round: setup / hold      +24.9 / +8.4 ps       +0.7 / +12.7 ps
+router violations, antennas                   0, 0                  0, 0
+SRAM path check: inputs / read data           +66.9 / +58.6 ps      +231.4 / +82.0 ps
+SLVT share of the final logic cells           15.4 %                30.0 %
+============================================  ====================  ====================
+
+The quadrant differs from run 014's in its ECO round alone (setup +24.9
+against +6.1 ps), since its thread count does. ``make flat-timing
+check-port-clocks`` on this pair gave what run 014 gave:
+
+.. code-block:: text
+
+   func_slow: FAIL setup WNS -31.3 ps at 143 endpoints
+       setup WNS -31.3 ps, TNS -1107.5 ps, 143 endpoints violated
+   func_slow: FAIL 34 misses, such as u_quad0 bist_cmp (input), top side:
+       arrivals 436.7 to 436.7 ps lie up to 45.9 ps from the mean 482.6 ps, over 41.7 ps
+
+(mbist the same, with 30 port register misses; FF and shift pass.)
+
+Diagnosis
+---------
+
+The constraints count every port budget from the mean clock arrival of the
+rising-edge registers. At the top alone that mean is the top's own registers
+(8,397 at synthesis); flat, the quadrants' 65,260 make 89% of the 73,484.
+The top's tree stage puts delay cells in front of each quadrant's clock
+pin for as long as the quadrant's worst port setup improves, and here it
+put one in front of ``u_quad0`` and ``u_quad1`` and two in front of
+``u_quad2`` and ``u_quad3``. The quadrant's view step now writes the mean
+clock latency of its registers from the clock pin (269.1 ps at SS over
+16,315 registers), and the top's final stage adds it to each clock pin's
+arrival. On run 015's final top that gives:
+
+.. code-block:: text
+
+   u_quad0 registers +20.3 ps from the top's mean of 449.8 ps (func_slow)
+   u_quad1 registers +20.6 ps from the top's mean of 449.8 ps (func_slow)
+   u_quad2 registers +47.5 ps from the top's mean of 449.8 ps (func_slow)
+   u_quad3 registers +43.8 ps from the top's mean of 449.8 ps (func_slow)
+   flat mean +29.3 ps from the top's mean (func_slow)
+
+So the flat budgets start about 30 ps later than the top's, and every
+input path into the top's own registers loses that much: the worst, as in
+run 014, is ``l1_ret_valid`` into the return buffer's clock gate enables,
++0.7 ps at the top alone. The same offset puts the top's registers on the
+return links 46 ps before the flat mean. The delay cells won the top alone
+setup on the quadrants' inputs that flat timing takes back.
+
+Run 016: quadrant registers within half a delay cell of the top's
+------------------------------------------------------------------
+
+Flow of commit dfd67ae without its port buffer change. In the final stage,
+of the delay cell counts that put each quadrant's registers within 11.9 ps
+(half a BUFx4 step and 1 ps) of the top's own mean at SS, the one that
+leaves the better of the quadrant's worst input and output setup is
+taken. The stage took every delay cell out:
+
+.. code-block:: text
+
+   u_quad2/clk: input setup 67.5 ps, output setup 2.1 ps, registers +47.5 ps from the top's, -2 delay cells, now 27.6 and 46.8 ps
+   flat mean -1.2 ps from the top's mean (func_slow)
+
+The top closed at +3.7 ps (setup) and +12.7 ps (hold) after one ECO round,
+with 30.0% SLVT. Flat timing missed by 0.1 ps on one endpoint, the same
+clock gate enable, and the port clocks passed (worst 19.5 ps against
+41.7 ps). The flat mean came out at 454.2 ps, 4.4 ps after the top's own
+rather than the 1.2 ps before it that the view's latency predicts: the
+view measures the latency with an ideal edge at the clock pin.
+
+Run 017: more area for the setup repair (stopped, not kept)
+-----------------------------------------------------------
+
+The repair had stopped at +4.1 ps on the gate enable with "further steps
+gained less than they cost". With the router's area-for-slack setting at
+20, a setup target of 5 ps and a repair margin of 10 ps, the repair
+reached only +3.0 ps in the first ECO round and +2.8 ps in the second; the
+run was stopped in its third round and the change taken back.
+
+Run 018: a stronger buffer at the bare ports
+--------------------------------------------
+
+``l1_ret_valid`` is one of two ports that meet logic with no buffer after
+synthesis; the ECO gives each a buffer at the port. On run 015's final
+database the BUFx4 there drove 5 fF of wire in 27.5 ps, and swapping it in
+the same session gave +7.7 ps with BUFx6f, +3.5 ps with BUFx8 or BUFx12f
+(their larger input slows the port's own driver) and +0.8 ps with
+BUFx16f. With BUFx6f (commit dfd67ae) the top closed at +5.7 ps of setup
+and +12.7 ps of hold after one ECO round, 30.0% SLVT of 45,523 cells, with
+no router violation or antenna. Flat timing and the port clocks pass in
+every mode:
+
+==========  ===============  ==========  ======================  ==============
+session     setup WNS        hold        setup in / out of the   port clocks,
+                                         quadrants               worst offset
+==========  ===============  ==========  ======================  ==============
+func SS     +3.0 ps          +34.0 ps    +16.4 / +50.9 ps        19.5 ps
+func FF     +127.4 ps        +8.4 ps     +174.7 / +234.7 ps      18.3 ps
+mbist       as func          as func     as func                 as func
+shift SS    +602.5 ps        +34.0 ps    n/a                     19.5 ps
+shift FF    +712.1 ps        +8.4 ps     n/a                     18.3 ps
+==========  ===============  ==========  ======================  ==============
+
+The worst flat setup path is still the clock gate enable, now with its
+budget counted from ``u_quad3/u_issue.g_part[1].part_data[42]`` at
+488.8 ps (late arrival):
+
+.. code-block:: text
+
+     458.0  946.8 ^ input external delay
+       4.9  951.7 ^ l1_ret_valid (in)
+       3.6 1073.0 ^ u_load_return.u_l1_buffer.g_entry[1].u_word.g_slice[7].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_SL)
+             3.0   slack (MET)
+
+On the same layouts: the routed checks, the SRAM path checks (top +231.4
+and +82.0 ps, quadrant +66.9 and +58.6 ps) and the final targets pass
+(SLVT: quadrant 15.4%, top 30.0%, assembled block 16.9%). The top's
+placed design still holds 32.6% SLVT, which signoff/pending lists.
+
+Not done
+--------
+
+The top's tree stage still places the quadrants' delay cells by port setup
+alone, and the final stage takes them out again, so its hold repair ran
+on clocks that the final stage changed; the ECO's hold repair covers it
+(+12.7 ps at FF). The view's latency is taken with an ideal edge at the
+clock pin, 5.6 ps short of the flat figure here.
