@@ -3,7 +3,7 @@
 # The constraints count every port budget from the mean clock arrival of
 # the rising-edge registers. At the top alone that mean is the top's own
 # registers; timed flat, with each partition resolved to its netlist, it is
-# mostly the partitions' registers, which are about 93% of the block's. A
+# mostly the partitions' registers, which are 89% of the block's. A
 # partition whose registers are clocked later than the top's therefore moves
 # the flat reference later, and every input path of the top's own registers
 # loses that much setup. The partition's timing view has no register, so its
