@@ -12,11 +12,11 @@ the chip team what it needs to place, connect, time and test the block. The
 signals themselves are specified in *Hailstone-RF interface*, and the reasons
 behind the sizes and budgets in *Hailstone-RF specification*.
 
-The views below come from layout run 014, which is not signed off: the
-quadrant's whole sign-off run is recorded in the repository's README, the
-top has had no whole run on this layout, and flat setup misses on the top's
-return inputs. The README lists every open item. We will refresh every
-figure here when the closed layouts exist.
+The views below come from layout runs 015 (quadrant) and 018 (top). The
+block is not signed off: the repository's README gives the state of each
+level's whole sign-off run and lists every open item. Flat timing across
+both levels and the port clocks pass on these layouts
+(runs/flat_timing.rst).
 
 Views
 =====
@@ -64,11 +64,11 @@ at the port registers (see "Clocks").
 
 The read-back links the top's netlist against the LEF and Liberty views
 alone, at SS, reads the top's functional constraints on it, and fails if
-anything does not match. On run 014 it gave:
+anything does not match. On run 018 it gave:
 
 ::
 
-   read-back: hailstone_rf linked, 47200 instances, 4 of hrf_quad
+   read-back: hailstone_rf linked, 45535 instances, 4 of hrf_quad
    read-back: hailstone_rf, 11118 signal pins alike in the netlist, LEF and Liberty; supply pins VDD:POWER, VSS:GROUND
    read-back: hrf_quad, 2786 signal pins alike in the netlist, LEF and Liberty; supply pins VDD:POWER, VSS:GROUND
    read-back: paths through u_quad0 are timed by the quadrant's model
@@ -224,9 +224,11 @@ Clocks
 so load returns cross synchronously. It comes from the chip's tree at the
 ``clk`` pin on the north edge, and the block's own tree carries it down the
 spine to the four quadrants' clock pins. Every port budget counts from the
-mean clock arrival at the port registers, not from the pin. On run 014 the
+mean clock arrival at the port registers, not from the pin. On run 018 the
 register that the budget table below takes as that reference was clocked
-516.2 ps after the ``clk`` pin at SS. The timing models carry this latency in their
+488.8 ps after the ``clk`` pin at SS (late arrival). The block's own tree
+places each quadrant's registers within 11.9 ps of the top's own mean at
+SS, so the same reference serves the top alone and the block timed flat. The timing models carry this latency in their
 arcs, so the chip times the block from its ``clk`` pin.
 
 ``ring_clk`` is 10 ns (100 MHz) and asynchronous to ``clk``. Every path
@@ -354,12 +356,12 @@ and the last one on the way out. The quadrant's stub of each boundary net
 therefore counts on both sides. Where the path has a top port, the top's
 share is the delay between the port and that cell. Where a top register
 drives or takes the pin, the share is counted from the budgets' reference
-clock arrival (516.2 ps at SS on layout run 014), and on the way out that reference carries
+clock arrival (488.8 ps at SS on layout run 018), and on the way out that reference carries
 the clock reconvergence credit of one dispatch path, not the path's own.
 The top's side slack is its share's budget less the measured share, and
 every figure is the worst over the four quadrants.
 
-The table below is from layout run 014 (``make budgets``, which writes it
+The table below is from layout runs 015 (quadrant) and 018 (top) (``make budgets``, which writes it
 to build/budgets/table.rst). Slacks are given as func / mbist / shift, in
 ps.
 
@@ -378,11 +380,11 @@ ps.
    * - ``disp``
      - in
      - 333.0
-     - 50.0, 203.0
+     - 50.0, 173.0
      - 383.0
-     - -153.0 / -153.0 / -153.0
+     - -123.0 / -123.0 / -123.0
      - 108.1 / 108.1 / 9275.1
-     - 61.7 / 61.7 / 9228.8
+     - 81.4 / 81.4 / 9249.4
    * - ``disp``
      - out
      - 333.0
@@ -390,23 +392,23 @@ ps.
      - 383.0
      - -2.5 / -2.5 / -2.5
      - 68.2 / 68.2 / 9235.2
-     - 40.6 / 40.6 / 9207.7
+     - 60.8 / 60.8 / 9224.1
    * - ``opnd``
      - out
      - 333.0
      - 50.0, 224.4
      - 383.0
-     - -174.4 / -174.4 / -157.5
+     - -174.4 / -174.4 / -174.4
      - 45.6 / 45.6 / 9212.6
-     - 30.7 / 30.7 / 9197.8
+     - 50.9 / 50.9 / 9214.2
    * - ``wb``
      - in
      - 375.0
-     - 50.0, 227.6
+     - 50.0, 226.1
      - 425.0
-     - -177.6 / -177.6 / -177.6
+     - -176.1 / -176.1 / -176.1
      - 24.9 / 24.9 / 9191.9
-     - 9.6 / 9.6 / 9176.8
+     - 18.7 / 18.7 / 9186.7
    * - ``wb``
      - out
      - 375.0
@@ -414,7 +416,7 @@ ps.
      - 425.0
      - 17.4 / 17.4 / 17.4
      - 97.7 / 97.7 / 9264.7
-     - 82.7 / 82.7 / 9249.8
+     - 102.9 / 102.9 / 9266.2
    * - ``ldone``
      - out
      - 333.0
@@ -422,39 +424,39 @@ ps.
      - 383.0
      - 2.7 / 2.7 / 2.7
      - 86.8 / 86.8 / 9253.8
-     - 58.1 / 58.1 / 9225.2
+     - 78.4 / 78.4 / 9241.7
    * - ``lret``
      - in
      - register
-     - 400.0, 583.5
+     - 400.0, 611.0
      - 400.0
-     - -183.5 / -183.5 / -183.7
+     - -211.0 / -211.0 / -212.0
      - 93.5 / 93.5 / 9260.5
-     - 36.3 / 36.3 / 9203.3
+     - 16.4 / 16.4 / 9183.4
    * - ``lret``
      - out
      - register
-     - 400.0, 187.0
+     - 400.0, 153.6
      - 400.0
-     - 213.0 / 213.0 / 195.4
+     - 246.4 / 246.4 / 226.6
      - 121.5 / 121.5 / 9288.5
-     - 287.8 / 287.8 / 9454.8
+     - 332.8 / 332.8 / 9499.8
    * - ``bist``
      - in
      - register
-     - 400.0, 461.8
+     - 400.0, 489.2
      - 400.0
-     - -61.8 / -61.8 / -62.0
+     - -89.2 / -89.2 / -90.2
      - 108.3 / 108.3 / 9275.3
-     - 97.5 / 97.5 / 9264.5
+     - 77.1 / 77.1 / 9244.1
    * - ``bist``
      - out
      - register
-     - 400.0, 283.0
+     - 400.0, 249.6
      - 400.0
-     - 117.0 / 117.0 / 99.4
+     - 150.4 / 150.4 / 130.6
      - 77.9 / 77.9 / 9244.9
-     - 200.6 / 200.6 / 9367.6
+     - 245.3 / 245.3 / 9412.3
    * - ``scan``
      - in
      - 200.0 (2000.0)
@@ -462,7 +464,7 @@ ps.
      - 500.0 (4000.0)
      - -50.3 / -50.3 / 958.3
      - 39.7 / 39.7 / 4652.6
-     - 56.6 / 56.6 / 5568.3
+     - 44.0 / 44.0 / 5556.0
    * - ``scan``
      - out
      - 200.0 (2000.0)
@@ -470,7 +472,7 @@ ps.
      - 500.0 (4000.0)
      - 3.1 / 3.1 / 1703.1
      - 75.7 / 75.7 / 5742.7
-     - 56.4 / 56.4 / 7423.5
+     - 85.8 / 85.8 / 7440.5
 
 The quadrant keeps every one of its budgets. The top keeps its share on the
 outputs that pass a port buffer alone (``disp_ready``, ``wb_ready`` and
