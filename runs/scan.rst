@@ -6,8 +6,8 @@ Every flop of both levels is a scan flop. The flow swaps the flops after the
 floorplan and stitches them by location after the first global placement,
 16 chains through each quadrant and 8 through the top, so the assembled
 block has 72 chains from ``scan_in[c]`` to ``scan_out[c]``. The figures
-below are from the final layouts of run 011 (the quadrant's layout of run
-009), on the netlists that ``make scan-shift`` writes from each final DEF.
+below are from the final layouts of runs 015 (quadrant) and 018 (top), on
+the netlists that ``make scan-shift`` writes from each final DEF.
 
 Chains
 ======
@@ -25,34 +25,39 @@ the chain traces that ``make check-targets`` makes in each final DEF.
      - shift simulation
    * - 0 to 14 of each quadrant
      - ``hrf_quad``
-     - 1018
-     - no
-     - 1983 bits compared
+     - 1019
+     - yes
+     - 1982 bits compared
    * - 15 of each quadrant
      - ``hrf_quad``
-     - 1025
-     - yes
-     - 1976 bits compared
-   * - 64 to 71
-     - ``hailstone_rf``
-     - 964
+     - 1014
      - no
-     - 2037 bits compared
+     - 1987 bits compared
+   * - 64 to 70
+     - ``hailstone_rf``
+     - 1050
+     - no
+     - 1951 bits compared
+   * - 71
+     - ``hailstone_rf``
+     - 1047
+     - yes
+     - 1954 bits compared
 
-``hrf_quad``: 16 chains traced in the final DEF, 1018 to 1025 flops (0.7% apart), 16295 of 16295 scan flops on a chain.
-``hailstone_rf``: 8 chains traced in the final DEF, 964 to 964 flops (0.0% apart), 7712 of 7712 scan flops on a chain.
+``hrf_quad``: 16 chains traced in the final DEF, 1014 to 1019 flops (0.5% apart), 16299 of 16299 scan flops on a chain.
+``hailstone_rf``: 8 chains traced in the final DEF, 1047 to 1050 flops (0.3% apart), 8397 of 8397 scan flops on a chain.
 Scan shift simulation: SCAN SHIFT PASS.
 
 The requirement is that the chains of a level lie within 10% of each other.
-The quadrant's are 0.7% apart and the top's are equal. Across both levels
-the longest chain (1,025) is 6.3% longer than the shortest (964), so a
-tester that loads all 72 chains together needs 1,025 shift cycles, 10.25 us
+The quadrant's are 0.5% apart and the top's 0.3%. Across both levels the
+longest chain (1,050) is 3.6% longer than the shortest (1,014), so a
+tester that loads all 72 chains together needs 1,050 shift cycles, 10.5 us
 at 10 ns. The chain lengths that the simulation measures agree with the DEF
 traces.
 
-Chain 15 of each quadrant holds seven more flops than the others, and its
-output is the complement of its input. The simulation accepts a chain that
-inverts as a whole, and the tester must expect it. Chain 71 carries the 109
+Chains 0 to 14 of each quadrant and chain 71 of the top give the
+complement of their input. The simulation accepts a chain that inverts as
+a whole, and the tester must expect it. Chain 71 carries the 109
 flops of the ring domain at positions 2 to 110, between the two lockup
 latches.
 
@@ -63,13 +68,13 @@ Runs
 netlist in all four places, in the simulator, with ``test_mode`` and
 ``scan_en`` at 1. It shifts 3,000 random bits into every chain at 10 ns and
 compares ``scan_out`` with ``scan_in`` delayed by the chain's length once
-the chain has filled. All 72 chains passed. The run took 3 min 13 s after
-2 min for writing the two netlists.
+the chain has filled. All 72 chains passed.
 
 ::
 
-   chain 15: 1025 flops, inverting, 1976 bits shifted through
-   chain 64: 964 flops, not inverting, 2037 bits shifted through
+   chain 15: 1014 flops, not inverting, 1987 bits shifted through
+   chain 64: 1050 flops, not inverting, 1951 bits shifted through
+   chain 71: 1047 flops, inverting, 1954 bits shifted through
    72 chains, 0 errors
    SCAN SHIFT PASS
 
@@ -77,7 +82,8 @@ the chain has filled. All 72 chains passed. The run took 3 min 13 s after
 netlists from an unknown start. It holds both resets for their minimum
 length, sends a little traffic through every interface, starts a BIST run
 over the ring and polls it to its end, and fails if any control output is
-unknown after reset or the BIST run reports a fail. It passed in 9 s.
+unknown after reset or the BIST run reports a fail. It passed on these
+netlists.
 
 ::
 
