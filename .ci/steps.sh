@@ -75,6 +75,8 @@ routed_checks=(
     "sram paths quad|make check-sram-hrf_quad"
     "sram paths top|make check-sram-hailstone_rf"
     "sram paths selftest|make check-sram-selftest"
+    "flat timing|make flat-timing check-port-clocks"
+    "final targets|make check-targets"
 )
 running=0
 for entry in "${routed_checks[@]}"; do
