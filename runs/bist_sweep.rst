@@ -64,6 +64,30 @@ caught only instances 5, 38 and 70. In the quadrant's sign-off mutants check
 the fail flag of ``u_banks.g_macro[8]`` stuck at 0, a survivor before, is now
 caught by ``test=bist_fault``.
 
+On the final netlists
+=====================
+
+Sign-off's gatesim check runs every bench run, ``bist``, ``bist_fault``
+and ``bist_traffic`` among them, on a level's final netlist, with the other
+level as RTL. In the quadrant's whole run on layout run 015 (commit
+ff71d7f) and in the top's on layout run 018 (commit 700e73f) it passed 24
+of 24 runs at each level. The top's ``bist_fault`` run with seed 1 on the
+top's final netlist read, BIST run by BIST run, and checked each result
+against the macros it had faulted:
+
+::
+
+   cycle 3863: BIST done after 32 polls, results 000000000000000020
+   cycle 13887: BIST done after 32 polls, results 000000004000000000
+   cycle 17501: BIST done after 32 polls, results 400000000000000000
+   cycle 21114: BIST done after 32 polls, results e12bdadb7fc52fe828
+   cycle 24728: BIST done after 32 polls, results 1ed42524803ad017d7
+   cycle 28341: BIST done after 32 polls, results 000000000000000000
+   BENCH PASS
+
+The sweep by index above was run on the RTL only; it was not repeated on
+the netlists.
+
 What was not checked
 ====================
 
