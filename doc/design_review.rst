@@ -242,9 +242,14 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
      - medium
      - Delay cells in front of each quadrant's clock pin while the port
        paths' setup improves, and a delay cell on each port wire into a
-       quadrant that then misses hold.
+       quadrant that then misses hold. Those cells clocked the quadrants'
+       registers 20 to 48 ps after the top's own, so flat timing missed by
+       31.3 ps; the top's final stage now keeps each quadrant's registers
+       within 11.9 ps of the top's own mean, by the quadrant's mean
+       register latency that its view step writes.
      - layout run 009 (flow's final report -0.5 ps, sign-off slack passes);
-       flat timing still misses, listed in signoff/pending
+       layout run 018: flat setup +3.0 ps at SS and port registers within
+       19.5 ps of the mean (runs/015-quadrant-clocks.rst)
    * - L-3
      - 3,736 top ports are wired straight to a quadrant pin. The quadrant
        buffers its own pins, but the top has no buffer of its own at those
