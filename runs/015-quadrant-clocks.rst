@@ -135,6 +135,30 @@ and +82.0 ps, quadrant +66.9 and +58.6 ps) and the final targets pass
 (SLVT: quadrant 15.4%, top 30.0%, assembled block 16.9%). The top's
 placed design still holds 32.6% SLVT, which signoff/pending lists.
 
+Quadrant sign-off
+-----------------
+
+The quadrant's whole run on layout run 015 (``signoff run
+signoff/hrf_quad.toml -j 3 --record`` at commit ff71d7f, the quadrant's
+flow unchanged since) took 2 h 18 min beside the top's layout and its own
+checks, and ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2214 s
+   PASS  slack        54 of 54 items passed, 2220 s
+   PASS  drc          3 of 3 items passed, 4555 s
+   PASS  mutants      2 of 2 items passed, 4792 s
+           note: survivor 14 (all): rtl/hrf_quad_wbuf.sv:235: u_wbuf.older_readers[141] stuck at 0
+   PASS  sdc          29 of 29 items passed, 8275 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... power_mw=126.16 period_ns=0.833 setup_slack_ns=0.025913 hold_slack_ns=0.008407
+   SIGNOFF PASS hrf_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is 0.68% on VDD and 0.61% on VSS against the quadrant's
+1.0%. The figures are in runs/signoff.csv. The mutants check passes at
+96.7%, with one survivor that the bench does not yet kill.
+
 Not done
 --------
 
