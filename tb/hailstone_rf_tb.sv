@@ -1852,6 +1852,51 @@ module hailstone_rf_tb;
     end
   endtask
 
+  // A read of R337 taken one cycle before the handshake of a load to R337 returns the old
+  // value, also when the load fills the fourth port 1 entry while the read still waits for
+  // its bank. The read is the first source of collector 3. Three older collectors read nine
+  // bank 1 registers, three of them behind partial writes taken with their descriptors, so
+  // the read comes several cycles after the load has filled. The loads ahead of it are
+  // blocked by older writes to their registers, which bank 1's reads hold off, so port 1
+  // stays full and the load is urgent from its fill on.
+  task automatic case_load_fills_port();
+    int label;
+    longint t;
+    for (int q = 0; q < 4; q++) begin
+      label = 1300 + q;
+      steer_collectors(q);
+      t = cyc + 8;
+      for (int k = 0; k < 3; k++) begin
+        put_disp(q, make_desc(301 + 12 * k, 305 + 12 * k, 309 + 12 * k, 3'b111, 3'b000, 8 + k, 0), t + k, 0);
+        put_wb(q, 301 + 12 * k, 16'h00FF, rng.word(), t + k, 0);
+      end
+      put_disp(q, make_desc(337, 0, 0, 3'b001, 3'b000, 11, 0), t + 3, label);
+      for (int k = 0; k < 3; k++) begin
+        put_ret(0, q, 341 + 4 * k, 16'hFFFF, rng.word(), t + 1 + k, 0);
+        put_wb(q, 341 + 4 * k, 16'hFFFF, rng.word(), t + 3 + k, 0);
+      end
+      put_ret(0, q, 337, 16'hFFFF, rng.word(), t + 4, label + 10);
+      put_disp(q, make_desc(337, 341, 345, 3'b111, 3'b000, 11, 0), t + 40, 0);
+      drain(300);
+
+      // Read and load met in the buffer
+      if (!label_out.exists(label) || !ldone_seen[q].exists(337))
+        fail($sformatf("q%0d read of R337 before a load in the last port 1 entry did not run", q));
+      else if (label_out[label] - (ldone_seen[q][337] - 1) < 9)
+        fail($sformatf("q%0d read of R337 left in %0d, too soon after the load reached the quadrant in %0d",
+                       q, label_out[label], ldone_seen[q][337] - 1));
+      else
+        note($sformatf("q%0d load to R337 at the quadrant in cycle %0d, older read left in %0d", q,
+                       ldone_seen[q][337] - 1, label_out[label]));
+      for (int k = 0; k < 3; k++) begin
+        if (ldone_seen[q].exists(337) && (!ldone_seen[q].exists(341 + 4 * k) || ldone_seen[q][341 + 4 * k] >= ldone_seen[q][337]))
+          fail($sformatf("q%0d load to R%0d did not reach the quadrant ahead of the load to R337", q, 341 + 4 * k));
+        ldone_seen[q].delete(341 + 4 * k);
+      end
+      ldone_seen[q].delete(337);
+    end
+  endtask
+
   // A full write to R that is younger than a partial load to R in the last port 1 entry
   // waits for the load's merge and write, here from entry 1. The older write in entry 0 and
   // the loads in entries 8 to 10 wait behind three collectors' reads of bank 3.
@@ -2079,6 +2124,7 @@ module hailstone_rf_tb;
     case_late_read();
     case_load_overtakes_read();
     case_reader_holds_last_entry();
+    case_load_fills_port();
     case_write_behind_merge();
     case_full_queue();
     read_back_range(4'b1111, 0, 512, 1'b1);
