@@ -62,6 +62,8 @@ top_floorplan() {
 export -f top_floorplan
 
 # Checks of the placed and routed databases and their netlists, four at a time
+# The scan shift and four-state runs write the same netlists and cell models,
+# so they share one step.
 routed_checks=(
     "quad early|signoff run signoff/hrf_quad.toml --early build/hrf_quad/place/hrf_quad.def --out $out/signoff-quad-early"
     "top early|signoff run signoff/hailstone_rf.toml --early build/hailstone_rf/place/hailstone_rf.def --out $out/signoff-top-early"
@@ -70,8 +72,7 @@ routed_checks=(
     "routed check selftest|make check-routed-selftest"
     "equivalence|make equiv equiv-selftest"
     "floorplan check|make check-floorplan-hrf_quad && top_floorplan"
-    "four-state netlist|make four-state-netlist"
-    "scan shift|make scan-shift scan-shift-selftest"
+    "scan shift and four-state netlist|make scan-shift scan-shift-selftest four-state-netlist"
     "sram paths quad|make check-sram-hrf_quad"
     "sram paths top|make check-sram-hailstone_rf"
     "sram paths selftest|make check-sram-selftest"
