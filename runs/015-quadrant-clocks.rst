@@ -156,8 +156,22 @@ checks, and ended in SIGNOFF PASS:
    SIGNOFF PASS hrf_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The static drop is 0.68% on VDD and 0.61% on VSS against the quadrant's
-1.0%. The figures are in runs/signoff.csv. The mutants check passes at
-96.7%, with one survivor that the bench does not yet kill.
+1.0%. The figures are in runs/signoff.csv. The mutants check passed at
+96.7%, with one survivor: ``u_wbuf.older_readers`` of entry 11 (the last
+load-return entry) for collector 3's first slot, stuck at 0. The ordering
+run gained a case in which a load fills that entry while that slot's
+older read of the same register waits for its bank, and the read must
+return the old value. On a copy of the RTL with the bit held at 0
+(tests/cases/mutants/wbuf_older_readers.patch) the run fails in every
+quadrant, and the bench without the case passes on that copy:
+
+.. code-block:: text
+
+   ERROR [3110000] cycle 3733 ring 311: q0: tag b056e4 age 3715 source 0 R337 lane 0: got 032c5103, expected 9dbe4601
+
+With the case, ``signoff run signoff/hrf_quad.toml --only
+bench,mutants,coverage,gatesim`` at commit 8a5ee16 on the same layout
+passes all four checks, the mutants at 100%.
 
 Not done
 --------
