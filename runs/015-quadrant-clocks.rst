@@ -135,6 +135,19 @@ and +82.0 ps, quadrant +66.9 and +58.6 ps) and the final targets pass
 (SLVT: quadrant 15.4%, top 30.0%, assembled block 16.9%). The top's
 placed design still holds 32.6% SLVT, which signoff/pending lists.
 
+Run 019: LVT buffers at the quadrant pins (trial, not kept)
+-----------------------------------------------------------
+
+The top's placed design holds 32.6% SLVT cells against 32%, and about
+8,700 of them are the kept BUFx4 buffers that the pin stage puts at every
+quadrant pin. With those buffers in LVT (one setting of the pin stage, on
+run 018's flow) the placed design held 3.5% SLVT and the final one 14.1%,
+and the routed design started from -8.2 ps rather than -39.0 ps. The final
+stage, however, ended at -3.0 ps after three ECO rounds, again on
+``l1_ret_valid`` into a return buffer clock gate (hold +12.1 ps). The
+change was not kept, since the top's whole run was by then on run 018. It
+is the second attempt at the placed threshold mix in signoff/pending.
+
 Quadrant sign-off
 -----------------
 

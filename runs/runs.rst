@@ -323,9 +323,19 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 45,523 cells, SLVT 30.0 %
+   * - `019 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / trial on 8a5ee16, not kept
+     - final (GDS)
+     - -3.0 (three ECO rounds; -8.2 routed)
+     - -6.9
+     - +12.1
+     - 0
+     - n/a
+     - SLVT 3.5 % placed, 14.1 % final
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 018 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 019 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
