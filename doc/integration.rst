@@ -201,15 +201,15 @@ supply pins plus the quadrant's own.
      - run
    * - quadrant
      - 1.0%
-     - 0.767%
-     - sign-off, quadrant layout of run 009
+     - 0.684%
+     - sign-off, layout run 015
    * - top
      - 2.0%
-     - 1.616%
-     - sign-off, layout run 011
+     - 1.634%
+     - sign-off, layout run 018
    * - both
      - 3.0%
-     - 2.383%
+     - 2.317%
      - ``make check-ir-split`` on both runs
 
 The drop assumes the macro power of the requirements at full access

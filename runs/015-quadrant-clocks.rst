@@ -186,6 +186,38 @@ With the case, ``signoff run signoff/hrf_quad.toml --only
 bench,mutants,coverage,gatesim`` at commit 8a5ee16 on the same layout
 passes all four checks, the mutants at 100%.
 
+Top sign-off
+------------
+
+The top's whole run on layout run 018 (``signoff run
+signoff/hailstone_rf.toml -j 4 --record`` at commit 700e73f) took 4 h 14
+min and ended:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 4790 s
+   PASS  slack        54 of 54 items passed, 4791 s
+   PASS  ir           2 of 2 items passed, 5269 s
+   PASS  drc          3 of 3 items passed, 7308 s
+   PASS  sdc          30 of 30 items passed, 14862 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hrf_quad: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_ipc_milli: 999 (at least 1000) [open: ...]
+   figures: ... power_mw=85.698 period_ns=0.833 setup_slack_ns=0.008232 hold_slack_ns=0.012709
+   SIGNOFF FAIL hailstone_rf (not signed off): 27 passed; failed: levels; open: goals
+
+Setup at SS is +8.2 ps (``l1_ret_valid`` into a return buffer clock gate)
+and hold at FF +12.7 ps. The levels check looks for the quadrant's own run
+under build/signoff, where ``make signoff`` puts it, and the quadrant's run
+had been given a folder of its own. With that run's folder copied there
+(the quadrant's GDS is byte for byte the one it judged), ``signoff run
+--only levels`` passed. The one open item is the throughput goal, listed in
+signoff/pending. With the bench's new ordering case, ``--only
+bench,mutants,coverage,gatesim`` at commit 8a5ee16 passed all four at the
+top as well. The static drop is 1.50% on VDD and 1.63% on VSS, and ``make
+check-ir-split`` gives 2.317% for both levels against 3%.
+
 Not done
 --------
 

@@ -1,21 +1,22 @@
 name,figure,value
-hailstone_rf,bench_cycles,3575
-hailstone_rf,bench_ipc_milli,989
+hailstone_rf,bench_cycles,3587
+hailstone_rf,bench_ipc_milli,999
+hailstone_rf,bench_latency_cycles,5
 hailstone_rf,bench_workload_end_ns,2908
 hailstone_rf,bench_workload_start_ns,1242
-hailstone_rf,cell_area_um2,6868.08
+hailstone_rf,cell_area_um2,6281.97
 hailstone_rf,core_area_um2,292343
 hailstone_rf,die_area_um2,292343
 hailstone_rf,excepted_endpoints,340
 hailstone_rf,exceptions,18
-hailstone_rf,hold_slack_ns,0.012383
+hailstone_rf,hold_slack_ns,0.012709
 hailstone_rf,max_delays_ns,0.833
 hailstone_rf,period_ns,0.833
-hailstone_rf,power_mw,591.143
-hailstone_rf,setup_slack_ns,-0.001957
-hailstone_rf,synth_cells,15640
-hailstone_rf,timed_endpoints,91609
-hailstone_rf,wire_length_um,994892
+hailstone_rf,power_mw,85.6975
+hailstone_rf,setup_slack_ns,0.008232
+hailstone_rf,synth_cells,16987
+hailstone_rf,timed_endpoints,96440
+hailstone_rf,wire_length_um,982036
 hrf_quad,bench_cycles,3587
 hrf_quad,bench_ipc_milli,999
 hrf_quad,bench_latency_cycles,5
