@@ -37,3 +37,12 @@ signoff: quad top
 	$(MAKE) -k check-floorplan check-routed four-state four-state-netlist scan-shift check-sram \
 	  equiv flat-timing check-port-clocks check-ir-split check-targets || status=1; \
 	exit $$status
+
+# The release bars at each level, after a whole `make signoff`, whose
+# quadrant run the top's levels and power checks read under build/signoff.
+.PHONY: release
+release:
+	@status=0; \
+	$(SIGNOFF) run signoff/hrf_quad.toml --release -j 4 --out $(BUILD)/release/hrf_quad || status=1; \
+	$(SIGNOFF) run signoff/hailstone_rf.toml --release -j 3 --out $(BUILD)/release/hailstone_rf || status=1; \
+	exit $$status

@@ -148,6 +148,45 @@ stage, however, ended at -3.0 ps after three ECO rounds, again on
 change was not kept, since the top's whole run was by then on run 018. It
 is the second attempt at the placed threshold mix in signoff/pending.
 
+Run 020: LVT pin buffers chosen by margin at placement (trial, not kept)
+-----------------------------------------------------------------------
+
+Runs 014 and 019 changed too much: the first returned any SLVT cell with
+a wide margin to LVT at placement, the second every buffer at the
+quadrant pins. Run 020 (branch commit 098d1e7 on 6d6fade) changes only
+the kept buffers at the quadrant pins, and only as many as the
+specification's share needs: after the place stage's repairs, the
+threshold step of the final stage runs on the cells named
+``port_buffer*`` with an aim of 31%, widest margin first (at least
+100 ps), and undoes a swap that leaves a path under 40 ps. It returned
+521 buffers; the placed design then held 9,851 SLVT cells of 31,779
+(31.0%), and the worst setup slack at placement stayed at +60.3 ps. The
+quadrant, rebuilt by the same commands, gave run 015's DEF byte for byte.
+
+The top's routed design started at -2.5 ps (run 018: -39.0 ps) and two
+ECO rounds ended at +0.5 ps, on ``l1_ret_data`` and ``sfu_ret_data``
+into the return buffer's entry flops; the final threshold step brought
+the share to 30.0% with 47,672 cells (run 018: 45,523). The project's
+checks on it (``make check-floorplan-hailstone_rf check-sram-hailstone_rf
+flat-timing check-port-clocks``): floorplan PASS with the placed
+threshold mix, SRAM paths PASS, port clocks PASS, but flat timing FAIL at
+SS in ``func`` and ``mbist``, -6.5 ps on 236 endpoints, TNS -676.0 ps.
+The worst path::
+
+   l1_ret_data[330] (in)            458.0 after the reference (491.0)
+   hold21684/Y (HB3xp67)             80.9
+   hold21685/Y (HB4xp67)            107.3
+   hold25825/Y (HB2xp67)             60.7
+   u_l1_buffer ... bits[58] /D     1204.5 arrival, 1198.0 required
+
+Three hold cells take 249 ps of the 375 ps that the input budget leaves,
+and flat timing moves the reference 7 ps later than the top alone sees
+it, so a top that ends at +0.5 ps fails flat (run 018 ended at +5.7 ps
+and kept +3.0 ps flat). The final stage repairs setup only to 0 ps,
+without the margin that flat timing takes. The change was not kept, and
+the layout that was signed off remains run 018. It is the third attempt
+at the placed threshold mix in signoff/pending.
+
 Quadrant sign-off
 -----------------
 
