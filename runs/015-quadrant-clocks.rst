@@ -187,6 +187,30 @@ without the margin that flat timing takes. The change was not kept, and
 the layout that was signed off remains run 018. It is the third attempt
 at the placed threshold mix in signoff/pending.
 
+Run 021: setup margin for the flat reference (trial, not kept)
+--------------------------------------------------------------
+
+Run 021 (branch commit e552fa9) reran only the top's final stage of run
+020, with the ECO rounds and the threshold step holding 8 ps of setup
+(``final(setup_target)``, was 0) and the setup repair aiming at 12 ps
+(``final(setup_margin)``, was 5). The three ECO rounds took 503 hold
+cells out of setup-critical paths and ended at +5.2 ps, short of the 8 ps;
+the threshold step then left 30.0% SLVT (47,995 cells). Floorplan
+(placed 31.0%), SRAM paths, port clocks and the routed check pass, but
+flat timing still fails at SS in ``func`` and ``mbist``: -2.3 ps on two
+endpoints, ``l1_ret_valid`` into two return buffer clock gates, TNS
+-2.7 ps.
+
+The flat reference register is a quadrant's, ``u_quad2`` slot flop at
+491.7 ps, against 484.1 ps for the top's own reference, although the
+quadrants' registers lie within 5.8 ps of the top's mean (-1.6, -1.3,
++5.8 and +1.6 ps). In run 018 they lay at -3.3, -2.9, +2.8 and -1.8 ps,
+and flat timing kept +3.0 ps. The top's final stage cannot see this: it
+times the quadrants by their views. What the next attempt needs is a
+final stage that repairs against the flat reference, by timing with the
+quadrants' netlists and parasitics as ``make flat-timing`` does, or a
+block clock window narrower than the 21.7 ps delay step allows.
+
 Quadrant sign-off
 -----------------
 

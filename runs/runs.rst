@@ -343,9 +343,19 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 47,672 cells, SLVT 31.0 % placed, 30.0 % final
+   * - `021 <015-quadrant-clocks.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / trial e552fa9 on run 020, not kept
+     - final (GDS)
+     - +5.2 (three ECO rounds; -2.5 routed); flat -2.3 on 2 endpoints, port clocks pass
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 47,995 cells, SLVT 31.0 % placed, 30.0 % final
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 020 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 021 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),

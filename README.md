@@ -56,7 +56,7 @@ figures name their run.
 | DRC and LVS (kit deck) | nothing beyond a stock block | sign-off's drc and lvs pass at both levels | sign-off runs on 015 and 018 | met |
 | throughput | `bench_ipc_milli` at least 1000 | 999 (q0 1998, q1 1999, q2 2000, q3 1999 in 2,000 cycles); 665 at two collectors and two warps | bench at commit 7e73a5a | **open**, after the attempts listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,320 synthesized | synthesis at 3c23eb9 | met |
-| SLVT share | at most 32% of cells | final: quadrant 15.4%, top 30.0%, assembled 16.9%; the top's placed design 32.6% | `make check-targets` and `make check-floorplan` on runs 015 and 018; run 020 met 31.0% placed but failed flat timing (-6.5 ps) | met at final, **open** at placement |
+| SLVT share | at most 32% of cells | final: quadrant 15.4%, top 30.0%, assembled 16.9%; the top's placed design 32.6% | `make check-targets` and `make check-floorplan` on runs 015 and 018; runs 020 and 021 met 31.0% placed but failed flat timing (-6.5 and -2.3 ps) | met at final, **open** at placement |
 | utilization | partitions start at 63% | 62.9% at the floorplan, 70.25% final | runs 015 | met |
 | outline | near-square, channels at most 10 um; the frozen outlines | die 554.688 x 527.040 um (292,343 um2 against 292,400), quadrant 51,060 um2 against 51,100, channels 8.64 um | floorplan | met |
 | scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,014 to 1,019 flops (0.5% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` on runs 015 and 018 | met |
@@ -93,7 +93,10 @@ Open, each a row in signoff/pending with its figure and cause:
   after three attempts (runs 014, 019 and 020). Run 020 met the placed
   share (31.0%) by returning 521 pin buffers to LVT at placement, but
   failed flat timing by 6.5 ps on the return data inputs, whose hold cells
-  leave the top a few ps (runs/015-quadrant-clocks.rst).
+  leave the top a few ps; run 021, the same with 8 ps of setup kept for
+  flat timing, failed it by 2.3 ps on two endpoints, because flat timing
+  counts the budgets from a quadrant's register about 7 ps later than the
+  top's own reference (runs/015-quadrant-clocks.rst).
 
 Release 1.0 has not been made: it needs both levels signed off.
 
