@@ -12,7 +12,7 @@ hailstone_rf,exceptions,18
 hailstone_rf,hold_slack_ns,0.012709
 hailstone_rf,max_delays_ns,0.833
 hailstone_rf,period_ns,0.833
-hailstone_rf,power_mw,85.6975
+hailstone_rf,power_mw,590.33
 hailstone_rf,setup_slack_ns,0.008232
 hailstone_rf,synth_cells,16987
 hailstone_rf,timed_endpoints,96440
