@@ -281,6 +281,51 @@ bench,mutants,coverage,gatesim`` at commit 8a5ee16 passed all four at the
 top as well. The static drop is 1.50% on VDD and 1.63% on VSS, and ``make
 check-ir-split`` gives 2.317% for both levels against 3%.
 
+Whole runs at commit 6d6fade
+----------------------------
+
+Both runs read the build of commit 700e73f, whose final DEFs a clean
+clone's CI rehearsal rebuilt byte for byte; no flow, RTL or constraint
+file changed since. The quadrant's whole run of commit ff71d7f lay under
+build/signoff, where the top's levels and power checks read it.
+
+The quadrant with the release bars (``signoff run signoff/hrf_quad.toml
+--release -j 4``, beside the top's run, 1 h 19 min):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1394 s
+   PASS  drc          3 of 3 items passed, 3148 s
+   PASS  sdc          29 of 29 items passed, 4741 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=126.16 period_ns=0.833 setup_slack_ns=0.025913 hold_slack_ns=0.008407
+   SIGNOFF PASS hrf_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top (``signoff run signoff/hailstone_rf.toml -j 3``, 3 h 53 min):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 3263 s
+           note: each hrf_quad counts with the 126.2 mW of its own run
+   PASS  ir           2 of 2 items passed, 13380 s
+   PASS  routing      6 of 6 items passed, 14009 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_ipc_milli: 999 (at least 1000) [open: ...]
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 590.33, recorded as 85.698 (within 1.71)
+   figures: ... power_mw=590.33 period_ns=0.833 setup_slack_ns=0.008232 hold_slack_ns=0.012709
+   SIGNOFF FAIL hailstone_rf (not signed off): 28 passed; failed: record; open: goals
+
+Levels now passes. Setup (+8.2 ps), hold (+12.7 ps), DRC, LVS and the
+static drop (1.50% VDD, 1.63% VSS: unchanged, as the drop lies on the top's
+own grid) equal the run at 700e73f. The power is 590.33 mW, since each
+quadrant now counts with its own run's 126.2 mW, and the record check
+failed because runs/signoff.csv still held the 85.7 mW of the run without
+them. Commit e8808c6 records the new figure. A whole run on it was not
+made: it takes four hours, and the session had not that long left.
+
 Not done
 --------
 

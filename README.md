@@ -13,16 +13,27 @@ is full: 16 chains per quadrant and 8 at the top.
 ![Assembled block, layout runs 015 and 018: 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
 
 The block is **not signed off**, because the top is not. The quadrant is
-signed off: its whole sign-off run on layout run 015 ended in SIGNOFF PASS
-with 28 checks passed (commit ff71d7f, 2 h 18 min;
-runs/015-quadrant-clocks.rst). HEAD keeps that commit's RTL, constraints
-and quadrant flow and rebuilds the same quadrant DEF. Its bench has one
-more case, with which the bench, mutants, coverage and gatesim checks were
-run again at commit 8a5ee16: all four pass, the mutants at 100%. The top's whole run on layout run 018 (commit 700e73f, 4 h 14 min) passed 27 checks, setup (+8.2 ps), hold, electrical, DRC, LVS and IR among them, and ended SIGNOFF FAIL on two items: levels, which found no quadrant run where it looks (with that run's folder put there, `--only levels` passed), and the open throughput goal.
-The throughput goal (999 against 1000) stays open after three kinds of
-attempt, so the top cannot reach SIGNOFF PASS on this RTL. The top's
-placed threshold mix is open too. See the table, "What is closed and what
-is open" and signoff/pending.
+signed off: its whole run on layout run 015 ended in SIGNOFF PASS with 28
+checks (commit ff71d7f, 2 h 18 min), and its run with the release bars at
+commit 6d6fade ended in SIGNOFF PASS with 29 checks, the record of its
+figures among them (1 h 19 min; runs/015-quadrant-clocks.rst, "Whole runs
+at commit 6d6fade"). HEAD keeps that commit's RTL, constraints and flow and
+rebuilds the same DEFs at both levels.
+
+The top's whole run at commit 6d6fade on layout run 018, with the
+quadrant's run where it looks (3 h 53 min), passed 28 checks: levels, setup
+(+8.2 ps), hold (+12.7 ps), electrical, DRC, LVS, power and IR among them.
+It ended SIGNOFF FAIL on one check and OPEN on one:
+
+- record: the power is now 590.33 mW, each quadrant counting with its own
+  run's 126.2 mW, and runs/signoff.csv still held the 85.7 mW of the
+  earlier run, which had not found the quadrant's run. Commit e8808c6
+  records the new figure; no whole run has been made on it (four hours).
+- goals: the throughput goal (999 against 1000) stays open after three
+  kinds of attempt, so the top cannot reach SIGNOFF PASS on this RTL.
+
+The top's placed threshold mix is open too, after three attempts. See the
+table, "What is closed and what is open" and signoff/pending.
 
 Both levels go from the revised RTL to GDS at full size, with clock trees,
 hold repair in every mode, detailed routing, ECO rounds on the extracted
@@ -40,8 +51,12 @@ The figures are from the layouts that `make quad top` built from commit
 700e73f: the quadrant of layout run 015 and the top of layout run 018
 (RTL of 3c23eb9, flow of commit dfd67ae, 8 threads, in /var/cache). Later
 commits change documents, CI, the bench and one flow comment; a clean
-clone's CI run at 933a656 rebuilt both final DEFs byte for byte. Run names refer to runs/runs.rst; sign-off
-figures name their run.
+clone's CI run at 933a656 rebuilt both final DEFs byte for byte. The
+sign-off figures below are those of the whole runs at commit 6d6fade on
+these layouts (quadrant with the release bars, top plain), which equal
+those of the earlier runs at ff71d7f and 700e73f; commits after 6d6fade
+change records, the README, runs/signoff.csv and the Makefile's release
+target. Run names refer to runs/runs.rst; sign-off figures name their run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -62,7 +77,7 @@ figures name their run.
 | scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,014 to 1,019 flops (0.5% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` on runs 015 and 018 | met |
 | equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` on runs 015 and 018 | met |
 | memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor at run 015, and 100% at commit 8a5ee16 with the ordering run's new case (tests/cases/mutants/wbuf_older_readers.patch); top: coverage and mutants pass, survivors 2 and 106 proved equivalent (`make mutant-proofs`) | sign-off runs on 015 and 018 | met |
+| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor at run 015, and 100% at commits 8a5ee16 and 6d6fade (release run) with the ordering run's new case (tests/cases/mutants/wbuf_older_readers.patch); top: coverage and mutants pass, survivors 2 and 106 proved equivalent (`make mutant-proofs`) | sign-off runs on 015 and 018 | met |
 
 ## What is closed and what is open
 
@@ -98,7 +113,13 @@ Open, each a row in signoff/pending with its figure and cause:
   counts the budgets from a quadrant's register about 7 ps later than the
   top's own reference (runs/015-quadrant-clocks.rst).
 
-Release 1.0 has not been made: it needs both levels signed off.
+Release 1.0 has not been made. The top is not signed off (the goal
+above), and the release asks for one `make signoff` from a clean checkout
+followed by `make release`: on this machine the quadrant's run takes 1.3
+to 2.3 hours and the top's, which must follow it, about four, more than a
+working session here. The quadrant's release run has been made (above);
+the top's would end in FAIL on the open goal, since the release bars allow
+nothing open.
 
 ## Building and testing
 
