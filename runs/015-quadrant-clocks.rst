@@ -323,8 +323,11 @@ static drop (1.50% VDD, 1.63% VSS: unchanged, as the drop lies on the top's
 own grid) equal the run at 700e73f. The power is 590.33 mW, since each
 quadrant now counts with its own run's 126.2 mW, and the record check
 failed because runs/signoff.csv still held the 85.7 mW of the run without
-them. Commit e8808c6 records the new figure. A whole run on it was not
-made: it takes four hours, and the session had not that long left.
+them. Commit e8808c6 records the new figure, and ``signoff run
+signoff/hailstone_rf.toml --only power,record`` on it passed both
+(``record 2 of 2 items passed``, ``power_mw=590.33``; SIGNOFF PARTIAL, as
+every ``--only`` run is). A whole run on it was not made: it takes four
+hours, and the session had not that long left.
 
 Not done
 --------

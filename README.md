@@ -28,7 +28,8 @@ It ended SIGNOFF FAIL on one check and OPEN on one:
 - record: the power is now 590.33 mW, each quadrant counting with its own
   run's 126.2 mW, and runs/signoff.csv still held the 85.7 mW of the
   earlier run, which had not found the quadrant's run. Commit e8808c6
-  records the new figure; no whole run has been made on it (four hours).
+  records the new figure, and `--only power,record` on it passes both; no
+  whole run has been made on it (four hours).
 - goals: the throughput goal (999 against 1000) stays open after three
   kinds of attempt, so the top cannot reach SIGNOFF PASS on this RTL.
 
