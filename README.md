@@ -138,7 +138,9 @@ final target checks. It closes with a line of passed and failed steps.
 the project's own checks; it runs outside CI. The quadrant's run comes
 first, since the top's levels check and its power (each quadrant counts
 with its own run's power) read it under build/signoff; on this machine the
-two runs take about 2 h 18 min and 4 h 14 min. `make release` then runs
+two runs take 1.3 to 2.3 hours and about four hours. `make signoff-quad`,
+`make signoff-top` (which stops at once without the quadrant's run) and
+`make signoff-checks` run the parts one at a time. `make release` then runs
 each level with the release bars. Other targets: `make synth`,
 `make quad` (quadrant to GDS and its views), `make top`, `make bench`,
 `make bench-collectors`, `make bist-sweep`, `make model` (the Murphi
