@@ -353,6 +353,26 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 47,995 cells, SLVT 31.0 % placed, 30.0 % final
+   * - `release 1.0 <release-1.0.rst>`_
+     - hrf_quad
+     - 3c23eb9 / a5ad16c, clean clone
+     - final (GDS)
+     - +24.9 (as run 015); sign-off +25.9, SIGNOFF PASS, release bars PASS
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,304 cells at synthesis, 70.25 % utilization
+   * - `release 1.0 <release-1.0.rst>`_
+     - hailstone_rf
+     - 3c23eb9 / a5ad16c, clean clone
+     - final (GDS)
+     - +5.7 (as run 018)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - SLVT 30.0 % final
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
 routed wires, with ideal clocks; runs 007 to 021 give it on the extracted
@@ -361,4 +381,6 @@ full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
 runs/synthesis.rst (cell counts, COLLECTORS choice, worst paths),
 model/README.rst (the ordering models' runs), runs/bist_sweep.rst where it
-exists.
+exists. The release 1.0 rows are the build inside one ``make signoff`` from a
+clean clone of a5ad16c, whose final DEFs a second clean clone rebuilt byte
+for byte (runs/release-1.0.rst).

@@ -36,6 +36,13 @@ It ended SIGNOFF FAIL on one check and OPEN on one:
 The top's placed threshold mix is open too, after three attempts. See the
 table, "What is closed and what is open" and signoff/pending.
 
+Release 1.0 is under way (runs/release-1.0.rst): one `make signoff` from a
+clean clone of commit a5ad16c rebuilt both levels (final DEFs equal byte
+for byte to those of a second clean clone, whose CI passed 19 of 19 steps),
+and its quadrant run ended in SIGNOFF PASS with 29 checks, as did the
+quadrant's run with the release bars on that build. The top's run of that
+`make signoff` was still running when this was written.
+
 Both levels go from the revised RTL to GDS at full size, with clock trees,
 hold repair in every mode, detailed routing, ECO rounds on the extracted
 layout and the assembled top GDS. The RTL was frozen again at commit
