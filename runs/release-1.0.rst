@@ -20,7 +20,7 @@ quadrant sign-off (in make signoff)        17:48            19:27            4
 CI in a second clean clone                 17:48            18:32            8 + 4
 quadrant with the release bars             19:27            20:56            4
 ``make views``                             19:28            19:32            4
-top sign-off (in make signoff)             19:27            see below        3
+top sign-off (in make signoff)             19:27            23:50            3
 project's own checks (in make signoff)     after the top    see below        8
 =========================================  ===============  ===============  ========
 
@@ -128,3 +128,76 @@ of 47 with both runs):
    SIGNOFF PASS hrf_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures equal those of the plain run above.
+
+Top sign-off
+------------
+
+``signoff run signoff/hailstone_rf.toml -j 3`` inside ``make signoff``,
+with the quadrant's run of the same ``make signoff`` under build/signoff
+(4 h 22 min; the timing audits of the three modes ran one after another
+from about 21:00 to 23:40):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  bench        16 of 16 items passed, 482 s
+   PASS  lvs          7 of 7 items passed, 1554 s
+   PASS  mutants      2 of 2 items passed, 2490 s
+   PASS  power        4 of 4 items passed, 3423 s
+           note: each hrf_quad counts with the 126.2 mW of its own run
+   PASS  ir           2 of 2 items passed, 4939 s
+   PASS  electrical   19 of 19 items passed, 5146 s
+   PASS  slack        54 of 54 items passed, 5147 s
+   PASS  drc          3 of 3 items passed, 9788 s
+           note: the deck ran on 594 of the die's 2968 windows; --seed draws others
+   PASS  sdc          30 of 30 items passed, 15188 s
+   PASS  routing      6 of 6 items passed, 15748 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_ipc_milli: 999 (at least 1000) [open: 999 against 1000 in the workload run ...]
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=590.33 period_ns=0.833 setup_slack_ns=0.008232 hold_slack_ns=0.012709
+   SIGNOFF OPEN hailstone_rf (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Further figures from its report: IR drop 1.63%, router and DRC violations
+0, utilization 72.97%, clock skew 55.2 ps, port skew 37.2 ps. The only
+miss is the throughput goal, which signoff/pending lists with its three
+kinds of attempt. The record check now passes with the quadrants' power
+counted (590.33 mW). Every figure equals the top's run at commit 6d6fade
+except the record, which failed there on the old power figure
+(runs/015-quadrant-clocks.rst, "Whole runs at commit 6d6fade").
+
+The top was not run with the release bars. That run takes about four
+and a half hours more, it cannot run beside this one in the machine's
+memory (the top's run held about 20 GB, and the machine's used memory
+peaked at 40.4 GB while the quadrant's release run ran beside it), and it
+would end in SIGNOFF FAIL on the open goal, since the release bars allow
+nothing open.
+
+Project's own checks
+--------------------
+
+``make -k check-floorplan check-routed four-state four-state-netlist
+scan-shift check-sram equiv flat-timing check-port-clocks check-ir-split
+check-targets`` inside ``make signoff``, after the top's run. Results seen
+so far:
+
+.. code-block:: text
+
+   floorplan check of hrf_quad: PASS
+   FAIL vt: SLVT cells are 32.6% of the logic cells, over 32%
+   floorplan check of hailstone_rf: FAIL (1 violations)
+   routed check hrf_quad: PASS
+   routed check hailstone_rf: PASS
+   four-state run: PASS (.../build/checks/four_state/rtl/run.log)
+   four-state run: PASS (.../build/checks/four_state/netlist/run.log)
+
+The floorplan FAIL is the pending row floorplan-vt-hailstone_rf (run 018's
+placed design, three attempts in runs/015-quadrant-clocks.rst). The scan
+shift, SRAM path, equivalence, flat timing, port clock, IR split and
+target checks were still running when this part was written; the CI run
+of the second clone passed the scan shift, SRAM path, equivalence, flat
+timing and target checks on the same DEFs (flat setup +3.0 ps at SS, hold
++8.4 ps at FF; SRAM paths +66.9 and +58.6 ps in the quadrant, +231.4 and
++82.0 ps at the top; SLVT 15.4%, 30.0% and 16.9% in the final databases).

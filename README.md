@@ -12,36 +12,24 @@ is full: 16 chains per quadrant and 8 at the top.
 
 ![Assembled block, layout runs 015 and 018: 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
 
-The block is **not signed off**, because the top is not. The quadrant is
-signed off: its whole run on layout run 015 ended in SIGNOFF PASS with 28
-checks (commit ff71d7f, 2 h 18 min), and its run with the release bars at
-commit 6d6fade ended in SIGNOFF PASS with 29 checks, the record of its
-figures among them (1 h 19 min; runs/015-quadrant-clocks.rst, "Whole runs
-at commit 6d6fade"). HEAD keeps that commit's RTL, constraints and flow and
-rebuilds the same DEFs at both levels.
+The block is **not signed off**, because the top is not. Release 1.0 is
+one `make signoff THREADS=8` from a clean clone of commit a5ad16c
+(runs/release-1.0.rst):
 
-The top's whole run at commit 6d6fade on layout run 018, with the
-quadrant's run where it looks (3 h 53 min), passed 28 checks: levels, setup
-(+8.2 ps), hold (+12.7 ps), electrical, DRC, LVS, power and IR among them.
-It ended SIGNOFF FAIL on one check and OPEN on one:
+- the quadrant's run ended in SIGNOFF PASS with 29 checks, and its run
+  with the release bars on the same build in SIGNOFF PASS with 29 checks:
+  the quadrant is signed off;
+- the top's run ended in SIGNOFF OPEN: 29 checks passed (setup +8.2 ps,
+  hold +12.7 ps, DRC, LVS, IR, power at 590.33 mW and its record among
+  them), and the throughput goal is open at 999 against 1000 after three
+  kinds of attempt (signoff/pending);
+- the top's placed threshold mix is open too, at 32.6% SLVT against 32%
+  after three attempts (the final databases hold 30.0%); the project's
+  floorplan check fails on it, so `make signoff` exits 1.
 
-- record: the power is now 590.33 mW, each quadrant counting with its own
-  run's 126.2 mW, and runs/signoff.csv still held the 85.7 mW of the
-  earlier run, which had not found the quadrant's run. Commit e8808c6
-  records the new figure, and `--only power,record` on it passes both; no
-  whole run has been made on it (four hours).
-- goals: the throughput goal (999 against 1000) stays open after three
-  kinds of attempt, so the top cannot reach SIGNOFF PASS on this RTL.
-
-The top's placed threshold mix is open too, after three attempts. See the
-table, "What is closed and what is open" and signoff/pending.
-
-Release 1.0 is under way (runs/release-1.0.rst): one `make signoff` from a
-clean clone of commit a5ad16c rebuilt both levels (final DEFs equal byte
-for byte to those of a second clean clone, whose CI passed 19 of 19 steps),
-and its quadrant run ended in SIGNOFF PASS with 29 checks, as did the
-quadrant's run with the release bars on that build. The top's run of that
-`make signoff` was still running when this was written.
+A second clean clone of a5ad16c rebuilt the same final DEFs byte for byte
+and passed CI (19 of 19 steps). See the table, "What is closed and what is
+open" and signoff/pending.
 
 Both levels go from the revised RTL to GDS at full size, with clock trees,
 hold repair in every mode, detailed routing, ECO rounds on the extracted
@@ -55,16 +43,16 @@ macro. The outlines are unchanged: the quadrant is 196.992 x 259.200 um
 
 ## Targets and measured results
 
-The figures are from the layouts that `make quad top` built from commit
-700e73f: the quadrant of layout run 015 and the top of layout run 018
-(RTL of 3c23eb9, flow of commit dfd67ae, 8 threads, in /var/cache). Later
-commits change documents, CI, the bench and one flow comment; a clean
-clone's CI run at 933a656 rebuilt both final DEFs byte for byte. The
-sign-off figures below are those of the whole runs at commit 6d6fade on
-these layouts (quadrant with the release bars, top plain), which equal
-those of the earlier runs at ff71d7f and 700e73f; commits after 6d6fade
-change records, the README, runs/signoff.csv and the Makefile's release
-target. Run names refer to runs/runs.rst; sign-off figures name their run.
+The figures are from the layouts of layout runs 015 (quadrant) and 018
+(top): RTL of 3c23eb9, flow of commit dfd67ae, 8 threads. Release 1.0
+rebuilt them from a clean clone of commit a5ad16c inside one
+`make signoff`, and its sign-off runs gave the same figures (record check
+passed at both levels against runs/signoff.csv); the project's own checks
+below are those of that `make signoff` where runs/release-1.0.rst lists
+them, and otherwise of the CI run in a second clean clone of a5ad16c,
+which rebuilt the same DEFs. Commits after a5ad16c change only the README
+and records under runs/. Run names refer to runs/runs.rst; sign-off
+figures name their run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -121,13 +109,31 @@ Open, each a row in signoff/pending with its figure and cause:
   counts the budgets from a quadrant's register about 7 ps later than the
   top's own reference (runs/015-quadrant-clocks.rst).
 
-Release 1.0 has not been made. The top is not signed off (the goal
-above), and the release asks for one `make signoff` from a clean checkout
-followed by `make release`: on this machine the quadrant's run takes 1.3
-to 2.3 hours and the top's, which must follow it, about four, more than a
-working session here. The quadrant's release run has been made (above);
-the top's would end in FAIL on the open goal, since the release bars allow
-nothing open.
+## Release 1.0
+
+Release 1.0 is the tag `release-1.0`, on the commit that records the run;
+the run built commit a5ad16c, and later commits change only the README and
+runs/. What was run (runs/release-1.0.rst): `make signoff THREADS=8` in an
+empty clone on a replaced machine, with the locked limits beside it, so
+that the lock check ran and passed at both levels; then the quadrant with
+the release bars. The build took 34 minutes, the quadrant's run 1 h 39 min,
+the top's 4 h 22 min.
+
+- Signed off: `hrf_quad`, SIGNOFF PASS in the plain run and with the
+  release bars (setup +25.9 ps, hold +8.4 ps, 126.16 mW, IR 0.68%,
+  mutants and coverage 100%).
+- Not signed off: `hailstone_rf`, SIGNOFF OPEN on the throughput goal
+  (999 against 1000): each lost slot comes from a read that waits for a
+  partial write, which needs four accesses to one bank; closing it needs
+  forwarding from the write buffer or a faster merge, outside the
+  specified pipeline.
+- Open in the project's own checks: the top's placed SLVT share (32.6%
+  against 32%); every other own check is listed with its result in
+  runs/release-1.0.rst.
+- Not run: the top with the release bars (about four and a half hours,
+  too long to follow the top's plain run in one working session here, and
+  too large in memory to run beside it); it would end in SIGNOFF FAIL on
+  the open goal, since the release bars allow nothing open.
 
 ## Building and testing
 
