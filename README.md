@@ -109,6 +109,12 @@ Open, each a row in signoff/pending with its figure and cause:
   counts the budgets from a quadrant's register about 7 ps later than the
   top's own reference (runs/015-quadrant-clocks.rst).
 
+Also open, with no pending row since no limit names it: CI's aim of 30
+minutes. CI passes, and took 1977 s alone and 43 min 46 s beside a
+sign-off run (runs/release-1.0.rst); its layout lane, the quadrant and then
+the top that reads the quadrant's views, takes about 33 minutes at the
+pinned 8 threads.
+
 ## Release 1.0
 
 Release 1.0 is the tag `release-1.0`, on the commit that records the run;
