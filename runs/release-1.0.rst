@@ -180,8 +180,8 @@ Project's own checks
 
 ``make -k check-floorplan check-routed four-state four-state-netlist
 scan-shift check-sram equiv flat-timing check-port-clocks check-ir-split
-check-targets`` inside ``make signoff``, after the top's run. Results seen
-so far:
+check-targets`` inside ``make signoff``, after the top's run (00:05 end).
+Every one ran; all passed but the top's floorplan check:
 
 .. code-block:: text
 
@@ -192,12 +192,25 @@ so far:
    routed check hailstone_rf: PASS
    four-state run: PASS (.../build/checks/four_state/rtl/run.log)
    four-state run: PASS (.../build/checks/four_state/netlist/run.log)
+   72 chains, 0 errors
+   scan shift: PASS
+   sram: worst setup slack of the SRAM inputs 66.9 ps at u_banks.g_macro[4].u_sram.u_macro/wd_in[123]
+   sram: worst setup slack of the SRAM read data 58.6 ps at u_banks.g_macro[12].u_sram.u_macro/rd_out[23]
+   sram: worst setup slack of the SRAM inputs 231.4 ps at g_stage[1].u_sram.u_macro/wdata_in[36]
+   sram: worst setup slack of the SRAM read data 82.0 ps at g_stage[3].u_sram.u_macro/rdata_out[14]
+   PASS: hrf_quad final equals the RTL
+   PASS: hailstone_rf final equals the RTL
+   func_slow: PASS ... setup worst slack 3.0 ps
+   flat timing, final stage: PASS
+   port clocks, final stage: PASS
+   IR split: quadrant and top together 2.317% of 3.0%
+   IR split: PASS
+   vt: hailstone_rf SLVT 13656 of 45523 logic cells (30.0%), limit 32%
+   targets, final stage: PASS
+   make: *** [Makefile:39: signoff] Error 1
+   rc=2
 
 The floorplan FAIL is the pending row floorplan-vt-hailstone_rf (run 018's
-placed design, three attempts in runs/015-quadrant-clocks.rst). The scan
-shift, SRAM path, equivalence, flat timing, port clock, IR split and
-target checks were still running when this part was written; the CI run
-of the second clone passed the scan shift, SRAM path, equivalence, flat
-timing and target checks on the same DEFs (flat setup +3.0 ps at SS, hold
-+8.4 ps at FF; SRAM paths +66.9 and +58.6 ps in the quadrant, +231.4 and
-+82.0 ps at the top; SLVT 15.4%, 30.0% and 16.9% in the final databases).
+placed design, three attempts in runs/015-quadrant-clocks.rst), and it
+makes ``make signoff`` fail (exit status 2, make's code for a failed
+target). The whole ``make signoff`` took 6 h 51 min 41 s.

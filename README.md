@@ -25,7 +25,8 @@ one `make signoff THREADS=8` from a clean clone of commit a5ad16c
   kinds of attempt (signoff/pending);
 - the top's placed threshold mix is open too, at 32.6% SLVT against 32%
   after three attempts (the final databases hold 30.0%); the project's
-  floorplan check fails on it, so `make signoff` exits 1.
+  floorplan check fails on it, so `make signoff` fails (exit status 2);
+  every other own check passed in that run.
 
 A second clean clone of a5ad16c rebuilt the same final DEFs byte for byte
 and passed CI (19 of 19 steps). See the table, "What is closed and what is
@@ -48,9 +49,9 @@ The figures are from the layouts of layout runs 015 (quadrant) and 018
 rebuilt them from a clean clone of commit a5ad16c inside one
 `make signoff`, and its sign-off runs gave the same figures (record check
 passed at both levels against runs/signoff.csv); the project's own checks
-below are those of that `make signoff` where runs/release-1.0.rst lists
-them, and otherwise of the CI run in a second clean clone of a5ad16c,
-which rebuilt the same DEFs. Commits after a5ad16c change only the README
+below are those of that `make signoff` (runs/release-1.0.rst), and
+equal those of the CI run in a second clean clone of a5ad16c, which
+rebuilt the same DEFs. Commits after a5ad16c change only the README
 and records under runs/. Run names refer to runs/runs.rst; sign-off
 figures name their run.
 
@@ -123,7 +124,7 @@ runs/. What was run (runs/release-1.0.rst): `make signoff THREADS=8` in an
 empty clone on a replaced machine, with the locked limits beside it, so
 that the lock check ran and passed at both levels; then the quadrant with
 the release bars. The build took 34 minutes, the quadrant's run 1 h 39 min,
-the top's 4 h 22 min.
+the top's 4 h 22 min, the own checks 15 minutes: 6 h 52 min in all.
 
 - Signed off: `hrf_quad`, SIGNOFF PASS in the plain run and with the
   release bars (setup +25.9 ps, hold +8.4 ps, 126.16 mW, IR 0.68%,
@@ -134,8 +135,9 @@ the top's 4 h 22 min.
   forwarding from the write buffer or a faster merge, outside the
   specified pipeline.
 - Open in the project's own checks: the top's placed SLVT share (32.6%
-  against 32%); every other own check is listed with its result in
-  runs/release-1.0.rst.
+  against 32%); every other own check passed (flat timing, port clocks,
+  SRAM paths, IR split, scan shift, four-state, equivalence, routed and
+  final targets).
 - Not run: the top with the release bars (about four and a half hours,
   too long to follow the top's plain run in one working session here, and
   too large in memory to run beside it); it would end in SIGNOFF FAIL on
