@@ -4,8 +4,13 @@
 // bank arbiter, once no older instruction still has to read its register
 // (older_readers) and no older entry holds the same register (blocked). A
 // partial entry first reads its bank, one entry at a time (the merge owner), and
-// merges the read word by lane before its full write. We hand the arbiters next
-// cycle's requests, so that they can register their write candidates.
+// merges the read word by lane before its full write. The owner is the oldest
+// eligible urgent partial entry, or without one the oldest eligible partial
+// entry. It keeps ownership until its merge read is granted, unless it is not
+// urgent while an eligible partial entry is, which then takes ownership. So an
+// urgent partial entry never waits behind the merge of one that is not urgent.
+// We hand the arbiters next cycle's requests, so that they can register their
+// write candidates.
 module hrf_quad_wbuf #(
   parameter int COLLECTORS = 4,
   parameter int WB_ENTRIES = 8,
@@ -191,9 +196,17 @@ module hrf_quad_wbuf #(
   end
 
   // The merge owner is chosen from this cycle's state, so a partial entry may
-  // start its merge read from the second cycle after it fills.
+  // start its merge read from the second cycle after it fills. Urgency here is
+  // this cycle's: the registered waiting bits and the full ports, so that the
+  // choice between urgent and other entries adds no input that arrives late in
+  // the cycle.
   logic [ENTRIES-1:0] owner_pool;
   logic [ENTRIES-1:0] owner_oldest;
+  logic [ENTRIES-1:0] waiting_now;
+  logic [ENTRIES-1:0] urgent_now;
+  logic [ENTRIES-1:0] urgent_pool;
+  logic [ENTRIES-1:0] urgent_oldest;
+  logic               owner_keeps;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -208,17 +221,28 @@ module hrf_quad_wbuf #(
 
   assign owner_pool = eligible_now & partial_now & ~merge_grant;
 
+  // Only the owner can be granted a merge read, so the urgent candidates other
+  // than the owner need no term of this cycle's grants.
+  assign urgent_now = waiting_now | {{LRET_ENTRIES{&valid[ENTRIES-1:WB_ENTRIES]}}, {WB_ENTRIES{&valid[WB_ENTRIES-1:0]}}};
+  assign urgent_pool = eligible_now & partial_now & urgent_now & ~owner;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       owner_oldest[entry] = owner_pool[entry];
+      urgent_oldest[entry] = urgent_pool[entry];
       for (int other = 0; other < ENTRIES; other++) begin
         if (owner_pool[other] && older_now[other][entry])
           owner_oldest[entry] = 1'b0;
+        if (urgent_pool[other] && older_now[other][entry])
+          urgent_oldest[entry] = 1'b0;
       end
     end
   end
 
-  assign owner_next = |(owner & ~merge_grant) ? owner : owner_oldest;
+  // The owner keeps ownership until its merge read is granted, unless it is not
+  // urgent and an urgent partial entry is eligible.
+  assign owner_keeps = |(owner & ~merge_grant) & (|(owner & urgent_now) | ~|urgent_pool);
+  assign owner_next = owner_keeps ? owner : (|urgent_pool ? urgent_oldest : owner_oldest);
 
   // next cycle's requests for the arbiters
   always_comb begin
@@ -239,6 +263,7 @@ module hrf_quad_wbuf #(
       blocked <= '0;
       merge_load <= '0;
       owner <= '0;
+      waiting_now <= '0;
       age <= '0;
     end else begin
       valid <= valid_next;
@@ -246,6 +271,7 @@ module hrf_quad_wbuf #(
       blocked <= blocked_next;
       merge_load <= merge_grant;
       owner <= owner_next;
+      waiting_now <= waiting;
       age <= age_next;
     end
   end
