@@ -243,7 +243,8 @@ Resets
 
 Both resets are active low and asynchronous at the pin, and each goes
 through a two-flop synchronizer on its own clock. The clocks must run during
-reset.
+reset. ``ring_clk`` may stop at other times, and the ring and both handshakes
+then wait until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +268,11 @@ and the register file and staging macros keep their contents. The edge at
 which each port closes and reopens, and what each reset does at each port,
 are given in *Hailstone-RF interface*, section "Resets". Both resets may be
 asserted together.
+
+At power-up, ``ring_rst_n`` must be asserted no later than ``rst_n`` is
+released. Otherwise the ring half of the command handshake may hold a high
+request from power-up, which the main side executes as a command (see
+*Hailstone-RF interface*, section "Resets").
 
 Fill bus station
 ================

@@ -387,7 +387,8 @@ Descriptor
      - bit ``30+s`` is set when source ``s`` is valid
    * - ``reuse``
      - 35:33
-     - bit ``33+s`` asks to keep source ``s`` latched after issue
+     - bit ``33+s`` asks to keep source ``s`` latched after issue, and is
+       ignored when source ``s`` is not valid
    * - ``warp``
      - 39:36
      - warp number
@@ -411,7 +412,8 @@ Operands
 descriptor's tag. The 512 bits of a source whose valid bit is 0 are
 unspecified. ``opnd_valid`` is high for exactly one cycle for each issued
 instruction, and ``opnd_data`` and ``opnd_tag`` hold their values while
-``opnd_valid`` is low. The port has no backpressure.
+``opnd_valid`` is low, except in the quadrant's reset, which clears them. The
+port has no backpressure.
 
 Instructions issue oldest ready first. An instruction that waits for a bank can
 be passed by a younger one whose sources are all loaded, so operands can leave
@@ -428,8 +430,9 @@ transfer takes place at every edge at which both are high, and at no other.
 The ready comes from a register and does not depend on the same cycle's valid.
 A sender may change or withdraw its valid and payload after any edge at which no
 transfer took place. Every ready is low while the logic behind the port is in
-reset (see "Resets" below for the exact edges), and while the quadrant's or the
-top's registered copy of ``bist_hold`` is high.
+reset (see "Resets" below for the exact edges), and from the cycle after the
+quadrant's or the top's registered copy of ``bist_hold`` rises until the cycle
+after it falls.
 
 Dispatch
 --------
@@ -441,10 +444,13 @@ new descriptor in the same cycle: the output mux reads the leaving
 instruction's slots and tag while the new descriptor, its reuse compare and its
 bank requests are registered at the end of ``k+1``. Among the collectors that
 are free or issuing, the one that last served the descriptor's warp is taken.
+The collector that last served a warp is the one that issued the warp's latest
+instruction, as long as it has issued nothing of another warp since.
 Otherwise the lowest-numbered free collector is taken, and the issuing one only
 when every collector is busy, so that the latches of the warp that has just
 issued stay for its next instruction. Its operands are at the pins in cycle
-``k+5`` at the earliest, and without bank conflicts no later than cycle ``k+6``.
+``k+5`` at the earliest, or ``k+3`` when every valid source hits its latch or
+none is valid, and without bank conflicts no later than cycle ``k+6``.
 
 ``disp_ready`` for cycle ``k`` is registered at the end of cycle ``k-1`` from
 three terms, all taken from the quadrant's registers as they load at the end
@@ -935,7 +941,8 @@ quadrant port, and it must work. ``rst_n`` must be low for at least 16 edges.
        the zero publish arrives, which leaves the main side 63 cycles after the
        reset ends and then takes the crossing (a few ring cycles). A command
        whose ring request is still high when the main reset ends is executed
-       after it, and a START then begins a new run
+       after it, once the same 63-cycle wait has passed, and a START then
+       begins a new run
    * - register file, staging macros
      - contents kept
 
@@ -971,6 +978,14 @@ the second edge after the one that samples it high. ``ring_rst_n`` must be low f
 Both handshakes recover from either reset alone and from both together. A port
 may be used in the first cycle after its logic leaves reset, and that access
 must work.
+
+At power-up, ``ring_rst_n`` must be asserted no later than ``rst_n`` is
+released. Until then the ring half of the command handshake holds its
+power-up value, and the main side cannot tell a high request from a command
+pending across a main reset, so it executes it as START or REFRESH once the
+63-cycle wait after the main reset has passed. With the clocks running, the
+ring reset clears the request within about three ring clocks, well inside that
+wait.
 
 Scan
 ====

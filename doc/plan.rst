@@ -1167,8 +1167,10 @@ The testbench's sustained run drives all four quadrants for 2,000 cycles after
 warm-up, with one descriptor a cycle from four warps in rotation. Each
 descriptor has three valid sources. Source 0 hits the latch that the same warp's
 previous instruction left, and sources 1 and 2 fall in two different banks
-chosen at random. Every instruction writes back a full-mask result a fixed ALU
-latency after its operands leave, into a random bank, and each return channel
+chosen at random. Every instruction writes back a full-mask result into a
+random bank, offered at ``wb_valid`` four cycles after its ``opnd_valid``
+cycle. That ALU latency of four cycles is the one at which the figures in
+"Collector count and throughput" were measured. Each return channel
 carries a word with a random mask every eighth cycle on average. The run prints
 ``FIGURE ipc_milli N``, the least over the quadrants of 1000 times the
 instructions issued divided by the cycles counted. The target is 1000, and its
@@ -1236,7 +1238,9 @@ The model settles four points that the revision left open, and the design
 follows them:
 
 * A collector that issues in a cycle counts as free for that cycle's
-  allocation, for the warp preference as well as for the lowest number.
+  allocation for the warp preference only. Without a warp match the
+  lowest-numbered idle collector is taken, and the issuing one only when every
+  collector is busy.
 * The term for the current cycle's descriptor is ``disp_ready`` itself, not
   whether a descriptor was taken, because the valid pin may feed only the port
   register.
