@@ -77,7 +77,8 @@
       "+test=reset_sweep",
       "+test=bist",
       "+test=bist_traffic",
-      "+test=bist_fault"
+      "+test=bist_fault",
+      "+test=merge_wait"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2868,6 +2868,85 @@ module hailstone_rf_tb;
     read_back(4'b1111, 1'b1);
   endtask
 
+  // A read of a partial load in an idle bank, behind a partial load that waits for its merge
+  // read in a bank that a stream of reads keeps busy. Cycles count from the stream's first.
+  localparam int MERGE_PROBE = 900;
+  localparam int MERGE_STREAM = 600;
+  // Bound: merge read 3, merge 4, full write 5, bank read 6, operands out 9, one yield per bank access
+  localparam int MERGE_WAIT_BOUND = 12;
+
+  task automatic merge_stream_item(input int index);
+    int entry;
+    entry = index % 200;
+    put_disp(0, read3(4 * entry, 4 * ((entry + 64) % 200), 4 * ((entry + 128) % 200), index % 4), -1, 0);
+    disp_fifo[0][$].exact = 1'b0;
+  endtask
+
+  task automatic test_merge_wait();
+    longint start;
+    longint taken;
+    longint disp_before;
+    longint stream_taken;
+    int index;
+    int idle;
+    init_registers(4'b0001);
+
+    // Loads to R852 (bank 0) and R974 (bank 2), lanes 0 to 7
+    start = cyc + 1;
+    put_ret(0, 0, 'h354, 16'h00FF, rng.word(), start + 102, 0);
+    put_ret(0, 0, 'h3ce, 16'h00FF, rng.word(), start + 103, 0);
+
+    // Bank 0 read stream. The stream's descriptors are taken in cycles 140, 143 and so on,
+    // so the read of R974 goes in behind the one taken in 140 and is taken in 143.
+    index = 0;
+    idle = 0;
+    disp_before = stat_disp;
+    while (cyc < start + MERGE_STREAM) begin
+      while (disp_fifo[0].size() < 2) begin
+        merge_stream_item(index);
+        index++;
+      end
+      if (cyc == start + 139) begin
+        disp_fifo[0].push_front(directed(make_desc('h3ce, 0, 0, 3'b001, 3'b000, 9, 0), -1, MERGE_PROBE));
+        disp_fifo[0][0].exact = 1'b0;
+      end
+      wait_cycles(1);
+      if (cyc > start + 8 && dut.u_quad0.chip_enable[0] !== 1'b1) idle++;
+    end
+    stream_taken = stat_disp - disp_before;
+    disp_fifo[0].delete();
+    drain(3000);
+
+    // The scenario as planned
+    if (!ldone_seen[0].exists('h354) || ldone_seen[0]['h354] != start + 109)
+      fail($sformatf("load-done for R852 in stream cycle %0d, planned for 109",
+                     ldone_seen[0].exists('h354) ? ldone_seen[0]['h354] - start : -1));
+    if (!ldone_seen[0].exists('h3ce) || ldone_seen[0]['h3ce] != start + 110)
+      fail($sformatf("load-done for R974 in stream cycle %0d, planned for 110",
+                     ldone_seen[0].exists('h3ce) ? ldone_seen[0]['h3ce] - start : -1));
+    if (!label_accept.exists(MERGE_PROBE)) begin
+      fail("the read of R974 was never taken");
+      return;
+    end
+    taken = label_accept[MERGE_PROBE];
+    note($sformatf("read of R974 taken in stream cycle %0d, %0d other descriptors taken in %0d cycles, bank 0 idle in %0d",
+                   taken - start, stream_taken - 1, MERGE_STREAM, idle));
+    if (idle != 0) fail($sformatf("bank 0 idle in %0d cycles of the stream", idle));
+
+    // The wait
+    if (!label_out.exists(MERGE_PROBE)) begin
+      fail("the read of R974 never left");
+    end
+    else begin
+      note($sformatf("merge_wait: the read of R974 left %0d cycles after its dispatch (bound %0d)%s",
+                     label_out[MERGE_PROBE] - taken, MERGE_WAIT_BOUND,
+                     label_out[MERGE_PROBE] >= start + MERGE_STREAM ? ", only after the stream ended" : ""));
+      if (label_out[MERGE_PROBE] - taken > MERGE_WAIT_BOUND)
+        fail($sformatf("the read of R974 waited %0d cycles for its load's merge and write, bound %0d",
+                       label_out[MERGE_PROBE] - taken, MERGE_WAIT_BOUND));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ordering": test_ordering();
@@ -2884,6 +2963,7 @@ module hailstone_rf_tb;
       "bist_fault": test_bist_fault();
       "overlap": test_overlap();
       "stalls": test_stalls();
+      "merge_wait": test_merge_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
