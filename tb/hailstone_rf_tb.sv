@@ -2889,6 +2889,7 @@ module hailstone_rf_tb;
     longint stream_taken;
     int index;
     int idle;
+    string after;
     init_registers(4'b0001);
 
     // Loads to R852 (bank 0) and R974 (bank 2), lanes 0 to 7
@@ -2938,9 +2939,9 @@ module hailstone_rf_tb;
       fail("the read of R974 never left");
     end
     else begin
+      after = label_out[MERGE_PROBE] >= start + MERGE_STREAM ? ", only after the stream ended" : "";
       note($sformatf("merge_wait: the read of R974 left %0d cycles after its dispatch (bound %0d)%s",
-                     label_out[MERGE_PROBE] - taken, MERGE_WAIT_BOUND,
-                     label_out[MERGE_PROBE] >= start + MERGE_STREAM ? ", only after the stream ended" : ""));
+                     label_out[MERGE_PROBE] - taken, MERGE_WAIT_BOUND, after));
       if (label_out[MERGE_PROBE] - taken > MERGE_WAIT_BOUND)
         fail($sformatf("the read of R974 waited %0d cycles for its load's merge and write, bound %0d",
                        label_out[MERGE_PROBE] - taken, MERGE_WAIT_BOUND));
