@@ -111,7 +111,8 @@ QUAD_INPUTS := $(QUAD_LIST) tb/hrf_quad_tb.sv tb/hrf_fault_pkg.sv tb/hrf_cell_mo
                rtl/hrf_quad.f $(wildcard rtl/hrf_quad*.sv) rtl/hrf_clock_gate.sv rtl/hrf_sram_256x128.sv
 QUAD_BIN   := $(TB_BUILD)/quad/verilator/$(QUAD_TOP)
 
-bench-quad: $(TB_BUILD)/quad/sim.log $(TB_BUILD)/quad/verilator.log
+bench-quad: $(TB_BUILD)/quad/sim.log $(TB_BUILD)/quad/verilator.log \
+            $(TB_BUILD)/quad-pair/sim.log $(TB_BUILD)/quad-pair/verilator.log
 
 $(TB_BUILD)/quad/sim.log: $(QUAD_INPUTS)
 	@mkdir -p $(@D)
@@ -127,6 +128,27 @@ $(QUAD_BIN): $(QUAD_INPUTS)
 $(TB_BUILD)/quad/verilator.log: $(QUAD_BIN)
 	@status=0; $(BENCH_PIN) $(QUAD_BIN) $(BENCH_PERIOD) +verilator+rand+reset+2 > $@.part 2>&1 || status=$$?; \
 	  mv $@.part $@; $(call bench_verdict,$@,verilator quadrant)
+
+# A two-collector quadrant at its own ports: reads that wait for partial loads
+QUAD_PAIR_TOP    := hrf_quad_pair_tb
+QUAD_PAIR_LIST   := tb/quad_pair_bench.f
+QUAD_PAIR_INPUTS := $(filter-out $(QUAD_LIST) tb/hrf_quad_tb.sv,$(QUAD_INPUTS)) $(QUAD_PAIR_LIST) tb/hrf_quad_pair_tb.sv
+QUAD_PAIR_BIN    := $(TB_BUILD)/quad-pair/verilator/$(QUAD_PAIR_TOP)
+
+$(TB_BUILD)/quad-pair/sim.log: $(QUAD_PAIR_INPUTS)
+	@mkdir -p $(@D)
+	$(sim_check)
+	@status=0; $(BENCH_PIN) $(call sim_bench,$(QUAD_PAIR_LIST),$(QUAD_PAIR_TOP),1,$(BENCH_PERIOD)) \
+	  > $@.part 2>&1 || status=$$?; mv $@.part $@; $(call bench_verdict,$@,sim quadrant at two collectors)
+
+$(QUAD_PAIR_BIN): $(QUAD_PAIR_INPUTS)
+	@mkdir -p $(@D)
+	$(BENCH_PIN) $(VERILATOR) $(VERILATOR_FLAGS) $(VERILATOR_X) --top-module $(QUAD_PAIR_TOP) -f $(QUAD_PAIR_LIST) \
+	  --Mdir $(@D) -o $(QUAD_PAIR_TOP) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+$(TB_BUILD)/quad-pair/verilator.log: $(QUAD_PAIR_BIN)
+	@status=0; $(BENCH_PIN) $(QUAD_PAIR_BIN) $(BENCH_PERIOD) +verilator+rand+reset+2 > $@.part 2>&1 || status=$$?; \
+	  mv $@.part $@; $(call bench_verdict,$@,verilator quadrant at two collectors)
 
 # BIST with a single-bit fault in each macro in turn, each caught and named by index
 SWEEP_MACROS := $(shell seq 0 71)
