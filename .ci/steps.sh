@@ -36,6 +36,7 @@ function_lane() {
     step "quad function" signoff run signoff/hrf_quad.toml --only lock,design,bench,mutants,coverage -j "$function_threads" --out "$out/signoff-quad-function"
     step "top function" signoff run signoff/hailstone_rf.toml --only lock,design,bench,mutants,coverage -j "$function_threads" --out "$out/signoff-top-function"
     step "four-state" make four-state four-state-selftest
+    step "quadrant benches" make bench-quad
 }
 
 # Full-size flow through detailed routing and the GDS of each level

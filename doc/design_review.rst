@@ -10,7 +10,7 @@ onwards are faults found while the specification was written, M-1 and M-2
 were found by the ordering models, and V-1 by the four-state simulation of the
 placed netlists. RV-1 to RV-3 come from the review of the revision after the
 first full pass (collector reuse in the issue cycle and the staging macro
-input registers). Each row
+input registers), and W-1 from a directed case run after release 1.0. Each row
 gives the failing case, its severity, the fix or the reason for none, and what
 covers it. A test that exists but has no recorded result yet is marked "not yet run".
 
@@ -401,3 +401,20 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        the collars, the hold cells and the ready count's load on the grants.
      - ``make check-sram`` on the quadrant's layout run 013: inputs +66.9 ps,
        read data +58.8 ps; the latency run shows five cycles
+   * - W-1
+     - Bank 0 is read in every cycle by a stream of three-source
+       instructions. A partial load to R852 (bank 0) is followed by one to
+       R974 (bank 2), and a read of R974 is dispatched. The merge owner,
+       the older entry of R852, is not urgent and never gets bank 0, so
+       the urgent entry of R974 never becomes owner and the read does not
+       issue while the stream goes on (475 cycles in the bench).
+     - high
+     - The merge owner is chosen among urgent partial entries first, and a
+       non-urgent owner whose merge read is not yet granted hands ownership
+       to an eligible urgent entry (*Hailstone-RF specification*, section "Banks and the
+       write buffer").
+     - bench run ``merge_wait`` (bound 12 cycles, 9 measured) and the
+       two-collector quadrant bench ``hrf_quad_pair_tb`` with port 0 full
+       and none, one or two older partial loads queued (5, 9 and 9 cycles;
+       5, 22 and 33 before the fix), both in ``make bench``; both fail on
+       the write buffer before the fix

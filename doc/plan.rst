@@ -250,8 +250,19 @@ read go first once, and the bank's urgent candidate of the next cycle then
 takes the bank ahead of reads. A write with a partial lane mask
 first reads its entry, merges the new lanes in the next cycle and then writes
 the whole register in a later grant, with no other write to that register in
-between. One partial entry at a time makes its merge read, the oldest eligible
-one, chosen a cycle ahead.
+between. One partial entry at a time, the merge owner, makes its merge read.
+The owner is chosen a cycle ahead, as the oldest eligible partial entry that
+is urgent, or the oldest eligible partial entry when none is. It keeps
+ownership until its merge read is granted, unless it is not urgent while an
+eligible partial entry is, which then becomes the owner. The choice takes
+urgency from registers (the waiting bits and the full ports), so it sees a
+new urgency one cycle later than the arbiters do. An urgent partial write
+therefore never waits for the merge read of one that is not urgent, which in
+a bank that reads keep busy might never be granted. A read that waits for a partial write in a bank with
+no other access has its operands at the pins 9 cycles after its dispatch
+(merge read in cycle 3, merge in 4, full write in 5, its own read in 6), and
+no later than 12 cycles after it when the merge read, the full write and the
+read each yield once.
 
 A few rules of timing within a cycle keep the buffer from hanging, and the
 pipeline model needed each of them:
@@ -421,7 +432,9 @@ writes (see "Banks and the write buffer") the run measures 999, with quadrant
 0 at 1998, quadrant 1 at 1999, quadrant 2 at 2000 and quadrant 3 at 1999
 instructions in the 2,000 counted cycles. It still misses the target of 1000.
 Over the bench's seeds 1 to 9 of the workload the lost slots of all four
-quadrants fell from 66 to 41.
+quadrants fell from 66 to 41. Choosing the merge owner among urgent partial
+entries first (see "Banks and the write buffer") leaves seed 1 unchanged and
+loses 42 slots over the nine seeds, one more at seed 5.
 
 .. list-table::
    :header-rows: 1
@@ -435,20 +448,26 @@ quadrants fell from 66 to 41.
      - 997
      - 997
      - 66
-   * - ahead of reads after a one-cycle yield
+   * - ahead of reads after a one-cycle yield, oldest partial entry as merge
+       owner
      - 999
      - 997
      - 41
-   * - the same, with every merge read urgent
+   * - the same, merge owner chosen among urgent partial entries first
+     - 999
+     - 997
+     - 42
+   * - the one-cycle yield, with every merge read urgent
      - 997
      - 997
      - 59
-   * - the same, with only the oldest entry of a full port urgent
+   * - the one-cycle yield, with only the oldest entry of a full port urgent
      - 998
      - 997
      - 39
 
-The last two rows were trials and are not in the RTL. The remaining losses are
+The third row is the RTL. The last two rows were trials on the oldest-entry
+owner and are not in the RTL. The remaining losses are
 of the same two kinds. A read that waits for a partial write needs four bank
 cycles of one bank (merge read, full write, its own read and the younger
 read), so one of two instructions is late by two cycles or more, and a bank
