@@ -310,6 +310,44 @@ proc recover_hold_cells {target margin} {
   puts "hold cells on [llength $paths] paths under $target ps: [llength $cells] on [llength $runs] runs, $removed taken out"
 }
 
+# Output port buffers
+# A port buffer drives the port's load alone, and the repair leaves it as
+# the pin stage placed it. Where an output still misses the margin after a
+# round of repair, its buffer becomes the stronger port buffer of the
+# bare-port repair.
+proc worst_of {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc upsize_output_buffers {margin cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set resized {}
+  foreach port [all_outputs] {
+    if {[worst_of [find_timing_paths -path_delay max -to $port -group_path_count 1]] >= $margin} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set old [[$inst getMaster] getName]
+    if {![string match port_buffer* [$inst getName]] || ![regexp {^BUFx[234]_} $old]} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $touch
+    lappend resized [get_full_name $port]
+  }
+  puts "output port buffers made $cell here: [llength $resized] ([join $resized {, }])"
+}
+
 # Buffers at bare ports
 # Sign-off wants a buffer at each port that switches. The pin stage buffers
 # the ports at a quadrant pin and synthesis most of the others, but on
@@ -342,6 +380,9 @@ for {set round 1} {$round <= $final(eco_rounds)} {incr round} {
   }
   if {$setup_miss || $clocks_off} {
     retune_block_clocks $final(setup_target) $final(block_clock_step)
+  }
+  if {$setup_miss && $round > 1} {
+    upsize_output_buffers $final(setup_margin) $final(port_buffer)
   }
   if {$setup_miss} {
     recover_hold_cells $final(setup_target) $final(hold_recovery_margin)
