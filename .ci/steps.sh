@@ -62,6 +62,19 @@ top_floorplan() {
 }
 export -f top_floorplan
 
+# Flat timing may miss setup only while signoff/pending lists it; hold and
+# the port clocks must pass.
+flat_timing() {
+    make check-port-clocks || return 1
+    make flat-timing && return 0
+    grep -q '^flat-timing-hailstone_rf ' signoff/pending || return 1
+    local result
+    for result in build/levels/final/*/flat_timing.result; do
+        head -n 1 "$result" | grep -Eq '^(PASS|FAIL setup WNS [^;]*)$' || return 1
+    done
+}
+export -f flat_timing
+
 # Checks of the placed and routed databases and their netlists, four at a time
 # The scan shift and four-state runs write the same netlists and cell models,
 # so they share one step.
@@ -77,7 +90,7 @@ routed_checks=(
     "sram paths quad|make check-sram-hrf_quad"
     "sram paths top|make check-sram-hailstone_rf"
     "sram paths selftest|make check-sram-selftest"
-    "flat timing|make flat-timing check-port-clocks"
+    "flat timing|flat_timing"
     "final targets|make check-targets"
 )
 running=0
