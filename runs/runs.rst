@@ -373,9 +373,49 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - SLVT 30.0 % final
+   * - `022 <016-merge-owner.rst>`_
+     - hrf_quad
+     - 3480839 / e3e07f5
+     - final (GDS)
+     - +13.1; sign-off +11.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 71,772 cells at synthesis, 71 % utilization, SLVT 14.0 % final
+   * - `022 <016-merge-owner.rst>`_
+     - hailstone_rf
+     - 3480839 / e3e07f5
+     - final (GDS)
+     - -0.5 (three ECO rounds; -9.1 routed); flat -5.6 at 28 endpoints
+     - -1.0
+     - +12.6
+     - 0
+     - 0
+     - 17,011 cells at synthesis, 73 % utilization, SLVT 30.0 % final
+   * - `023 <016-merge-owner.rst>`_
+     - hailstone_rf
+     - 3480839 / trial, not kept
+     - final (GDS)
+     - -0.2 (return input clock gates delayed)
+     - -2.4
+     - +12.6
+     - 0
+     - 0
+     - SLVT 30.0 % final
+   * - `024 <016-merge-owner.rst>`_
+     - hailstone_rf
+     - 3480839 / 514f5a3
+     - final (GDS)
+     - +0.7 (19 operand port buffers BUFx6f); flat -5.1 at 31 endpoints, port clocks pass
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 73 % utilization, SLVT 30.0 % final
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 021 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 024 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),

@@ -1,0 +1,115 @@
+Runs 022 to 024: the write buffer's merge owner, laid out again
+==============================================================
+
+A read could wait without bound for a partial load-return write. Bank 0 was
+read in every cycle by a stream of three-source instructions, a partial load
+to R852 (bank 0) was followed by one to R974 (bank 2), and a read of R974
+was dispatched. Only the merge owner makes its merge read, and the owner was
+the oldest eligible partial entry, urgent or not. The entry of R852 had no
+reader, so its merge read was not urgent and never got bank 0 from the
+reads, and the urgent entry of R974 never became owner. Commit 3480839
+chooses the owner among urgent partial entries first, and lets an eligible
+urgent entry take over from an owner that is not urgent and whose merge
+read has not been granted. The urgency that the choice reads is registered
+(the waiting bits and the full ports), so no late input reaches the
+arbiters' candidate paths.
+
+Tests
+-----
+
+Two cases were written from the fault report by someone other than the
+RTL's author, and each was run on the write buffer before and after the
+mend, in the simulator and in Verilator:
+
+=============================================  ====================  ===========  =====
+case                                           before                after        bound
+=============================================  ====================  ===========  =====
+``merge_wait`` (top, bank 0 read every cycle)  475 cycles, ERROR     9 cycles     12
+``hrf_quad_pair_tb``, no older partial load    5 cycles              5 cycles     12
+the same, one older partial load to bank 0     22 cycles, ERROR      9 cycles     12
+the same, two older partial loads to bank 0    33 cycles, ERROR      9 cycles     12
+=============================================  ====================  ===========  =====
+
+Before the mend the read of ``merge_wait`` left only after the stream ended.
+The bound is the merge read, full write and the read itself each yielding
+once to a read. The set-up of ``merge_wait`` checks at the ports that the
+stream kept bank 0 busy (203 descriptors in 600 cycles; a run with the
+stream thinned to one descriptor in four cycles fails at 150), and the
+two-collector bench checks port 0 and bank 0 with the quadrant's own
+enables, so it runs at its own ports and outside the sign-off benches. Every
+other bench run keeps its verdict; the workload still fails its
+``ipc_min=1000`` bar at 999.
+
+The throughput workload on the mended RTL:
+
+==========================================  ==========  ==========
+figure                                      before      after
+==========================================  ==========  ==========
+``ipc_milli``, seed 1                       999         999
+least over seeds 1 to 9                     997         997
+slots lost over seeds 1 to 9                41          42
+the same at an ALU latency of 6 (trial)     40, least   37, least
+                                            998         998
+==========================================  ==========  ==========
+
+The latency-6 rows come from a copy of the testbench with that one constant
+changed, which is not kept.
+
+Layout run 022
+--------------
+
+``make quad top`` at commit e3e07f5 (8 threads, 34 minutes). The quadrant
+closes as before, but the top does not:
+
+================================================  ==============  ===============
+figure                                            hrf_quad        hailstone_rf
+================================================  ==============  ===============
+synthesized cells                                 71,772          17,011
+final stage: setup / hold                         +13.1 / +8.9    -0.5 / +12.6
+router violations, antennas                       0, 0            0, 0
+SLVT share of the final cells                     14.0 %          30.0 %
+================================================  ==============  ===============
+
+The top's two misses were ``l1_ret_valid`` into the clock gate of an L1
+return buffer slice (nine cells and the gate's 39.8 ps setup in 174 ps)
+and ``u_quad0/opnd_data[1124]`` through its BUFx4 port buffer to the pin,
+each -0.5 ps. The ECO rounds stopped there: the repair does not touch the
+port buffers of the pin stage, and the enable path has nothing left to
+size. ``make flat-timing`` failed by 5.6 ps at 28 endpoints in func and
+mbist at SS, all return inputs into the L1 and SFU input buffers:
+
+.. code-block:: text
+
+   func_slow: FAIL setup WNS -5.6 ps at 28 endpoints
+       setup into the quadrants: worst slack 7.8 ps
+       setup out of the quadrants: worst slack 6.2 ps
+
+Flat timing takes its budgets from a quadrant register at 528.2 ps; the top
+alone from one of its own at 523.2 ps.
+
+Layout run 023 (trial, not kept)
+--------------------------------
+
+The final stage put a BUFx4 in front of the clock pin of each return
+input buffer clock gate whose enable or data inputs missed 10 ps, and whose
+launched paths and hold allowed it (32 gates). The cell delays the gate by
+27 to 30 ps at SS, more than the 24 to 33 ps of hold that the data inputs
+had, so the hold repair put delay back on those inputs. After the first
+round the top was at -13.0 ps (TNS -2085 ps), and it ended at -0.2 ps on
+the same return data inputs.
+
+Layout run 024
+--------------
+
+Commit 514f5a3 gives an output port that still misses 5 ps after a round
+of repair the stronger port buffer (BUFx6f). In the second round 19
+operand ports got it, and the top's final stage ended at +0.7 ps setup and
++12.6 ps hold, with 0 router violations and 30.0 % SLVT. Flat timing still
+misses on the return inputs, by 5.1 ps at 31 endpoints; hold, FF, shift
+and the port clocks pass. The miss is in signoff/pending as
+``flat-timing-hailstone_rf``, with the attempts above.
+
+Sign-off
+--------
+
+See the sections below, written when each run ended.
