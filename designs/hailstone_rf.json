@@ -77,8 +77,7 @@
       "+test=reset_sweep",
       "+test=bist",
       "+test=bist_traffic",
-      "+test=bist_fault",
-      "+test=merge_wait"
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,6 +31,10 @@ the same, two older partial loads to bank 0    33 cycles, ERROR      9 cycles   
 =============================================  ====================  ===========  =====
 
 Before the mend the read of ``merge_wait`` left only after the stream ended.
+The case runs at the end of the bench run ``returns``, since the sign-off
+command takes at most twelve runs of a bench (its design check failed on a
+thirteenth, ``+test=merge_wait``, in the top's first partial run); run alone
+it gives the same figures.
 The bound is the merge read, full write and the read itself each yielding
 once to a read. The set-up of ``merge_wait`` checks at the ports that the
 stream kept bank 0 busy (203 descriptors in 600 cycles; a run with the

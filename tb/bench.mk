@@ -20,7 +20,7 @@ VERILATOR_X     ?= --x-initial unique --x-assign unique
 
 # Runs: name and plusargs
 BENCH_RUNS := ordering latency random hazard returns workload reset_main reset_ring \
-              reset_sweep bist bist_traffic bist_fault merge_wait
+              reset_sweep bist bist_traffic bist_fault
 RUN_ordering     := +test=ordering
 RUN_latency      := +test=latency
 RUN_random       := +test=random +seed=1
@@ -33,7 +33,6 @@ RUN_reset_sweep  := +test=reset_sweep +seed=6
 RUN_bist         := +test=bist
 RUN_bist_traffic := +test=bist_traffic +seed=7
 RUN_bist_fault   := +test=bist_fault
-RUN_merge_wait   := +test=merge_wait
 
 # Reset runs from random start states, seeds of the start state
 RANDOM_START_RUNS  := reset_main reset_sweep

@@ -2383,6 +2383,7 @@ module hailstone_rf_tb;
       if (max_loads_in_flight[q] < 32) fail($sformatf("staging queue of q%0d never filled (%0d in flight)", q, max_loads_in_flight[q]));
     end
     read_back_range(4'b1111, 0, 96, 1'b1);
+    test_merge_wait();
   endtask
 
   // Sustained workload of the architecture
