@@ -2384,6 +2384,7 @@ module hailstone_rf_tb;
     end
     read_back_range(4'b1111, 0, 96, 1'b1);
     test_merge_wait();
+    test_merge_wait_alu();
   endtask
 
   // Sustained workload of the architecture
@@ -2950,6 +2951,82 @@ module hailstone_rf_tb;
     end
   endtask
 
+  // The same stream, with the waited-for partial write on the ALU port instead of a load.
+  // Port 0 is idle after the drain, so the write fills entry 0, the first ALU entry, while
+  // the partial load to R852 sits in a load entry as the older merge owner that is not
+  // urgent and cannot get its bank 0 read.
+  localparam int MERGE_ALU_PROBE = 901;
+  localparam int MERGE_ALU_WRITE = 902;
+
+  task automatic test_merge_wait_alu();
+    longint start;
+    longint taken;
+    longint disp_before;
+    longint stream_taken;
+    int index;
+    string after;
+    init_registers(4'b0001);
+    note("merge_wait_alu: port 0 is drained, so the write to R970 fills entry 0 behind the R852 load's entry");
+
+    // Load to R852 (bank 0) and ALU write to R970 (bank 2), lanes 0 to 7
+    start = cyc + 1;
+    put_ret(0, 0, 'h354, 16'h00FF, rng.word(), start + 102, 0);
+    put_wb(0, 'h3ca, 16'h00FF, rng.word(), start + 120, MERGE_ALU_WRITE);
+
+    // Bank 0 read stream, with the read of R970 put in where merge_wait puts its read
+    index = 0;
+    disp_before = stat_disp;
+    while (cyc < start + MERGE_STREAM) begin
+      while (disp_fifo[0].size() < 2) begin
+        merge_stream_item(index);
+        index++;
+      end
+      if (cyc == start + 139) begin
+        disp_fifo[0].push_front(directed(make_desc('h3ca, 0, 0, 3'b001, 3'b000, 9, 0), -1, MERGE_ALU_PROBE));
+        disp_fifo[0][0].exact = 1'b0;
+      end
+      wait_cycles(1);
+    end
+    stream_taken = stat_disp - disp_before;
+    disp_fifo[0].delete();
+    drain(3000);
+
+    // The scenario as planned
+    if (!ldone_seen[0].exists('h354) || ldone_seen[0]['h354] != start + 109)
+      fail($sformatf("merge_wait_alu: load-done for R852 in stream cycle %0d, planned for 109",
+                     ldone_seen[0].exists('h354) ? ldone_seen[0]['h354] - start : -1));
+    if (!label_accept.exists(MERGE_ALU_WRITE)) begin
+      fail("merge_wait_alu: the write to R970 was never taken");
+      return;
+    end
+    if (!label_accept.exists(MERGE_ALU_PROBE)) begin
+      fail("merge_wait_alu: the read of R970 was never taken");
+      return;
+    end
+    taken = label_accept[MERGE_ALU_PROBE];
+    if (taken <= label_accept[MERGE_ALU_WRITE])
+      fail($sformatf("merge_wait_alu: the read of R970 was taken in stream cycle %0d, not after its write in %0d",
+                     taken - start, label_accept[MERGE_ALU_WRITE] - start));
+    note($sformatf("merge_wait_alu: read of R970 taken in stream cycle %0d, %0d other descriptors taken in %0d cycles",
+                   taken - start, stream_taken - 1, MERGE_STREAM));
+    if (stream_taken - 1 < MERGE_STREAM / 3)
+      fail($sformatf("merge_wait_alu: only %0d stream descriptors taken in %0d cycles, so bank 0 was not kept busy",
+                     stream_taken - 1, MERGE_STREAM));
+
+    // The wait
+    if (!label_out.exists(MERGE_ALU_PROBE)) begin
+      fail("merge_wait_alu: the read of R970 never left");
+    end
+    else begin
+      after = label_out[MERGE_ALU_PROBE] >= start + MERGE_STREAM ? ", only after the stream ended" : "";
+      note($sformatf("merge_wait_alu: the read of R970 left %0d cycles after its dispatch (bound %0d)%s",
+                     label_out[MERGE_ALU_PROBE] - taken, MERGE_WAIT_BOUND, after));
+      if (label_out[MERGE_ALU_PROBE] - taken > MERGE_WAIT_BOUND)
+        fail($sformatf("merge_wait_alu: the read of R970 waited %0d cycles for the ALU write's merge and write, bound %0d",
+                       label_out[MERGE_ALU_PROBE] - taken, MERGE_WAIT_BOUND));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ordering": test_ordering();
@@ -2967,6 +3044,7 @@ module hailstone_rf_tb;
       "overlap": test_overlap();
       "stalls": test_stalls();
       "merge_wait": test_merge_wait();
+      "merge_wait_alu": test_merge_wait_alu();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
