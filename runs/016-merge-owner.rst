@@ -25,6 +25,7 @@ mend, in the simulator and in Verilator:
 case                                           before                after        bound
 =============================================  ====================  ===========  =====
 ``merge_wait`` (top, bank 0 read every cycle)  475 cycles, ERROR     9 cycles     12
+``merge_wait_alu`` (the same, an ALU write)    475 cycles, ERROR     9 cycles     12
 ``hrf_quad_pair_tb``, no older partial load    5 cycles              5 cycles     12
 the same, one older partial load to bank 0     22 cycles, ERROR      9 cycles     12
 the same, two older partial loads to bank 0    33 cycles, ERROR      9 cycles     12
@@ -34,7 +35,10 @@ Before the mend the read of ``merge_wait`` left only after the stream ended.
 The case runs at the end of the bench run ``returns``, since the sign-off
 command takes at most twelve runs of a bench (its design check failed on a
 thirteenth, ``+test=merge_wait``, in the top's first partial run); run alone
-it gives the same figures.
+it gives the same figures. ``merge_wait_alu`` followed the quadrant's
+mutation run below: it waits for a partial ALU writeback in entry 0 behind
+the same non-urgent load, and fails on the surviving mutant with entry 0's
+waiting bit stuck at 0 (475 cycles) as on the write buffer before the mend.
 The bound is the merge read, full write and the read itself each yielding
 once to a read. The set-up of ``merge_wait`` checks at the ports that the
 stream kept bank 0 busy (203 descriptors in 600 cycles; a run with the
