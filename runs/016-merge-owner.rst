@@ -117,7 +117,42 @@ misses on the return inputs, by 5.1 ps at 31 endpoints; hold, FF, shift
 and the port clocks pass. The miss is in signoff/pending as
 ``flat-timing-hailstone_rf``, with the attempts above.
 
-Sign-off
---------
+Quadrant sign-off
+-----------------
 
-See the sections below, written when each run ended.
+``signoff run signoff/hrf_quad.toml -j 4 --record`` at commit e3e07f5 on
+layout run 022 took 2 h 40 min beside the top's layout and checks:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1620 s
+   PASS  coverage     3 of 3 items passed, 2371 s
+   PASS  slack        54 of 54 items passed, 2465 s
+   PASS  ir           2 of 2 items passed, 4704 s
+   PASS  gatesim      24 of 24 items passed, 6221 s
+   PASS  drc          3 of 3 items passed, 6874 s
+   PASS  mutants      2 of 2 items passed, 7177 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 22 (all): rtl/hrf_quad_wbuf.sv:260: bit 1 of the value after 'if (!reset_n) begin' stuck at 1, ...
+           note: survivor 30 (all): rtl/hrf_quad_wbuf.sv:226: u_wbuf.waiting_now[0] stuck at 0 in 'waiting_now | ...', ...
+   PASS  sdc          29 of 29 items passed, 9629 s
+   figures: ... power_mw=127.41 period_ns=0.833 setup_slack_ns=0.011196 hold_slack_ns=0.008874 ...
+   SIGNOFF PASS hrf_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run with ``--record``, which wrote
+the figures to runs/signoff.csv. Setup is +11.2 ps (+25.9 ps on the layout
+of release 1.0), hold +8.9 ps, static drop 0.71% on VDD and 0.74% on VSS.
+Both survivors are in the new registered waiting bits. Survivor 30 left
+entry 0, the first ALU entry, out of the owner's urgency, which no case
+tested, since both waited-for writes of ``merge_wait`` are load returns;
+the ``merge_wait_alu`` case now kills it. ``--only
+lock,design,bench,mutants,coverage`` at commit a9cab0a, with that case,
+passed all five: mutants 96.7%, lines and branches 100%. Survivor 22 sets
+entry 1's waiting bit in reset. The bit reaches nothing but the owner
+choice, which also needs the entry valid, and no entry is valid in the
+cycle after reset, when the bit loads its first value; we take it as
+equivalent, by this argument and without a proof.
+
+The quadrant's whole run read the bench before ``merge_wait`` and
+``merge_wait_alu`` joined the ``returns`` run (commits 8fe9dd0 and
+a9cab0a); its RTL, GDS and constraints are those of HEAD.

@@ -22,15 +22,15 @@ hrf_quad,bench_ipc_milli,999
 hrf_quad,bench_latency_cycles,5
 hrf_quad,bench_workload_end_ns,2908
 hrf_quad,bench_workload_start_ns,1242
-hrf_quad,cell_area_um2,13122.2
+hrf_quad,cell_area_um2,13260.2
 hrf_quad,core_area_um2,51060.3
 hrf_quad,die_area_um2,51060.3
 hrf_quad,excepted_endpoints,0
 hrf_quad,exceptions,3
-hrf_quad,hold_slack_ns,0.008407
+hrf_quad,hold_slack_ns,0.008874
 hrf_quad,period_ns,0.833
-hrf_quad,power_mw,126.158
-hrf_quad,setup_slack_ns,0.025913
-hrf_quad,synth_cells,71304
-hrf_quad,timed_endpoints,126612
-hrf_quad,wire_length_um,1.40298e+06
+hrf_quad,power_mw,127.407
+hrf_quad,setup_slack_ns,0.011196
+hrf_quad,synth_cells,71756
+hrf_quad,timed_endpoints,126696
+hrf_quad,wire_length_um,1.38616e+06
