@@ -156,3 +156,48 @@ equivalent, by this argument and without a proof.
 The quadrant's whole run read the bench before ``merge_wait`` and
 ``merge_wait_alu`` joined the ``returns`` run (commits 8fe9dd0 and
 a9cab0a); its RTL, GDS and constraints are those of HEAD.
+
+Top sign-off, partial
+---------------------
+
+``signoff run signoff/hailstone_rf.toml --only
+lock,design,size,structure,placement,crossings,equiv,grid,lvs,macros,bench,rtl,gatesim,parasitics,electrical,slack,corners,clocks,power,ir,routing,antenna,constrained,levels,goals,record
+--record -j 4`` at commit 8fe9dd0 on layout run 024, beside the
+quadrant's runs. A first start at commit 2520cdd failed its design check
+at once on the thirteenth bench run (``bench/runs: 13 runs (at most
+12)``) and was stopped. The second was stopped after 1 h 54 min, before
+the landing, while the func audit that the clocks and constrained checks
+need was running alone; the ir check's VSS analysis and the routing
+check's last tile were queued behind it. Nothing had failed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 175 s
+   PASS  bench        16 of 16 items passed, 220 s
+   PASS  gatesim      24 of 24 items passed, 588 s
+   PASS  power        4 of 4 items passed, 4037 s
+           note: each hrf_quad counts with the 127.4 mW of its own run
+   PASS  electrical   19 of 19 items passed, 5365 s
+   PASS  slack        54 of 54 items passed, 5365 s
+   PASS  lvs          7 of 7 items passed, 5962 s
+   PASS  macros       11 of 11 items passed, 5974 s
+
+with lock, size, structure, placement, crossings, grid, rtl, parasitics
+and corners passing too (18 in all) and antenna not applicable. The
+worst setup in its reports is +0.7 ps at SS (func and mbist) and the worst
+hold +12.6 ps at FF, as the flow's final stage gave. The VDD analysis of
+the ir check read a worst drop of 1.17%; the check itself did not finish,
+so no IR figure of the top is judged on this layout, and ``make
+check-ir-split`` was not run. No figures were recorded, since a run writes
+them at its end, so runs/signoff.csv still holds the top's figures of
+release 1.0.
+
+Not run on layouts 022 and 024
+------------------------------
+
+The top's whole sign-off run (about four hours here), and with it the
+top's drc, sdc, exceptions and timing audits; the top's mutants and
+coverage, which CI runs on every landing; ``make check-ir-split``; and a
+clean-clone ``make signoff``.
+

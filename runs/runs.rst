@@ -407,7 +407,7 @@ trees, and their DRC column is the router's count on the final database.
      - hailstone_rf
      - 3480839 / 514f5a3
      - final (GDS)
-     - +0.7 (19 operand port buffers BUFx6f); flat -5.1 at 31 endpoints, port clocks pass
+     - +0.7 (19 operand port buffers BUFx6f); sign-off +0.7 (partial run); flat -5.1 at 31 endpoints, port clocks pass
      - 0
      - +12.6
      - 0

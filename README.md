@@ -10,88 +10,91 @@ staging buffer (8 `fakeregfile_128x64`), the March C- controller for all 72
 macros, the configuration ring node and the fill-bus register station. Scan
 is full: 16 chains per quadrant and 8 at the top.
 
-![Assembled block, layout runs 015 and 018: 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
+![Assembled block, layout runs 022 (quadrant) and 024 (top): 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
 
-The block is **not signed off**, because the top is not. Release 1.0 is
-one `make signoff THREADS=8` from a clean clone of commit a5ad16c
-(runs/release-1.0.rst):
+The block is **not signed off**. Commit 3480839 mended the write buffer's
+merge owner: a read could wait without bound for a partial load-return
+write queued behind the merge of a write that was not urgent
+(runs/016-merge-owner.rst, review row W-1). Both levels were laid out
+again from that RTL, the quadrant as layout run 022 and the top as layout
+run 024 (flow of commit 514f5a3, 8 threads). On those layouts:
 
-- the quadrant's run ended in SIGNOFF PASS with 29 checks, and its run
-  with the release bars on the same build in SIGNOFF PASS with 29 checks:
-  the quadrant is signed off;
-- the top's run ended in SIGNOFF OPEN: 29 checks passed (setup +8.2 ps,
-  hold +12.7 ps, DRC, LVS, IR, power at 590.33 mW and its record among
-  them), and the throughput goal is open at 999 against 1000 after three
-  kinds of attempt (signoff/pending);
-- the top's placed threshold mix is open too, at 32.6% SLVT against 32%
-  after three attempts (the final databases hold 30.0%); the project's
-  floorplan check fails on it, so `make signoff` fails (exit status 2);
-  every other own check passed in that run.
+- the quadrant's whole sign-off run (commit e3e07f5) ended in SIGNOFF PASS
+  with 28 checks: setup +11.2 ps, hold +8.9 ps, 127.41 mW, static drop
+  0.74%. Its bench, mutant and coverage checks passed again at commit
+  a9cab0a with the two new bench cases (mutants 96.7%). The quadrant is
+  signed off;
+- the top's final stage meets setup (+0.7 ps) and hold (+12.6 ps). A
+  sign-off run of the top with every check but drc, sdc, exceptions,
+  mutants and coverage (commit 8fe9dd0) was stopped before the landing
+  after 18 checks had passed and none had failed: slack (+0.7 ps setup,
+  +12.6 ps hold), electrical, lvs, power (each quadrant at its own run's
+  127.4 mW), equiv, bench and gatesim among them. Its ir, routing, clocks,
+  constrained, levels, goals and record checks did not finish, since the
+  timing audits that clocks and constrained need take hours here. The
+  top's whole run, about four hours on this machine, was not made on
+  these layouts, so its drc and timing audits were last passed on the
+  layout of release 1.0;
+- flat timing across both levels misses by 5.1 ps at SS on the return
+  inputs, which the top alone meets (signoff/pending); every other check
+  of the project's own that ran passes, and `make check-ir-split`, which
+  reads the top's whole run, was not run;
+- the throughput goal stays open at 999 against 1000 (signoff/pending).
 
-A second clean clone of a5ad16c rebuilt the same final DEFs byte for byte
-and passed CI (19 of 19 steps). See the table, "What is closed and what is
-open" and signoff/pending.
+Release 1.0 (tag `release-1.0`, runs/release-1.0.rst) is the earlier RTL
+of commit 3c23eb9 and predates the mend.
 
-Both levels go from the revised RTL to GDS at full size, with clock trees,
-hold repair in every mode, detailed routing, ECO rounds on the extracted
-layout and the assembled top GDS. The RTL was frozen again at commit
-3c23eb9 after two changes that the first full pass called for
-(runs/rtl_freeze.rst): a collector takes a new descriptor in its own issue
-cycle, and every staging macro input comes from a register beside its
-macro. The outlines are unchanged: the quadrant is 196.992 x 259.200 um
-(51,060 um2, 62.9% at the floorplan) and the die 554.688 x 527.040 um
-(292,343 um2).
+The RTL was frozen at commit 3c23eb9 (runs/rtl_freeze.rst); since then
+only the write buffer's merge owner changed (commit 3480839). The outlines
+are unchanged: the quadrant is 196.992 x 259.200 um (51,060 um2, 62.9% at
+the floorplan) and the die 554.688 x 527.040 um (292,343 um2).
 
 ## Targets and measured results
 
-The figures are from the layouts of layout runs 015 (quadrant) and 018
-(top): RTL of 3c23eb9, flow of commit dfd67ae, 8 threads. Release 1.0
-rebuilt them from a clean clone of commit a5ad16c inside one
-`make signoff`, and its sign-off runs gave the same figures (record check
-passed at both levels against runs/signoff.csv); the project's own checks
-below are those of that `make signoff` (runs/release-1.0.rst), and
-equal those of the CI run in a second clean clone of a5ad16c, which
-rebuilt the same DEFs. Commits after a5ad16c change only the README
-and records under runs/. Run names refer to runs/runs.rst; sign-off
-figures name their run.
+The figures are from layout runs 022 (quadrant) and 024 (top) of the
+mended RTL, built by `make quad top` and the top's final stage of commit
+514f5a3; the project's own checks ran on that build, and the sign-off runs
+are named in the rows. Run names refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +24.9 ps, top +5.7 ps; sign-off: quadrant +25.9 ps (run 015), top +8.2 ps (run 018) | runs 015, 018 | met |
-| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.4 ps, top +12.7 ps at FF; sign-off: quadrant +8.4 ps, top +12.7 ps | runs 015, 018 | met |
-| port buffers, slew, capacitance | a buffer at each port, the kit's limits | sign-off's electrical check, 19 of 19 items at each level | runs 015, 018 | met |
-| flat timing across both levels | every mode, SS and FF | setup +3.0 ps at SS, hold +8.4 ps at FF, in every mode (runs/flat_timing.rst) | `make flat-timing` on runs 015 and 018 | met (was -31.3 ps on run 015) |
-| port register skew | within 5% of the period or 30 ps of the mean | worst 19.5 ps at SS and 18.3 ps at FF against 41.7 ps | `make check-port-clocks` on runs 015 and 018 | met (was 45.9 ps on run 015) |
-| functional SRAM paths | at least +40 ps at SS with collars | quadrant +66.9 ps in, +58.6 ps out; staging macros +231.4 ps in, +82.0 ps out | `make check-sram` on runs 015 and 018 | met |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.68% (VDD) and 0.61% (VSS); top 1.50% and 1.63%; 2.317% for both levels together | sign-off runs on 015 and 018, `make check-ir-split` | met |
-| router DRC, antennas | none | 0 and 0 at both levels | `make check-routed` on runs 015 and 018 | met |
-| DRC and LVS (kit deck) | nothing beyond a stock block | sign-off's drc and lvs pass at both levels | sign-off runs on 015 and 018 | met |
-| throughput | `bench_ipc_milli` at least 1000 | 999 (q0 1998, q1 1999, q2 2000, q3 1999 in 2,000 cycles); 665 at two collectors and two warps | bench at commit 7e73a5a | **open**, after the attempts listed in signoff/pending |
-| quadrant size | about 72,000 cells, at most 144,000 | 71,320 synthesized | synthesis at 3c23eb9 | met |
-| SLVT share | at most 32% of cells | final: quadrant 15.4%, top 30.0%, assembled 16.9%; the top's placed design 32.6% | `make check-targets` and `make check-floorplan` on runs 015 and 018; runs 020 and 021 met 31.0% placed but failed flat timing (-6.5 and -2.3 ps) | met at final, **open** at placement |
-| utilization | partitions start at 63% | 62.9% at the floorplan, 70.25% final | runs 015 | met |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +13.1 ps, top +0.7 ps; sign-off: quadrant +11.2 ps (whole run), top +0.7 ps (partial run) | runs 022, 024 | met at each level; flat timing open (below) |
+| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.9 ps, top +12.6 ps; sign-off: quadrant +8.9 ps, top +12.6 ps | runs 022, 024 | met |
+| port buffers, slew, capacitance | a buffer at each port, the kit's limits | sign-off's electrical check: quadrant 19 of 19, top 19 of 19 | runs 022, 024 | met |
+| flat timing across both levels | every mode, SS and FF | setup -5.1 ps at SS at 31 endpoints in func and mbist (return inputs into the L1 and SFU input buffers); hold +8.9 ps at FF; shift passes | `make flat-timing` on runs 022 and 024 | **open** (signoff/pending) |
+| port register skew | within 5% of the period or 30 ps of the mean | worst 21.9 ps at SS and 14.7 ps at FF against 41.7 ps | `make check-port-clocks` on runs 022 and 024 | met |
+| functional SRAM paths | at least +40 ps at SS with collars | quadrant +74.9 ps in, +82.8 ps out; staging macros +259.0 ps in, +101.4 ps out | `make check-sram` on runs 022 and 024 | met |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.71% (VDD) and 0.74% (VSS); top 1.17% on VDD from the VDD analysis of the top's partial run, whose VSS analysis and ir check did not finish; the sum of both levels not checked on these layouts | quadrant's whole run on 022; top's partial run on 024 | quadrant met; top **not judged** on run 024 |
+| router DRC, antennas | none | 0 and 0 at both levels | `make check-routed` on runs 022 and 024 | met |
+| DRC and LVS (kit deck) | nothing beyond a stock block | quadrant: drc and lvs pass; top: lvs passes (7 of 7), drc not run on run 024 (passed on release 1.0's layout) | sign-off runs on 022 and 024 | quadrant met; top DRC **not run** |
+| throughput | `bench_ipc_milli` at least 1000 | 999 (q0 1998, q1 1999, q2 2000, q3 1999 in 2,000 cycles); least 997 over seeds 1 to 9; 665 at two collectors and two warps (`make bench-collectors`) | bench at commit 8fe9dd0 | **open**, after the attempts listed in signoff/pending |
+| quadrant size | about 72,000 cells, at most 144,000 | 71,087 synthesized (sign-off's count) | synthesis at 3480839 | met |
+| SLVT share | at most 32% of cells | final: quadrant 14.0%, top 30.0%, assembled 15.6%; placed: quadrant 8.6%, top 31.9% | `make check-targets` and `make check-floorplan` on runs 022 and 024 | met |
+| utilization | partitions start at 63% | 62.9% at the floorplan, 71% final | run 022 | met |
 | outline | near-square, channels at most 10 um; the frozen outlines | die 554.688 x 527.040 um (292,343 um2 against 292,400), quadrant 51,060 um2 against 51,100, channels 8.64 um | floorplan | met |
-| scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,014 to 1,019 flops (0.5% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` on runs 015 and 018 | met |
-| equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` on runs 015 and 018 | met |
-| memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor at run 015, and 100% at commits 8a5ee16 and 6d6fade (release run) with the ordering run's new case (tests/cases/mutants/wbuf_older_readers.patch); top: coverage and mutants pass, survivors 2 and 106 proved equivalent (`make mutant-proofs`) | sign-off runs on 015 and 018 | met |
+| scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` on runs 022 and 024 | met |
+| equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` on runs 022 and 024 | met |
+| memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 (the mend does not touch the BIST paths) | met in RTL simulation |
+| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor, the reset value of one entry's registered waiting bit, which nothing reads in the cycle after reset since no entry is valid then (argued, not proved); the whole run at e3e07f5 measured 93.3% before the `merge_wait_alu` case killed the other survivor; top: not in the top's run on run 024 (CI runs both checks at both levels on every landing) | quadrant: `--only bench,mutants,coverage` at a9cab0a on run 022 | met at the quadrant |
 
 ## What is closed and what is open
 
 Closed: the specification and its revision (doc/plan.rst, doc/interface.rst)
-with the review rows RV-1 to RV-3 (doc/design_review.rst); the Murphi models
-of the revised pipeline, with the bare ready test built as a variant that
-must fail; the revised RTL, frozen; the testbench with the allocation and
-collector choice checks in every quadrant, the issue-cycle and staging
-cases and runs at two and three collectors (`make bench-collectors`); the
-constraints of the three modes; the full-size flow of both levels (SRAM
-clock pins on register-tree leaves at both levels, OpenROAD's extraction in
-both final stages, every mode at SS and FF with each corner's own budgets'
-reference register, ECO rounds that also buffer bare ports and repair slew
-and capacitance, the quadrants' registers clocked with the top's own, and
-the top's threshold step); flat timing and the port clocks across both
-levels (runs/015-quadrant-clocks.rst); the hand-off views (`make views`),
-the budget table (`make budgets`), the scan table (`make scan-table`) and
+with the review rows RV-1 to RV-3 and W-1 (doc/design_review.rst); the
+Murphi models of the revised pipeline, with the bare ready test built as a
+variant that must fail; the RTL with the mended merge owner; the testbench
+with the allocation and collector choice checks in every quadrant, the
+issue-cycle, staging and merge-wait cases, a two-collector quadrant bench
+(`make bench-quad`) and runs at two and three collectors
+(`make bench-collectors`); the constraints of the three modes; the
+full-size flow of both levels (SRAM clock pins on register-tree leaves at
+both levels, OpenROAD's extraction in both final stages, every mode at SS
+and FF with each corner's own budgets' reference register, ECO rounds that
+also buffer bare ports, give a missing output port the stronger port
+buffer and repair slew and capacitance, the quadrants' registers clocked
+with the top's own, and the top's threshold step); the port clocks across
+both levels; the hand-off views (`make views`), the budget table
+(`make budgets`), the scan table (`make scan-table`) and
 doc/integration.rst; and the project's own checks, each seen to fail on a
 bad input.
 
@@ -101,59 +104,44 @@ Open, each a row in signoff/pending with its figure and cause:
   read that waits for a partial write needs four accesses to one bank, and
   closing the last slots needs forwarding from the write buffer or a faster
   merge, outside the specified pipeline;
-- the top's placed design at 32.6% SLVT (the final databases hold 30.0%),
-  after three attempts (runs 014, 019 and 020). Run 020 met the placed
-  share (31.0%) by returning 521 pin buffers to LVT at placement, but
-  failed flat timing by 6.5 ps on the return data inputs, whose hold cells
-  leave the top a few ps; run 021, the same with 8 ps of setup kept for
-  flat timing, failed it by 2.3 ps on two endpoints, because flat timing
-  counts the budgets from a quadrant's register about 7 ps later than the
-  top's own reference (runs/015-quadrant-clocks.rst).
+- flat timing, 5.1 ps short at SS on the return inputs into the top's
+  input buffers (l1_ret_valid into the L1 buffer's clock gates, l1_ret_data
+  into its registers): the top alone meets them at +0.7 ps, but flat timing
+  counts the budgets from a register about 5 ps later. Delaying the input
+  buffers' clock gates (layout run 023) lost the gain to hold repair. CI
+  lets this step miss setup only while the row stands.
 
-Also open, with no pending row since no limit names it: CI's aim of 30
-minutes. CI passes, and took 1977 s alone and 43 min 46 s beside a
-sign-off run (runs/release-1.0.rst); its layout lane, the quadrant and then
-the top that reads the quadrant's views, takes about 33 minutes at the
-pinned 8 threads.
+Also open: the top's whole sign-off run on layout run 024 (about four
+hours on this machine, so `make signoff` needs a session of its own),
+with its drc and timing audits; and CI's aim of 30 minutes, with no
+pending row since no limit names it. CI took 1977 s alone and 43 min 46 s
+beside a sign-off run (runs/release-1.0.rst); its layout lane, the
+quadrant and then the top that reads the quadrant's views, takes about 33
+minutes at the pinned 8 threads.
 
 ## Release 1.0
 
-Release 1.0 is the tag `release-1.0`, on the commit that records the run;
-the run built commit a5ad16c, and later commits change only the README and
-runs/. What was run (runs/release-1.0.rst): `make signoff THREADS=8` in an
-empty clone on a replaced machine, with the locked limits beside it, so
-that the lock check ran and passed at both levels; then the quadrant with
-the release bars. The build took 34 minutes, the quadrant's run 1 h 39 min,
-the top's 4 h 22 min, the own checks 15 minutes: 6 h 52 min in all.
-
-- Signed off: `hrf_quad`, SIGNOFF PASS in the plain run and with the
-  release bars (setup +25.9 ps, hold +8.4 ps, 126.16 mW, IR 0.68%,
-  mutants and coverage 100%).
-- Not signed off: `hailstone_rf`, SIGNOFF OPEN on the throughput goal
-  (999 against 1000): each lost slot comes from a read that waits for a
-  partial write, which needs four accesses to one bank; closing it needs
-  forwarding from the write buffer or a faster merge, outside the
-  specified pipeline.
-- Open in the project's own checks: the top's placed SLVT share (32.6%
-  against 32%); every other own check passed (flat timing, port clocks,
-  SRAM paths, IR split, scan shift, four-state, equivalence, routed and
-  final targets).
-- Not run: the top with the release bars (about four and a half hours,
-  too long to follow the top's plain run in one working session here, and
-  too large in memory to run beside it); it would end in SIGNOFF FAIL on
-  the open goal, since the release bars allow nothing open.
+Release 1.0 is the tag `release-1.0`: one `make signoff THREADS=8` of
+commit a5ad16c in an empty clone (runs/release-1.0.rst), on the RTL before
+the mended merge owner. The quadrant passed its plain run and its run with
+the release bars (29 checks each); the top's run ended in SIGNOFF OPEN on
+the throughput goal alone, with 29 checks passed; the project's own checks
+passed but for the top's placed SLVT share (32.6%), which the layout of
+the mended RTL meets (31.9%).
 
 ## Building and testing
 
 The test command is `make ci` (which `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks at both levels
-beside the full-size flow of both levels (synthesis, layout through
-detailed routing to GDS), and then, four at a time, the early sign-off
+and the quadrant's own benches (`make bench-quad`, the two-collector
+bench among them) beside the full-size flow of both levels (synthesis,
+layout through detailed routing to GDS), and then, four at a time, the early sign-off
 checks on both placed databases, a check that fails on a router violation
 or negative slack in the flow's final report that signoff/pending doesn't
 name, the equivalence check of the routed netlists, and the project's
 floorplan, four-state, scan shift, SRAM path, flat timing, port clock and
-final target checks. It closes with a line of passed and failed steps.
+final target checks. Flat timing may miss setup there only while
+signoff/pending lists it. CI closes with a line of passed and failed steps.
 
 `make signoff` rebuilds both levels and runs the whole sign-off of each and
 the project's own checks; it runs outside CI. The quadrant's run comes
