@@ -1,4 +1,8 @@
 include = "signoff/hailstone_rf.limits.toml"
+# The top's timing audits are single-threaded and ran past the default
+# 60-minute time-out on layout run 024 (func at SS, beside other runs), so
+# every tool's time-out is tripled.
+patience = 3
 design = "designs/hailstone_rf.json"
 
 [files]
