@@ -413,9 +413,39 @@ trees, and their DRC column is the router's count on the final database.
      - 0
      - 0
      - 73 % utilization, SLVT 30.0 % final
+   * - `025 <017-flat-reference.rst>`_
+     - hailstone_rf
+     - 3480839 / branch flat-ref, trial
+     - final (GDS)
+     - -1.6 (quadrant clocks within 1.3 ps of the top's, flat mean +0.4 estimated; L1 gate enables)
+     - -2.8
+     - +12.6
+     - 0
+     - 0
+     - SLVT 30.0 % final
+   * - `026 <017-flat-reference.rst>`_
+     - hailstone_rf
+     - 3480839 / branch flat-ref, trial
+     - final (GDS)
+     - +0.7 (gate clock buffers trimmed); flat -0.0 at 1 endpoint
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - SLVT 30.0 % final
+   * - `027 <017-flat-reference.rst>`_
+     - hailstone_rf
+     - 3480839 / 1008a2a (branch flat-ref)
+     - final (GDS)
+     - +3.3 (flat margin 1 ps); flat +3.2, port clocks pass; not signed off
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - SLVT 30.0 % final
 
 Runs 001 to 006 give WNS at placement / at global route after the repair on
-routed wires, with ideal clocks; runs 007 to 024 give it on the extracted
+routed wires, with ideal clocks; runs 007 to 027 give it on the extracted
 final layout with propagated clocks, and their hold is after repair; overflow counts gcell edges over their
 full capacity. Records: 001 to 005 as linked, runs/placement.rst (the
 fill-bus exit and the estimate layers),
