@@ -8,7 +8,9 @@
 # the flat reference later, and every input path of the top's own registers
 # loses that much setup. The partition's timing view has no register, so its
 # registers' mean arrival is its clock pin's arrival plus the mean latency
-# that the view step measured inside the partition (views/<level>_<corner>.clock).
+# that the partition's latency step measured inside it
+# (views/<level>_<corner>.latency), at the input transition that the top's
+# wiring gives its clock pin.
 
 # Midway between the early and late arrival of the clock's rising edge at a
 # pin, in the given scene, as the constraints' mean takes it
@@ -23,19 +25,53 @@ proc clock_pin_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Mean latency and register count of the partition at a corner
-proc block_clock_latency {corner} {
-  set name $::env(QUAD_VIEWS)/$::design(quad)_$corner.clock
+# Midway between the least and greatest rising transition at a pin, in the
+# given scene
+proc clock_pin_slew {pin scene} {
+  with_output_to_variable text [list report_slews -scenes $scene -digits 6 $pin]
+  if {![regexp {\^\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> least greatest]} {
+    error "no rising transition at [get_full_name $pin] in $scene: $text"
+  }
+  return [expr {($least + $greatest) / 2.0}]
+}
+
+# Mean latency and register count of the partition at a corner, for an
+# input transition at its clock pin, interpolated in the partition's table
+proc block_clock_latency {corner slew} {
+  set name $::env(QUAD_VIEWS)/$::design(quad)_$corner.latency
   if {![file exists $name]} {
-    error "$name does not exist: the partition's views hold no clock latency"
+    error "$name does not exist: the partition's clock latency was not measured"
   }
   set file [open $name]
-  set text [read $file]
-  close $file
-  if {![regexp {mean_latency\s+(\S+)} $text -> latency] || ![regexp {registers\s+(\d+)} $text -> registers]} {
-    error "$name cannot be read"
+  set table {}
+  set registers ""
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^slew\s+(\S+)\s+latency\s+(\S+)\s+registers\s+(\d+)$} $line -> at latency count]} {
+      close $file
+      error "$name: line not understood: $line"
+    }
+    lappend table [list $at $latency]
+    set registers $count
   }
-  return [list $latency $registers]
+  close $file
+  set table [lsort -real -index 0 $table]
+  if {[llength $table] < 2} {
+    error "$name holds fewer than two transitions"
+  }
+  if {$slew < [lindex $table 0 0] || $slew > [lindex $table end 0]} {
+    error [format "%s: input transition %.1f ps lies outside the table (%s to %s ps)" \
+      $name $slew [lindex $table 0 0] [lindex $table end 0]]
+  }
+  for {set i 1} {$i < [llength $table]} {incr i} {
+    lassign [lindex $table [expr {$i - 1}]] x0 y0
+    lassign [lindex $table $i] x1 y1
+    if {$slew <= $x1} {
+      return [list [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}] $registers]
+    }
+  }
 }
 
 # {quadrant offset ...}: each partition's register mean minus the top's own,
@@ -66,13 +102,14 @@ proc block_clock_offsets {scene corner} {
   set own [dict get $sinks $scene]
   set top_mean [::clock_arrival::mean $own]
   set top_count [dict size $own]
-  lassign [block_clock_latency $corner] latency registers
   set offsets [dict create]
   set weighted 0.0
   set count $top_count
   foreach inst [get_cells -filter "ref_name == $::design(quad)"] {
     set name [get_full_name $inst]
-    set offset [expr {[clock_pin_arrival [get_pins $name/clk] $scene] + $latency - $top_mean}]
+    set pin [get_pins $name/clk]
+    lassign [block_clock_latency $corner [clock_pin_slew $pin $scene]] latency registers
+    set offset [expr {[clock_pin_arrival $pin $scene] + $latency - $top_mean}]
     dict set offsets $name $offset
     set weighted [expr {$weighted + $offset * $registers}]
     incr count $registers

@@ -74,10 +74,23 @@ $(QUAD_VIEWS)/inputs.sha256: FORCE $(BUILD)/$(QUAD)/final/inputs.sha256
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Each corner's view session also writes the mean clock latency of the
-# partition's registers, which the top's final stage reads.
+# partition's registers at an ideal clock edge. The top's final stage reads
+# the latency tables below instead, which follow the pin's transition.
 QUAD_CLOCK_FILES := $(foreach corner,slow fast,$(QUAD_VIEWS)/$(QUAD)_$(corner).clock)
 $(QUAD_CLOCK_FILES): $(QUAD_VIEWS)/$(QUAD)_%.clock: $(QUAD_VIEWS)/$(QUAD)_%.lib
 	@test -s $@ || { echo "$@ was not written with its view"; exit 1; }
+
+# The partition's clock latency by input transition at its clock pin, one
+# session a corner, which the top's final stage reads
+QUAD_LATENCY_FILES := $(foreach corner,slow fast,$(QUAD_VIEWS)/$(QUAD)_$(corner).latency)
+$(QUAD_LATENCY_FILES): $(QUAD_VIEWS)/$(QUAD)_%.latency: $(FLOW_DIR)/$(QUAD)/clock_latency.tcl $(FLOW_DIR)/$(QUAD).tcl \
+	  $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).odb
+	@echo "layout: $(QUAD) clock latency $*"
+	@cd $(@D) && set -o pipefail && \
+	  KIT=$(KIT) LEVEL=$(QUAD) STAGE=views BUILD_DIR=$(BUILD)/$(QUAD) FLOW_DIR=$(FLOW_DIR) \
+	  THREADS=$(THREADS) NETLIST=$(QUAD_NETLIST) SDC_DIR=$(QUAD_SDC) VIEW=$* OUT=$@ \
+	  $(PNR_TOOL) -exit $(FLOW_DIR)/$(QUAD)/clock_latency.tcl > latency_$*.log 2>&1 \
+	  || { tail -n 30 latency_$*.log; exit 1; }
 
 view_name = $(if $(filter %.lef,$(1)),lef,$(patsubst $(QUAD)_%.lib,%,$(notdir $(1))))
 
@@ -93,7 +106,7 @@ $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/inputs.sha256 $(BUILD)/$(QUAD)/final/$(QUAD).o
 # sources the threshold mix script, and places the quadrants' registers
 # against its own by the clock latency files.
 TOP_SHARED := $(FLOW_DIR)/vt.tcl
-TOP_FINAL  := $(FLOW_DIR)/block_clock.tcl $(QUAD_CLOCK_FILES)
+TOP_FINAL  := $(FLOW_DIR)/block_clock.tcl $(QUAD_LATENCY_FILES)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(call stage_name,$(stage)),$(call stage_input,$(stage)),$(TOP_NETLIST),$(TOP_SDC),$(QUAD_VIEW_FILES) $(TOP_SHARED) $(if $(filter final,$(call stage_name,$(stage))),$(TOP_FINAL)) $(if $(call stage_input,$(stage)),,$(TOP_NETLIST)))))
 
 # Layout pictures of the placed levels, drawn by the open tool from the DEF

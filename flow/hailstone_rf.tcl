@@ -129,6 +129,9 @@ set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 set final(setup_target) 0
+# The flat reference's offset as the final stage estimates it was within
+# 0.6 ps of flat timing's on layout run 024; setup is held that much above it.
+set final(flat_margin) 1.0
 set final(hold_target) 0
 set final(setup_margin) 5
 set final(hold_margin) 5
@@ -139,15 +142,25 @@ set final(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t
 set final(gate_cells) {ICGx*_ASAP7_75t_*}
 # A BUFx4 delay cell in front of a quadrant's clock pin, at SS
 set final(block_clock_step) 21.7
-# Each quadrant's registers within half a delay cell (and 1 ps) of the top's
-# own mean clock arrival at SS, so that the flat session's mean, which the
-# quadrants' registers make, stays where the top's budgets count from
+# Each quadrant's registers within 6 ps of the top's own mean clock arrival
+# at SS, so that the flat session's mean, which the quadrants' registers
+# make, stays where the top's budgets count from. The last delay cell's
+# masters leave no gap wider than the 9.1 ps between none and one BUFx12f.
 set final(block_clock_scene) func_slow
-set final(block_clock_window) 11.9
+set final(block_clock_window) 6.0
 set final(block_max_buffers) 12
 set final(hold_recovery_margin) 10
-set final(eco_rounds) 3
+set final(eco_rounds) 4
 set final(block_buffer) BUFx4_ASAP7_75t_SL
+# Masters that a clock buffer driving clock gates may take, fastest first
+set final(gate_clock_cells) {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# Masters that the last delay cell before a quadrant's clock pin may take,
+# all of the same pins: from BUFx12f to BUFx2 they put quadrant 0's registers
+# 0.1 to 14.9 ps after the top's own on layout run 024
+set final(block_trim_cells) {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# and how far each moves them from BUFx4 there (ps), for a cell not yet
+# routed; a routed one is tried on its wires
+set final(block_trim_steps) {BUFx12f_ASAP7_75t_SL -12.6 BUFx6f_ASAP7_75t_SL -11.1 BUFx8_ASAP7_75t_SL -5.9 BUFx4f_ASAP7_75t_SL -7.5 BUFx5_ASAP7_75t_SL -4.8 BUFx3_ASAP7_75t_SL -4.5 BUFx4_ASAP7_75t_SL 0.0 BUFx2_ASAP7_75t_SL 2.2}
 # A buffer at each port that still meets logic, as at the pin stage; the
 # clocks and scan_en have trees of their own
 # BUFx6f: l1_ret_valid's buffer drives 5 fF of wire to the return buffer's

@@ -108,6 +108,9 @@ set global_route(gate_cells) {ICGx*_ASAP7_75t_*}
 set global_route(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 set views(source) final
+# Input transitions (ps) at which the partition's clock latency is measured
+# for the top's final stage, around the 25 to 37 ps that its pins saw at SS
+set clock_latency(slews) {0 10 20 30 40 50 60 80}
 
 set route(end_iteration) 64
 set route(seed) 1
