@@ -4,11 +4,11 @@ Runs 025 to 027: the top's final stage against the flat reference
 Flat timing of layout run 024 missed setup at SS by 5.1 ps at 31 endpoints
 on the return inputs (``l1_ret_valid`` into the L1 return buffer's clock
 gate enables, ``l1_ret_data`` into its registers), which the top alone met
-at +0.7 ps. These runs were made on the branch ``flat-ref``; its commit
-1008a2a holds the flow of run 027. They start from the route stage of run
+at +0.7 ps. These runs were made on a trial branch, whose flow of run 027
+commit a1219ad brings to ``main`` unchanged. They start from the route stage of run
 024 (same RTL, same quadrant of run 022) and redo only the top's final
-stage, at 8 threads. None of them has had a sign-off run, so the signed-off
-layout stays run 024.
+stage, at 8 threads. Runs 025 and 026 were trials; run 027 is the top's
+layout on ``main``.
 
 Cause
 -----
@@ -41,8 +41,8 @@ the final stage, estimating +0.7 ps, balanced the quadrants against the
 wrong one: the return inputs, budget-bound paths into clock gates that take
 their clock 140 ps before the reference register, lost the 5 ps.
 
-Flow changes (branch ``flat-ref``)
-----------------------------------
+Flow changes
+------------
 
 - ``flow/hrf_quad/clock_latency.tcl`` measures the quadrant's mean register
   latency at input transitions of 0 to 80 ps at ``clk``, one session a
@@ -148,11 +148,26 @@ and was not applicable) passed its 12 checks in 1 h 47 min:
 Sign-off reads +1.8 ps of setup where the final stage read +3.3 ps; on run
 024 both read +0.7 ps.
 
+On main
+-------
+
+Commit a1219ad brings the branch's flow to ``main``. In a clone of that
+commit, with the build of run 027 in place, ``make top THREADS=8`` found
+every stage's input checksum unchanged and rebuilt nothing, so run 027 is
+the layout that ``main`` makes. Run again there, ``make flat-timing
+check-port-clocks`` passed every session as above (func at SS +3.2 ps,
+port registers within 17.1 ps of the mean at SS and 17.7 ps at FF), and
+``make check-floorplan check-routed four-state four-state-netlist
+scan-shift check-sram equiv check-targets`` passed: setup +3.3 ps and hold
++12.6 ps with no router violation, SRAM paths +101.4 ps out of and
++261.1 ps into the staging macros, SLVT 30.0% at the top and 15.7%
+assembled, 72 chains shifting, both final netlists equal to the RTL. The
+flat timing row of signoff/pending is removed.
+
 Not done on run 027
 -------------------
 
-The whole sign-off run of the top (four to five and a half hours here),
-so run 027 is not the signed-off layout and the flow of ``main`` still
-makes run 024.
-Adopting it means merging the branch, building the top again and running
-the top's whole sign-off.
+The top's whole sign-off run (about six and a half hours here, most of it
+in three timing audits of about 92 minutes each that run one after
+another), so ``make check-ir-split`` still reads the top's drop of run
+024.

@@ -14,17 +14,16 @@ between the top and a quadrant (``make check-port-clocks``).
 Layouts of the mended write buffer
 ----------------------------------
 
-On layout runs 022 (quadrant) and 024 (top), the signed-off pair, flat
-timing misses setup at SS by 5.1 ps at 31 endpoints in func and mbist,
-the return inputs into the L1 return buffer; hold, FF, shift and the port
-clocks pass (runs/016-merge-owner.rst). The cause was the top's final
-stage estimating the quadrants' clock latency with an ideal edge at their
-pins, 4.5 to 6.2 ps short. Layout run 027 of the top, made on the branch
-``flat-ref`` with a final stage that measures that latency by pin
-transition and trims the quadrants' and the L1 gates' clock buffers,
-passes every session (func at SS +3.2 ps, hold +8.9 ps at FF, port clocks
-17.1 ps against 41.7 ps); it has had no sign-off run
-(runs/017-flat-reference.rst).
+On layout runs 022 (quadrant) and 024 (top), flat timing misses setup at
+SS by 5.1 ps at 31 endpoints in func and mbist, the return inputs into the
+L1 return buffer; hold, FF, shift and the port clocks pass
+(runs/016-merge-owner.rst). The cause was the top's final stage
+estimating the quadrants' clock latency with an ideal edge at their pins,
+4.5 to 6.2 ps short. Layout run 027 of the top, whose final stage
+(commit a1219ad) measures that latency by pin transition and trims the
+quadrants' and the L1 gates' clock buffers, passes every session (func at
+SS +3.2 ps, hold +8.9 ps at FF, port clocks 17.1 ps at SS and 17.7 ps at
+FF against 41.7 ps; runs/017-flat-reference.rst).
 
 Final run of release 1.0: layout run 018
 ----------------------------------------

@@ -415,7 +415,7 @@ trees, and their DRC column is the router's count on the final database.
      - 73 % utilization, SLVT 30.0 % final
    * - `025 <017-flat-reference.rst>`_
      - hailstone_rf
-     - 3480839 / branch flat-ref, trial
+     - 3480839 / trial branch, not kept
      - final (GDS)
      - -1.6 (quadrant clocks within 1.3 ps of the top's, flat mean +0.4 estimated; L1 gate enables)
      - -2.8
@@ -425,7 +425,7 @@ trees, and their DRC column is the router's count on the final database.
      - SLVT 30.0 % final
    * - `026 <017-flat-reference.rst>`_
      - hailstone_rf
-     - 3480839 / branch flat-ref, trial
+     - 3480839 / trial branch, not kept
      - final (GDS)
      - +0.7 (gate clock buffers trimmed); flat -0.0 at 1 endpoint
      - 0
@@ -435,9 +435,9 @@ trees, and their DRC column is the router's count on the final database.
      - SLVT 30.0 % final
    * - `027 <017-flat-reference.rst>`_
      - hailstone_rf
-     - 3480839 / 1008a2a (branch flat-ref)
+     - 3480839 / a1219ad
      - final (GDS)
-     - +3.3 (flat margin 1 ps); flat +3.2, port clocks pass; not signed off
+     - +3.3 (flat margin 1 ps); flat +3.2, port clocks pass
      - 0
      - +12.6
      - 0

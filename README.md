@@ -10,75 +10,66 @@ staging buffer (8 `fakeregfile_128x64`), the March C- controller for all 72
 macros, the configuration ring node and the fill-bus register station. Scan
 is full: 16 chains per quadrant and 8 at the top.
 
-![Assembled block, layout runs 022 (quadrant) and 024 (top): 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
+![Assembled block, layout runs 022 (quadrant) and 027 (top): 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
 
-The quadrant is **signed off**; the top is **not**: its whole sign-off run
-on the current layout ended in **SIGNOFF FAIL**, because four checks that
-read the timing audits timed out. Every other check passed, and the goals
-check is open only on the throughput goal. Commit 3480839 mended the
-write buffer's merge owner: a read could wait without bound for a partial
-load-return write queued behind the merge of a write that was not urgent
-(runs/016-merge-owner.rst, review row W-1). Both levels were laid out
-again from that RTL, the quadrant as layout run 022 and the top as layout
-run 024 (flow of commit 514f5a3, 8 threads). On those layouts:
+The quadrant is **signed off**; the top is **not yet**. Commit 3480839
+mended the write buffer's merge owner: a read could wait without bound for
+a partial load-return write queued behind the merge of a write that was
+not urgent (runs/016-merge-owner.rst, review row W-1). Both levels were
+laid out again from that RTL. The quadrant is layout run 022. The top is
+layout run 027, whose final stage (commit a1219ad) places the quadrants'
+clocks by a latency table by pin transition, so that flat timing across
+both levels passes (runs/017-flat-reference.rst). On those layouts:
 
 - the quadrant's whole sign-off run (commit e3e07f5) ended in SIGNOFF PASS
   with 28 checks: setup +11.2 ps, hold +8.9 ps, 127.41 mW, static drop
   0.74%. Its bench, mutant and coverage checks passed again at commit
   a9cab0a with the two new bench cases (mutants 96.7%);
-- the top's whole sign-off run (`signoff run signoff/hailstone_rf.toml -j 4
-  --record` at commit 60e731a, 5 h 30 min here, beside the layout runs
-  below) ended in SIGNOFF FAIL: 24 checks passed; clocks, sdc,
-  constrained and exceptions failed because the single-threaded timing
-  audit of func at SS had not finished after the tool's 60-minute time-out;
-  goals is open on `bench_ipc_milli` 999 against 1000, which
-  signoff/pending lists. Setup +0.7 ps, hold +12.6 ps, drc, lvs, routing,
-  ir (1.63% drop), power (595.15 mW with each quadrant at its own run's
-  127.4 mW), levels, mutants (96.7%) and coverage (lines 99.9%, branches
-  99.6%) pass; the figures are in runs/signoff.csv. Commit e423ee4 sets
-  `patience = 3` in signoff/hailstone_rf.toml, which triples every time-out;
-  the four checks have not been run again with it;
-- flat timing across both levels misses by 5.1 ps at SS on the return
-  inputs, which the top alone meets (signoff/pending). The cause is found:
-  the top's final stage estimated the quadrants' clock latency with an
-  ideal edge at their pins, 4.5 to 6.2 ps short. A final stage that
-  measures it by pin transition and trims the quadrants' and the L1 gates'
-  clock buffers, on the branch `flat-ref` (commit 1008a2a), made layout
-  run 027: flat timing passes (+3.2 ps), the top's final stage gives
-  +3.3 ps and +12.6 ps, a partial sign-off run of it passed its 12 checks
-  (setup +1.8 ps, hold +12.6 ps, lvs, routing), and the project's other
-  checks pass; its whole sign-off run has not been made, so `main` keeps
-  run 024 (runs/017-flat-reference.rst);
-- every other check of the project's own passes on runs 022 and 024,
-  `make check-ir-split` among them (quadrant 0.74% and top 1.63%, 2.37%
+- the top's whole sign-off run on run 027 has not been completed at this
+  commit. The last whole run of the top, on layout run 024 (the final
+  stage before a1219ad, same RTL and quadrant), ended in SIGNOFF FAIL: 24
+  checks passed; clocks, sdc, constrained and exceptions failed because
+  the single-threaded timing audit of func at SS had not finished after
+  the tool's 60-minute time-out; goals was open on `bench_ipc_milli` 999
+  against 1000, which signoff/pending lists. Commit e423ee4 sets
+  `patience = 3`, which triples every time-out. Each of the three audits
+  (func, mbist and shift at SS) takes about 92 minutes here, one after
+  another, so the top's whole run takes about six and a half hours;
+- flat timing across both levels passes in every mode and corner on runs
+  022 and 027 (func at SS +3.2 ps, hold +8.9 ps at FF), and the port
+  register clocks are within 17.7 ps of the mean against 41.7 ps
+  (`make flat-timing check-port-clocks` at a1219ad);
+- the project's other checks pass on runs 022 and 027 at a1219ad; the top's
+  static IR drop on run 027 has not been measured, so `make
+  check-ir-split` stands on runs 022 and 024 (0.74% and 1.63%, 2.37%
   together against 3%);
 - the throughput goal stays open at 999 against 1000 (signoff/pending).
 
 ## Targets and measured results
 
-The figures are from layout runs 022 (quadrant) and 024 (top) of the
-mended RTL, built by `make quad top` and the top's final stage of commit
-514f5a3; the project's own checks ran on that build, and the sign-off runs
-are named in the rows. Run names refer to runs/runs.rst.
+The figures are from layout runs 022 (quadrant) and 027 (top) of the
+mended RTL, built by `make quad top` at commit a1219ad, except where a row
+names run 024, the top's previous layout of the same RTL; the project's
+own checks ran at a1219ad, and the sign-off runs are named in the rows. Run names refer to runs/runs.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +13.1 ps, top +0.7 ps; sign-off: quadrant +11.2 ps, top +0.7 ps (whole runs) | runs 022, 024 | met at each level; flat timing open (below) |
-| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.9 ps, top +12.6 ps; sign-off: quadrant +8.9 ps, top +12.6 ps (whole runs) | runs 022, 024 | met |
-| port buffers, slew, capacitance | a buffer at each port, the kit's limits | sign-off's electrical check: quadrant 19 of 19, top 19 of 19 | runs 022, 024 | met |
-| flat timing across both levels | every mode, SS and FF | setup -5.1 ps at SS at 31 endpoints in func and mbist (return inputs into the L1 input buffer); hold +8.9 ps at FF; shift passes. Top run 027 (branch `flat-ref`, not signed off): every session passes, setup +3.2 ps | `make flat-timing` on runs 022 and 024; on 022 and 027 | **open** on the signed-off layouts (signoff/pending) |
-| port register skew | within 5% of the period or 30 ps of the mean | worst 21.9 ps at SS and 14.7 ps at FF against 41.7 ps | `make check-port-clocks` on runs 022 and 024 | met |
-| functional SRAM paths | at least +40 ps at SS with collars | quadrant +74.9 ps in, +82.8 ps out; staging macros +259.0 ps in, +101.4 ps out | `make check-sram` on runs 022 and 024 | met |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.71% (VDD) and 0.74% (VSS); top 1.63%; 2.37% together against 3% (`make check-ir-split`) | whole runs on 022 and 024; `make check-ir-split` | met |
-| router DRC, antennas | none | 0 and 0 at both levels | `make check-routed` on runs 022 and 024 | met |
-| DRC and LVS (kit deck) | nothing beyond a stock block | drc and lvs pass at both levels (top: drc 3 of 3 on 594 of 2,968 windows, lvs 7 of 7) | whole sign-off runs on 022 and 024 | met |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +13.1 ps, top +3.3 ps; sign-off: quadrant +11.2 ps (whole run), top +1.8 ps (partial run of run 027 on the branch) | runs 022, 027 | met at each level and flat |
+| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.9 ps, top +12.6 ps; sign-off: quadrant +8.9 ps (whole run), top +12.6 ps (partial run) | runs 022, 027 | met |
+| port buffers, slew, capacitance | a buffer at each port, the kit's limits | sign-off's electrical check: quadrant 19 of 19, top 19 of 19 | runs 022, 027 | met |
+| flat timing across both levels | every mode, SS and FF | every session passes: setup +3.2 ps at SS (func and mbist), hold +8.9 ps at FF, shift passes | `make flat-timing` at a1219ad on runs 022 and 027 | met |
+| port register skew | within 5% of the period or 30 ps of the mean | worst 17.1 ps at SS and 17.7 ps at FF against 41.7 ps | `make check-port-clocks` at a1219ad on runs 022 and 027 | met |
+| functional SRAM paths | at least +40 ps at SS with collars | quadrant +74.9 ps in, +82.8 ps out; staging macros +261.1 ps in, +101.4 ps out | `make check-sram` at a1219ad on runs 022 and 027 | met |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.71% (VDD) and 0.74% (VSS); top 1.63% on run 024; 2.37% together against 3% (`make check-ir-split`); run 027 not yet measured | whole runs on 022 and 024; `make check-ir-split` | met on runs 022 and 024 |
+| router DRC, antennas | none | 0 and 0 at both levels | `make check-routed` at a1219ad on runs 022 and 027 | met |
+| DRC and LVS (kit deck) | nothing beyond a stock block | drc and lvs pass at both levels (top run 024: drc 3 of 3 on 594 of 2,968 windows, lvs 7 of 7); run 027: lvs 7 of 7, drc not yet run | whole sign-off runs on 022 and 024; run 027 partial | met on runs 022 and 024 |
 | throughput | `bench_ipc_milli` at least 1000 | 999 (q0 1998, q1 1999, q2 2000, q3 1999 in 2,000 cycles); least 997 over seeds 1 to 9; 665 at two collectors and two warps (`make bench-collectors`) | bench at commit 8fe9dd0 | **open**, after the attempts listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,087 synthesized (sign-off's count) | synthesis at 3480839 | met |
-| SLVT share | at most 32% of cells | final: quadrant 14.0%, top 30.0%, assembled 15.6%; placed: quadrant 8.6%, top 31.9% | `make check-targets` and `make check-floorplan` on runs 022 and 024 | met |
+| SLVT share | at most 32% of cells | final: quadrant 14.0%, top 30.0%, assembled 15.7%; placed: quadrant 8.6%, top 31.9% | `make check-targets` and `make check-floorplan` at a1219ad on runs 022 and 027 | met |
 | utilization | partitions start at 63% | 62.9% at the floorplan, 71% final | run 022 | met |
 | outline | near-square, channels at most 10 um; the frozen outlines | die 554.688 x 527.040 um (292,343 um2 against 292,400), quadrant 51,060 um2 against 51,100, channels 8.64 um | floorplan | met |
-| scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` on runs 022 and 024 | met |
-| equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` on runs 022 and 024 | met |
+| scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` at a1219ad on runs 022 and 027 | met |
+| equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` at a1219ad on runs 022 and 027 | met |
 | memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 (the mend does not touch the BIST paths) | met in RTL simulation |
 | mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor, the reset value of one entry's registered waiting bit, which nothing reads in the cycle after reset since no entry is valid then (argued, not proved); the whole run at e3e07f5 measured 93.3% before the `merge_wait_alu` case killed the other survivor; top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only bench,mutants,coverage` at a9cab0a on run 022; top: its whole run at 60e731a | met |
 
@@ -108,26 +99,15 @@ Open, each a row in signoff/pending with its figure and cause:
 - the throughput goal, 999 against 1000, after three kinds of attempt; a
   read that waits for a partial write needs four accesses to one bank, and
   closing the last slots needs forwarding from the write buffer or a faster
-  merge, outside the specified pipeline;
-- flat timing on the signed-off layouts, 5.1 ps short at SS on the return
-  inputs into the top's L1 input buffer (l1_ret_valid into its clock
-  gates, l1_ret_data into its registers): the top alone meets them at
-  +0.7 ps, but its final stage balanced the quadrants' clocks by a latency
-  measured at an ideal edge, 4.5 to 6.2 ps short, so flat timing counts
-  the budgets from a reference 5.4 ps later. The branch `flat-ref` mends
-  the final stage, and its layout run 027 passes flat timing at +3.2 ps;
-  closing the row needs that branch merged, the top built again and its
-  whole sign-off run (about five hours here). CI lets this step miss setup
-  only while the row stands.
+  merge, outside the specified pipeline.
 
-Also open: the top's clocks, sdc, constrained and exceptions checks,
-which timed out in its whole run and have to run again with the tripled
-time-out (the audits of func, mbist and shift at SS took an hour or more
-each here); and CI's aim of 30 minutes, with no pending row since no
-limit names it. CI took 1977 s alone and 43 min 46 s
-beside a sign-off run (runs/release-1.0.rst); its layout lane, the
-quadrant and then the top that reads the quadrant's views, takes about 33
-minutes at the pinned 8 threads.
+Also open: the top's whole sign-off run on layout run 027, and with it the
+clocks, sdc, constrained and exceptions checks, which timed out in the run
+on layout run 024 and have to run with the tripled time-out; and CI's aim
+of 30 minutes, with no pending row since no limit names it. CI took 1977 s
+alone and 43 min 46 s beside a sign-off run (runs/release-1.0.rst); its
+layout lane, the quadrant and then the top that reads the quadrant's
+views, takes about 33 minutes at the pinned 8 threads.
 
 ## Release 1.0
 
@@ -157,7 +137,8 @@ signoff/pending lists it. CI closes with a line of passed and failed steps.
 the project's own checks; it runs outside CI. The quadrant's run comes
 first, since the top's levels check and its power (each quadrant counts
 with its own run's power) read it under build/signoff; on this machine the
-two runs take 1.3 to 2.7 hours and four to five and a half hours. `make signoff-quad`,
+two runs take 1.3 to 2.7 hours and, with the top's three timing audits
+one after another at about 92 minutes each, six hours or more. `make signoff-quad`,
 `make signoff-top` (which stops at once without the quadrant's run) and
 `make signoff-checks` run the parts one at a time. `make release` then runs
 each level with the release bars. Other targets: `make synth`,
