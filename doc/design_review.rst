@@ -413,7 +413,7 @@ covers it. A test that exists but has no recorded result yet is marked "not yet 
        non-urgent owner whose merge read is not yet granted hands ownership
        to an eligible urgent entry (*Hailstone-RF specification*, section "Banks and the
        write buffer").
-     - the ``merge_wait`` and ``merge_wait_alu`` cases (a load and an ALU write waited for) at the end of bench run ``returns`` (bound 12 cycles, 9 measured) and the
+     - the ``merge_wait`` and ``merge_wait_alu`` cases (a load and an ALU write waited for) and the ``merge_owner_alu`` case (a non-urgent owner in ALU entry 1) at the end of bench run ``returns`` (bound 12 cycles, 9 measured in each) and the
        two-collector quadrant bench ``hrf_quad_pair_tb`` with port 0 full
        and none, one or two older partial loads queued (5, 9 and 9 cycles;
        5, 22 and 33 before the fix), both in ``make bench``; both fail on

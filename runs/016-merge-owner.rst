@@ -147,11 +147,20 @@ entry 0, the first ALU entry, out of the owner's urgency, which no case
 tested, since both waited-for writes of ``merge_wait`` are load returns;
 the ``merge_wait_alu`` case now kills it. ``--only
 lock,design,bench,mutants,coverage`` at commit a9cab0a, with that case,
-passed all five: mutants 96.7%, lines and branches 100%. Survivor 22 sets
-entry 1's waiting bit in reset. The bit reaches nothing but the owner
-choice, which also needs the entry valid, and no entry is valid in the
-cycle after reset, when the bit loads its first value; we take it as
-equivalent, by this argument and without a proof.
+passed all five: mutants 96.7%, lines and branches 100%. Survivor 22 was
+first read as entry 1's waiting bit set in reset only, and taken as
+equivalent without a proof. That reading was wrong: the mutation holds
+the register's input at 1 (``waiting_now[1]`` is 1 after every edge), so
+entry 1 counts as urgent for the merge ownership whenever it is partial.
+As the owner of a merge in a bank that reads keep busy, it then never
+hands ownership to an entry that a read waits for, which is the failure
+of review row W-1 with the owner on the ALU port. The
+``merge_owner_alu`` case (run ``returns``) makes that owner: a full
+write to R856 holds entry 0, the partial write to R852 a cycle later
+fills entry 1, and the load to R974 is waited for. The read of R974
+left 9 cycles after its dispatch in both simulators, and 476 cycles,
+after the stream ended, with ``waiting_now[1]`` held at 1 in a copy of
+the RTL (Verilator).
 
 The quadrant's whole run read the bench before ``merge_wait`` and
 ``merge_wait_alu`` joined the ``returns`` run (commits 8fe9dd0 and

@@ -2385,6 +2385,7 @@ module hailstone_rf_tb;
     read_back_range(4'b1111, 0, 96, 1'b1);
     test_merge_wait();
     test_merge_wait_alu();
+    test_merge_owner_alu();
   endtask
 
   // Sustained workload of the architecture
@@ -3024,6 +3025,83 @@ module hailstone_rf_tb;
       if (label_out[MERGE_ALU_PROBE] - taken > MERGE_WAIT_BOUND)
         fail($sformatf("merge_wait_alu: the read of R970 waited %0d cycles for the ALU write's merge and write, bound %0d",
                        label_out[MERGE_ALU_PROBE] - taken, MERGE_WAIT_BOUND));
+    end
+  endtask
+
+  // The same stream, with the merge owner that is not urgent on the ALU port. A full write
+  // to R856 holds entry 0, so the partial write to R852 a cycle later fills entry 1 and owns
+  // the merge without getting its bank 0 read, and the load to R974 is waited for.
+  localparam int MERGE_OWNER_PROBE = 903;
+  localparam int MERGE_OWNER_FULL = 904;
+  localparam int MERGE_OWNER_PARTIAL = 905;
+
+  task automatic test_merge_owner_alu();
+    longint start;
+    longint taken;
+    longint disp_before;
+    longint stream_taken;
+    int index;
+    string after;
+    init_registers(4'b0001);
+
+    // ALU writes to R856 (full) and R852 (lanes 0 to 7), both bank 0, then the load to R974
+    start = cyc + 1;
+    put_wb(0, 'h358, 16'hFFFF, rng.word(), start + 100, MERGE_OWNER_FULL);
+    put_wb(0, 'h354, 16'h00FF, rng.word(), start + 101, MERGE_OWNER_PARTIAL);
+    put_ret(0, 0, 'h3ce, 16'h00FF, rng.word(), start + 103, 0);
+
+    // Bank 0 read stream, with the read of R974 put in where merge_wait puts it
+    index = 0;
+    disp_before = stat_disp;
+    while (cyc < start + MERGE_STREAM) begin
+      while (disp_fifo[0].size() < 2) begin
+        merge_stream_item(index);
+        index++;
+      end
+      if (cyc == start + 139) begin
+        disp_fifo[0].push_front(directed(make_desc('h3ce, 0, 0, 3'b001, 3'b000, 9, 0), -1, MERGE_OWNER_PROBE));
+        disp_fifo[0][0].exact = 1'b0;
+      end
+      wait_cycles(1);
+    end
+    stream_taken = stat_disp - disp_before;
+    disp_fifo[0].delete();
+    drain(3000);
+
+    // The scenario as planned: both writes taken in their cycles, the load done before the read
+    if (!label_accept.exists(MERGE_OWNER_FULL) || !label_accept.exists(MERGE_OWNER_PARTIAL)) begin
+      fail("merge_owner_alu: the writes to R856 and R852 were not both taken");
+      return;
+    end
+    if (!ldone_seen[0].exists('h3ce)) begin
+      fail("merge_owner_alu: no load-done for R974");
+      return;
+    end
+    if (!label_accept.exists(MERGE_OWNER_PROBE)) begin
+      fail("merge_owner_alu: the read of R974 was never taken");
+      return;
+    end
+    taken = label_accept[MERGE_OWNER_PROBE];
+    if (taken <= ldone_seen[0]['h3ce])
+      fail($sformatf("merge_owner_alu: the read of R974 was taken in stream cycle %0d, not after its load-done in %0d",
+                     taken - start, ldone_seen[0]['h3ce] - start));
+    note($sformatf("merge_owner_alu: read of R974 taken in stream cycle %0d, %0d other descriptors taken in %0d cycles",
+                   taken - start, stream_taken - 1, MERGE_STREAM));
+    if (stream_taken - 1 < MERGE_STREAM / 3)
+      fail($sformatf("merge_owner_alu: only %0d stream descriptors taken in %0d cycles, so bank 0 was not kept busy",
+                     stream_taken - 1, MERGE_STREAM));
+
+    // The wait
+    if (!label_out.exists(MERGE_OWNER_PROBE)) begin
+      fail("merge_owner_alu: the read of R974 never left");
+    end
+    else begin
+      after = label_out[MERGE_OWNER_PROBE] >= start + MERGE_STREAM ? ", only after the stream ended" : "";
+      note($sformatf("merge_owner_alu: the read of R974 left %0d cycles after its dispatch (bound %0d)%s",
+                     label_out[MERGE_OWNER_PROBE] - taken, MERGE_WAIT_BOUND, after));
+      if (label_out[MERGE_OWNER_PROBE] - taken > MERGE_WAIT_BOUND)
+        fail($sformatf("merge_owner_alu: the read of R974 waited %0d cycles for the load's merge and write, bound %0d",
+                       label_out[MERGE_OWNER_PROBE] - taken, MERGE_WAIT_BOUND));
     end
   endtask
 

@@ -71,7 +71,7 @@ own checks ran at a1219ad, and the sign-off runs are named in the rows. Run name
 | scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` at a1219ad on runs 022 and 027 | met |
 | equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` at a1219ad on runs 022 and 027 | met |
 | memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 (the mend does not touch the BIST paths) | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% with one survivor, the reset value of one entry's registered waiting bit, which nothing reads in the cycle after reset since no entry is valid then (argued, not proved); the whole run at e3e07f5 measured 93.3% before the `merge_wait_alu` case killed the other survivor; top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only bench,mutants,coverage` at a9cab0a on run 022; top: its whole run at 60e731a | met |
+| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% at a9cab0a with one survivor, entry 1's registered waiting bit held at 1, which makes a non-urgent owner on the ALU port keep the merge; the `merge_owner_alu` case, added after that run, fails on it (476 cycles against a bound of 12) and passes on the RTL (9 cycles), and the quadrant's mutant run has not been repeated with it; top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only bench,mutants,coverage` at a9cab0a on run 022; top: its whole run at 60e731a | met |
 
 ## What is closed and what is open
 
