@@ -160,7 +160,16 @@ write to R856 holds entry 0, the partial write to R852 a cycle later
 fills entry 1, and the load to R974 is waited for. The read of R974
 left 9 cycles after its dispatch in both simulators, and 476 cycles,
 after the stream ended, with ``waiting_now[1]`` held at 1 in a copy of
-the RTL (Verilator).
+the RTL (Verilator). ``signoff run signoff/hrf_quad.toml --only
+lock,design,bench,mutants,coverage -j 4`` at commit f1faf54 passed all
+five in 8 min 14 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 494 s
+   all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   22,all,caught,test=returns,"rtl/hrf_quad_wbuf.sv:260: bit 1 of the value after 'if (!reset_n) begin' stuck at 1, ..."
+   SIGNOFF PARTIAL hrf_quad (not signed off): 5 passed; ...
 
 The quadrant's whole run read the bench before ``merge_wait`` and
 ``merge_wait_alu`` joined the ``returns`` run (commits 8fe9dd0 and

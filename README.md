@@ -24,7 +24,7 @@ both levels passes (runs/017-flat-reference.rst). On those layouts:
 - the quadrant's whole sign-off run (commit e3e07f5) ended in SIGNOFF PASS
   with 28 checks: setup +11.2 ps, hold +8.9 ps, 127.41 mW, static drop
   0.74%. Its bench, mutant and coverage checks passed again at commit
-  a9cab0a with the two new bench cases (mutants 96.7%);
+  f1faf54 with the three merge cases (mutants 100%, 30 of 30);
 - the top's whole sign-off run on run 027 has not been completed at this
   commit. The last whole run of the top, on layout run 024 (the final
   stage before a1219ad, same RTL and quadrant), ended in SIGNOFF FAIL: 24
@@ -71,7 +71,7 @@ own checks ran at a1219ad, and the sign-off runs are named in the rows. Run name
 | scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` at a1219ad on runs 022 and 027 | met |
 | equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` at a1219ad on runs 022 and 027 | met |
 | memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 (the mend does not touch the BIST paths) | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 96.7% at a9cab0a with one survivor, entry 1's registered waiting bit held at 1, which makes a non-urgent owner on the ALU port keep the merge; the `merge_owner_alu` case, added after that run, fails on it (476 cycles against a bound of 12) and passes on the RTL (9 cycles), and the quadrant's mutant run has not been repeated with it; top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only bench,mutants,coverage` at a9cab0a on run 022; top: its whole run at 60e731a | met |
+| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 100% (30 of 30) at f1faf54, where the `merge_owner_alu` case kills the last survivor, entry 1's registered waiting bit held at 1 (476 cycles against a bound of 12 with it, 9 cycles on the RTL); top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only lock,design,bench,mutants,coverage` at f1faf54; top: its whole run at 60e731a | met |
 
 ## What is closed and what is open
 
