@@ -257,9 +257,32 @@ rtl/hrf_mbist_controller.sv:155). The run wrote its 14 figures to
 runs/signoff.csv. ``make check-ir-split`` then passed: 0.74% in the
 quadrant and 1.63% at the top, 2.37% together against 3%.
 
+The four audit checks with the tripled time-out
+-----------------------------------------------
+
+``signoff run signoff/hailstone_rf.toml --only
+clocks,sdc,constrained,exceptions -j 3 --out build/partial-audits`` at
+commit cb0a176 (``patience = 3``) on layout run 024 took 5 h 21 min,
+beside the top's whole run on layout run 027. The nine timing sessions
+took about 40 minutes; then the audits of func, mbist and shift at SS ran
+one after another, 92, 85 and about 99 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 19227 s
+   PASS  clocks       21 of 21 items passed, 19228 s
+   PASS  constrained  26 of 26 items passed, 19231 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          30 of 30 items passed, 19258 s
+   figures: timed_endpoints=96440 exceptions=18 excepted_endpoints=340 max_delays_ns=0.833
+   SIGNOFF PARTIAL hailstone_rf (not signed off): 4 passed; not run: ...
+
+With the whole run's other 24 checks, every check of layout run 024
+passed but the throughput goal, in two runs and not in one.
+
 Not run on layouts 022 and 024
 ------------------------------
 
-The top's clocks, sdc, constrained and exceptions checks with the tripled
-time-out, and a clean-clone ``make signoff``.
+A whole top run with the tripled time-out (the top's layout is now run
+027, runs/017-flat-reference.rst), and a clean-clone ``make signoff``.
 
