@@ -164,10 +164,38 @@ scan-shift check-sram equiv check-targets`` passed: setup +3.3 ps and hold
 assembled, 72 chains shifting, both final netlists equal to the RTL. The
 flat timing row of signoff/pending is removed.
 
-Not done on run 027
--------------------
+Top sign-off, whole run
+-----------------------
 
-The top's whole sign-off run (about six and a half hours here, most of it
-in three timing audits of about 92 minutes each that run one after
-another), so ``make check-ir-split`` still reads the top's drop of run
-024.
+``signoff run signoff/hailstone_rf.toml -j 4 --record`` at commit a1219ad
+(``patience = 3``) on layout runs 022 and 027, with the quadrant's run
+under build/signoff, took 7 h 2 min beside a partial run of the top's
+audits on run 024. The three timing audits at SS ran one after another
+(func 89 minutes, mbist 90, shift 103), and the ir check's VSS
+analysis and the routing check waited for them:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 6180 s
+   PASS  power        4 of 4 items passed, 6376 s
+   PASS  drc          3 of 3 items passed, 11182 s
+           note: the deck ran on 594 of the die's 2968 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 23864 s
+   PASS  clocks       21 of 21 items passed, 23865 s
+   PASS  constrained  26 of 26 items passed, 23867 s
+   PASS  sdc          30 of 30 items passed, 23893 s
+   PASS  ir           2 of 2 items passed, 24443 s
+   PASS  routing      6 of 6 items passed, 25332 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_ipc_milli: 999 (at least 1000) [open: ...]
+   figures: ... power_mw=595.51 period_ns=0.833 setup_slack_ns=0.00184 hold_slack_ns=0.012601 timed_endpoints=96440 ...
+   SIGNOFF OPEN hailstone_rf (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed but the throughput goal, which signoff/pending lists:
+setup +1.8 ps (``sfu_ret_data[359]`` into an SFU return buffer register;
+run 024 had +0.7 ps on ``l1_ret_valid``), hold +12.6 ps, static drop 1.63%, 595.51 mW, mutants
+96.7% (control 95%), lines 99.9% and branches 99.6%. The run wrote 18
+figures to runs/signoff.csv. ``make check-ir-split`` then passed: 0.74%
+and 1.63%, 2.37% together against 3%. The bench of this run is that of
+a1219ad, before the ``merge_owner_alu`` case joined run ``returns``.

@@ -437,7 +437,7 @@ trees, and their DRC column is the router's count on the final database.
      - hailstone_rf
      - 3480839 / a1219ad
      - final (GDS)
-     - +3.3 (flat margin 1 ps); flat +3.2, port clocks pass
+     - +3.3 (flat margin 1 ps); sign-off +1.8 (whole run, SIGNOFF OPEN on the throughput goal); flat +3.2, port clocks pass
      - 0
      - +12.6
      - 0

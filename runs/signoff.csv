@@ -4,15 +4,19 @@ hailstone_rf,bench_ipc_milli,999
 hailstone_rf,bench_latency_cycles,5
 hailstone_rf,bench_workload_end_ns,2908
 hailstone_rf,bench_workload_start_ns,1242
-hailstone_rf,cell_area_um2,6361.05
+hailstone_rf,cell_area_um2,6487.76
 hailstone_rf,core_area_um2,292343
 hailstone_rf,die_area_um2,292343
-hailstone_rf,hold_slack_ns,0.012602
+hailstone_rf,excepted_endpoints,340
+hailstone_rf,exceptions,18
+hailstone_rf,hold_slack_ns,0.012601
+hailstone_rf,max_delays_ns,0.833
 hailstone_rf,period_ns,0.833
-hailstone_rf,power_mw,595.153
-hailstone_rf,setup_slack_ns,0.000738
+hailstone_rf,power_mw,595.506
+hailstone_rf,setup_slack_ns,0.00184
 hailstone_rf,synth_cells,16999
-hailstone_rf,wire_length_um,987532
+hailstone_rf,timed_endpoints,96440
+hailstone_rf,wire_length_um,989435
 hrf_quad,bench_cycles,3587
 hrf_quad,bench_ipc_milli,999
 hrf_quad,bench_latency_cycles,5

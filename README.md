@@ -12,36 +12,39 @@ is full: 16 chains per quadrant and 8 at the top.
 
 ![Assembled block, layout runs 022 (quadrant) and 027 (top): 256x128 macros orange, 128x64 staging macros magenta, quadrant cells green and top cells blue as placement density](doc/layout/assembled.png)
 
-The quadrant is **signed off**; the top is **not yet**. Commit 3480839
-mended the write buffer's merge owner: a read could wait without bound for
-a partial load-return write queued behind the merge of a write that was
-not urgent (runs/016-merge-owner.rst, review row W-1). Both levels were
-laid out again from that RTL. The quadrant is layout run 022. The top is
-layout run 027, whose final stage (commit a1219ad) places the quadrants'
-clocks by a latency table by pin transition, so that flat timing across
-both levels passes (runs/017-flat-reference.rst). On those layouts:
+The quadrant is **signed off**. The top is **not signed off**: its whole
+sign-off run on its current layout ended in **SIGNOFF OPEN**, open only on
+the throughput goal that signoff/pending lists; every other check passed.
+Commit 3480839 mended the write buffer's merge owner: a read could wait
+without bound for a partial load-return write queued behind the merge of
+a write that was not urgent (runs/016-merge-owner.rst, review row W-1).
+Both levels were laid out again from that RTL. The quadrant is layout run
+022. The top is layout run 027, whose final stage (commit a1219ad) places
+the quadrants' clocks by a latency table by pin transition, so that flat
+timing across both levels passes (runs/017-flat-reference.rst). On those
+layouts:
 
 - the quadrant's whole sign-off run (commit e3e07f5) ended in SIGNOFF PASS
   with 28 checks: setup +11.2 ps, hold +8.9 ps, 127.41 mW, static drop
   0.74%. Its bench, mutant and coverage checks passed again at commit
   f1faf54 with the three merge cases (mutants 100%, 30 of 30);
-- the top's whole sign-off run on run 027 has not been completed at this
-  commit. The last whole run of the top, on layout run 024 (the final
-  stage before a1219ad, same RTL and quadrant), ended in SIGNOFF FAIL: 24
-  checks passed; clocks, sdc, constrained and exceptions failed because
-  the single-threaded timing audit of func at SS had not finished after
-  the tool's 60-minute time-out; goals was open on `bench_ipc_milli` 999
-  against 1000, which signoff/pending lists. Commit e423ee4 sets
-  `patience = 3`, which triples every time-out. Each of the three audits
-  (func, mbist and shift at SS) takes about 92 minutes here, one after
-  another, so the top's whole run takes about six and a half hours;
+- the top's whole sign-off run (`signoff run signoff/hailstone_rf.toml -j 4
+  --record` at commit a1219ad, with `patience = 3`, 7 h here) ended in
+  SIGNOFF OPEN: 28 checks passed, and goals is open on `bench_ipc_milli`
+  999 against 1000 alone. Setup +1.8 ps, hold +12.6 ps, drc (594 of
+  2,968 windows), lvs, routing, ir (1.63% static drop against 2%), power
+  (595.51 mW with each quadrant at its own run's 127.4 mW), levels, mutants
+  (96.7%, control 95%), coverage (lines 99.9%, branches 99.6%), and the
+  clocks, sdc, constrained and exceptions checks, whose three timing
+  audits at SS ran one after another for 89 to 103 minutes each. The run
+  wrote its figures to runs/signoff.csv. The same four checks also passed
+  on layout run 024 in a partial run at cb0a176;
 - flat timing across both levels passes in every mode and corner on runs
   022 and 027 (func at SS +3.2 ps, hold +8.9 ps at FF), and the port
   register clocks are within 17.7 ps of the mean against 41.7 ps
   (`make flat-timing check-port-clocks` at a1219ad);
-- the project's other checks pass on runs 022 and 027 at a1219ad; the top's
-  static IR drop on run 027 has not been measured, so `make
-  check-ir-split` stands on runs 022 and 024 (0.74% and 1.63%, 2.37%
+- the project's other checks pass on runs 022 and 027 at a1219ad, `make
+  check-ir-split` among them (quadrant 0.74% and top 1.63%, 2.37%
   together against 3%);
 - the throughput goal stays open at 999 against 1000 (signoff/pending).
 
@@ -54,15 +57,15 @@ own checks ran at a1219ad, and the sign-off runs are named in the rows. Run name
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +13.1 ps, top +3.3 ps; sign-off: quadrant +11.2 ps (whole run), top +1.8 ps (partial run of run 027 on the branch) | runs 022, 027 | met at each level and flat |
-| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.9 ps, top +12.6 ps; sign-off: quadrant +8.9 ps (whole run), top +12.6 ps (partial run) | runs 022, 027 | met |
+| setup at SS, main clock | 833 ps, 5% OCV, 25 ps uncertainty | flow: quadrant +13.1 ps, top +3.3 ps; sign-off: quadrant +11.2 ps, top +1.8 ps (whole runs) | runs 022, 027 | met at each level and flat |
+| hold at SS and FF, every mode | 8 ps uncertainty | flow: quadrant +8.9 ps, top +12.6 ps; sign-off: quadrant +8.9 ps, top +12.6 ps (whole runs) | runs 022, 027 | met |
 | port buffers, slew, capacitance | a buffer at each port, the kit's limits | sign-off's electrical check: quadrant 19 of 19, top 19 of 19 | runs 022, 027 | met |
 | flat timing across both levels | every mode, SS and FF | every session passes: setup +3.2 ps at SS (func and mbist), hold +8.9 ps at FF, shift passes | `make flat-timing` at a1219ad on runs 022 and 027 | met |
 | port register skew | within 5% of the period or 30 ps of the mean | worst 17.1 ps at SS and 17.7 ps at FF against 41.7 ps | `make check-port-clocks` at a1219ad on runs 022 and 027 | met |
 | functional SRAM paths | at least +40 ps at SS with collars | quadrant +74.9 ps in, +82.8 ps out; staging macros +261.1 ps in, +101.4 ps out | `make check-sram` at a1219ad on runs 022 and 027 | met |
-| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.71% (VDD) and 0.74% (VSS); top 1.63% on run 024; 2.37% together against 3% (`make check-ir-split`); run 027 not yet measured | whole runs on 022 and 024; `make check-ir-split` | met on runs 022 and 024 |
+| static IR drop | 1.0% quadrant, 2.0% top, 3% in all | quadrant 0.71% (VDD) and 0.74% (VSS); top 1.63%; 2.37% together against 3% (`make check-ir-split`) | whole runs on 022 and 027; `make check-ir-split` | met |
 | router DRC, antennas | none | 0 and 0 at both levels | `make check-routed` at a1219ad on runs 022 and 027 | met |
-| DRC and LVS (kit deck) | nothing beyond a stock block | drc and lvs pass at both levels (top run 024: drc 3 of 3 on 594 of 2,968 windows, lvs 7 of 7); run 027: lvs 7 of 7, drc not yet run | whole sign-off runs on 022 and 024; run 027 partial | met on runs 022 and 024 |
+| DRC and LVS (kit deck) | nothing beyond a stock block | drc and lvs pass at both levels (top: drc 3 of 3 on 594 of 2,968 windows, lvs 7 of 7) | whole sign-off runs on 022 and 027 | met |
 | throughput | `bench_ipc_milli` at least 1000 | 999 (q0 1998, q1 1999, q2 2000, q3 1999 in 2,000 cycles); least 997 over seeds 1 to 9; 665 at two collectors and two warps (`make bench-collectors`) | bench at commit 8fe9dd0 | **open**, after the attempts listed in signoff/pending |
 | quadrant size | about 72,000 cells, at most 144,000 | 71,087 synthesized (sign-off's count) | synthesis at 3480839 | met |
 | SLVT share | at most 32% of cells | final: quadrant 14.0%, top 30.0%, assembled 15.7%; placed: quadrant 8.6%, top 31.9% | `make check-targets` and `make check-floorplan` at a1219ad on runs 022 and 027 | met |
@@ -71,7 +74,7 @@ own checks ran at a1219ad, and the sign-off runs are named in the rows. Run name
 | scan | 16 chains a quadrant and 8 at the top, within 10% | quadrant 1,019 to 1,026 flops (0.7% apart), top 1,047 to 1,050 (0.3%); every chain shifts on both final netlists; the four-state run of the final netlists passes | `make scan-shift four-state-netlist` at a1219ad on runs 022 and 027 | met |
 | equivalence | last netlist equal to the RTL, scan off | equal at both levels | `make equiv` at a1219ad on runs 022 and 027 | met |
 | memory test | every fault caught and named by index | 72 of 72 in RTL simulation; the staging faults 64 to 71 again after the input registers | `make bist-sweep` at dce2b66 (the mend does not touch the BIST paths) | met in RTL simulation |
-| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 100% (30 of 30) at f1faf54, where the `merge_owner_alu` case kills the last survivor, entry 1's registered waiting bit held at 1 (476 cycles against a bound of 12 with it, 9 cycles on the RTL); top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only lock,design,bench,mutants,coverage` at f1faf54; top: its whole run at 60e731a | met |
+| mutants and coverage | 90% of lines and branches | quadrant: lines and branches 100%, mutants 100% (30 of 30) at f1faf54, where the `merge_owner_alu` case kills the last survivor, entry 1's registered waiting bit held at 1 (476 cycles against a bound of 12 with it, 9 cycles on the RTL); top: mutants 96.7% (control 95%), lines 99.9%, branches 99.6% | quadrant: `--only lock,design,bench,mutants,coverage` at f1faf54; top: its whole run at a1219ad | met |
 
 ## What is closed and what is open
 
@@ -101,13 +104,11 @@ Open, each a row in signoff/pending with its figure and cause:
   closing the last slots needs forwarding from the write buffer or a faster
   merge, outside the specified pipeline.
 
-Also open: the top's whole sign-off run on layout run 027, and with it the
-clocks, sdc, constrained and exceptions checks, which timed out in the run
-on layout run 024 and have to run with the tripled time-out; and CI's aim
-of 30 minutes, with no pending row since no limit names it. CI took 1977 s
-alone and 43 min 46 s beside a sign-off run (runs/release-1.0.rst); its
-layout lane, the quadrant and then the top that reads the quadrant's
-views, takes about 33 minutes at the pinned 8 threads.
+Also open: CI's aim of 30 minutes, with no pending row since no limit
+names it. CI took 1977 s alone and 43 min 46 s beside a sign-off run
+(runs/release-1.0.rst); its layout lane, the quadrant and then the top
+that reads the quadrant's views, takes about 33 minutes at the pinned 8
+threads. No clean-clone `make signoff` has been run on this RTL.
 
 ## Release 1.0
 
@@ -138,7 +139,7 @@ the project's own checks; it runs outside CI. The quadrant's run comes
 first, since the top's levels check and its power (each quadrant counts
 with its own run's power) read it under build/signoff; on this machine the
 two runs take 1.3 to 2.7 hours and, with the top's three timing audits
-one after another at about 92 minutes each, six hours or more. `make signoff-quad`,
+one after another at 85 to 103 minutes each, about seven hours. `make signoff-quad`,
 `make signoff-top` (which stops at once without the quadrant's run) and
 `make signoff-checks` run the parts one at a time. `make release` then runs
 each level with the release bars. Other targets: `make synth`,
